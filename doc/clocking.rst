@@ -111,8 +111,8 @@ Resets
 ------
 
 ``rst_hit_n`` and ``rst_reg_n`` are asserted asynchronously and released
-synchronously by ``pid_reset_sync``. ``rst_core_n`` is synchronized on both
-edges. The ``clk_core`` sequence first raises ``core_quiesce``, which turns
+synchronously by ``pid_reset_sync``. ``rst_core_n`` is synchronized on
+assertion and on release. The ``clk_core`` sequence first raises ``core_quiesce``, which turns
 off every SRAM chip select, and one cycle later asserts ``core_rst_n``, which
 is the asynchronous reset of the ``clk_core`` flops. Both are flop outputs, so
 the SRAM pins and the gate enables change only synchronously to the clock,

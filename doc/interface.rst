@@ -46,6 +46,11 @@ south  ``scan_out``               8     scan_clk   output 20 ns, shift mode
 The three functional clocks are asynchronous to each other. All outputs are
 driven from registers.
 
+In shift mode every other data port is timed against ``scan_clk`` with 20 ns
+each way. In functional mode each scan port is timed against the clock of its
+chain (chains 0 to 5 ``clk_core``, 6 ``clk_hit``, 7 ``clk_reg``) with half a
+period each way.
+
 Hit links
 ---------
 
@@ -201,3 +206,89 @@ Scan
 shift mode. In shift mode ``scan_clk`` clocks every flop and each chain shifts
 from ``scan_in[n]`` to ``scan_out[n]``. Functional behaviour after shift mode
 starts from a reset of all three domains, and the SRAMs must be loaded again.
+
+Register port handshake
+-----------------------
+
+``pid_regs`` has a ``clk_reg`` side and a ``clk_core`` side. At the edge at
+which the ``clk_reg`` side accepts ``reg_req``, it loads ``reg_write``,
+``reg_addr`` and ``reg_wdata`` into holding registers and raises an internal
+request level. The ``clk_core`` side sees the request through a two-flop
+synchronizer, copies the held fields into its own registers and performs the
+access. It answers with two levels through a second synchronizer. Busy is
+high from the copy until the request is seen low again, and done is high from
+the end of the access until that same point. The read data register in
+``clk_core`` changes only at the end of an access, so it is stable while done
+is high.
+
+When done is seen, the ``clk_reg`` side loads ``reg_rdata``, raises
+``reg_ack`` and drops the internal request. ``reg_ack`` falls at the first
+edge at which ``reg_req`` is seen low. A new request is accepted only when
+busy and done are both seen low, so the two sides never hold more than one
+access between them.
+
+In ``clk_core`` an access runs these steps:
+
+1. The held fields are copied. The clock request of the region that owns the
+   address is raised, and so is ``hold_admission`` for an access that needs
+   an idle pipeline.
+2. Two cycles pass, so that the region's clock runs before any strobe.
+3. An access that needs an idle pipeline waits for ``pipeline_idle``. A CUT
+   write waits until ``cut_busy`` of its link is low.
+4. A register write gives a one-cycle ``bus_write``, and a register read
+   samples the OR of the units' read data. An access to Wk, or a read of H,
+   holds ``ram_request`` until ``ram_done``. A write to H only waits for the
+   pipeline.
+5. A CUT write then waits until ``cut_busy`` is low again, that is until the
+   link has loaded the new settings.
+6. Done is raised and the clock request falls. ``hold_admission`` falls
+   only when the request is seen low, which is after ``reg_ack`` has risen,
+   so no track is admitted between the access and its acknowledge.
+
+The acknowledge time is counted in ``clk_reg`` edges after the edge that
+accepts the request. The figures below were measured with the testbench at
+13.333 ns and 50 ns, with no wait for the pipeline. Each synchronizer can add
+one edge when its input changes close to a sampling edge.
+
+=============================== ================
+access                          ``reg_ack`` at
+=============================== ================
+register read or write          edge 4
+Wk read or write, H read        edge 5
+CUT write, link idle            edge 6
+=============================== ================
+
+An access that waits for the pipeline adds that wait. The wait ends when every
+track admitted before ``hold_admission`` has left the dense stage, which can
+be the rest of one window, one more window from the seed register and one
+dense pass. At 24 columns this is about 200 ``clk_core`` cycles, so the worst
+case is about 60 ``clk_reg`` cycles. The longest acknowledge seen in the
+testbench runs was 55 ``clk_reg`` cycles, for a weight write during sustained
+traffic. A CUT write also waits while its link is in reset or still loading
+earlier settings.
+
+Handshake under reset
+~~~~~~~~~~~~~~~~~~~~~
+
+The holding registers and the read data register have no reset. A reset of
+one side therefore never changes data that the other side is sampling.
+
+With ``rst_reg_n`` alone, the ``clk_reg`` side drops the internal request and
+``reg_ack`` at once. A ``clk_core`` side that has already copied the fields
+completes the access, so a write takes effect, and then drops busy and done.
+The acknowledge is lost. The busy and done synchronizer has no reset, so after
+the release the ``clk_reg`` side still sees that an access is being finished,
+and a new request waits for it. A request is accepted only after ``reg_req``
+has been seen low at one edge since the reset was asserted, during the reset
+or after it. A request raised in the first cycle after the release is
+therefore served as usual, and a request held high through the reset is not
+taken again.
+
+With ``rst_core_n`` alone, ``core_quiesce`` rises one cycle before
+``core_rst_n`` falls, and the ``clk_core`` side neither accepts nor completes
+an access while ``core_quiesce`` is high. The reset then clears busy and done,
+and no acknowledge is given while it lasts. The ``clk_reg`` side keeps its
+request up, and after the release the access is performed again from the
+start, so a write that the reset cut off is written again. If an acknowledge
+was already on its way when the reset began, the ``clk_reg`` side either sees
+it, and the access counts as done, or misses it, and the access is repeated.

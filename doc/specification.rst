@@ -119,8 +119,10 @@ status bit  meaning
             in reading order were used
 3           stale: a hit of the window was overwritten in its ring before it
             was read, or the window reached back beyond the ring
-4           score clamp: at least one of the four scores was clamped
-5           hidden clamp: at least one layer-1 output was clamped at 127
+4           score clamp: at least one score lay outside -128 to 127 before
+            clamping
+5           hidden clamp: at least one layer-1 output lay above 127 before
+            clamping
 =========== ============================================================
 
 Hit ingest
@@ -211,6 +213,10 @@ window, in window order. If none is valid the link contributes no hit.
 Otherwise the link's range starts at the first entry's ``start`` and ends at
 the last entry's ``end``, and holds ``n_l = (end - start) mod 4096`` hits.
 
+If out-of-order hits leave the last entry's end before the first entry's
+start, the range wraps, 64 ring entries are read from the start and the
+truncated flag is set.
+
 Hits are read in this order: link 0's range from its start, then link 1's
 range from its start. At most 64 hits are read. If ``n_0 + n_1`` exceeds 64,
 link 0 gives ``min(n_0, 64)`` and link 1 the rest, and the truncated flag is
@@ -260,7 +266,9 @@ kept when ``R0 <= r2 < R32`` and ``T0 <= dt < T8``. Then:
 - ``tbin`` is the number of ``k`` in 1 to 7 with ``dt >= Tk`` (0 to 7);
 - the index is ``i = 8*rbin + tbin`` (0 to 255).
 
-With increasing bounds this gives 32 by 8 closed bins. A hit below the first
+Software loads bounds that do not decrease, and with increasing bounds this
+gives 32 by 8 closed bins. The counting rule defines the index in every
+case. A hit below the first
 bound or at or above the last is dropped. The empty slot of an empty window is
 never kept.
 
@@ -350,13 +358,16 @@ DENSE_COLUMNS  Q     C1    C2    D     dense words (256 to ...)
 32             8     5     5     45    256 to 300
 ============== ===== ===== ===== ===== ===========================
 
-Every value fits the 64-cycle track period. The bias input costs one slot per
-group, which does not lengthen the schedule except at 32 columns (45 cycles
-against 44 without it). The words above the dense words are free for
+Every value fits the 64-cycle track period. The bias input takes one slot of
+each layer-1 group and of layer 2. Layer 1 always has a free slot for it, and
+layer 2 has one except at 32 columns, where the bias adds a fifth layer-2
+cycle (45 cycles against 44 without it). The words above the dense words are free for
 software.
 
 Layer 2 of a track is issued after its own layer 1, so the last group's
-pipeline drain is hidden under layer 2. A track's layer-2 drain overlaps the
+pipeline drain is hidden under layer 2. At 32 columns layer-2 cycle 3 reads
+``h[28]`` to ``h[31]`` in the cycle after they are written, with no spare
+cycle. A track's layer-2 drain overlaps the
 next track's layer 1. The hidden register of a track is read by layer 2
 before the next track's first group completes.
 
@@ -450,7 +461,7 @@ signal               meaning
 ==================== =========================================================
 
 Each unit raises a clock request for a region as a combinational function of
-always-on registers or of registers of that region. ``pid_clocks`` registers
+``clk_core`` registers of any region or of the always-on branch. ``pid_clocks`` registers
 each region's OR of requests on ``core_clk`` into the enable register. A
 request that is high in the cycle before ``core_clk`` edge ``t`` opens the
 region's clock from edge ``t+1`` on, so a token must be raised at least two
@@ -473,7 +484,9 @@ signal               meaning
 ``ram_done``         one-cycle strobe from the owning unit, with ``ram_rdata``
 ``hold_admission``   an access that needs an idle pipeline is waiting
 ``pipeline_idle``    from ``pid_hit_store``: no admitted track is left in the
-                     reader, binner, gather or dense stage
+                     reader, binner, gather or dense stage, and ``seed_ready``
+                     is low, so no seed can be accepted in the cycle of the
+                     grant
 ``cut_busy[1:0]``    from each ``pid_ingest``: a CUT write is not yet loaded
 ==================== =========================================================
 
@@ -503,6 +516,65 @@ sums, the track number, the momentum and status bits 0 to 3 to ``pid_dense``
 with a one-cycle ``handover`` strobe. ``pid_dense`` reads the weight bank's
 port 1 through ``pid_gather`` (address out, captured data back), and gives
 ``pid_output`` the four layer-2 sums with track number and status bits 0 to 3
-and 5, with a one-cycle ``scores_valid`` strobe. It also pulses ``track_done``
-when a track's last layer-2 read has been issued and its sums are final.
+and 5, with a one-cycle ``scores_valid`` strobe. It pulses ``track_done``
+together with ``scores_valid``. Its ``scores_pending`` is high from a track's
+last layer-2 read until ``scores_valid`` and is the output region's early
+token. The hit store's ``end_issued`` (an end slot leaving the reader) is the
+dense region's early token, at least two cycles ahead of the hand-over.
 ``pid_output`` pulses ``result_taken`` at each result transfer.
+
+Hit FIFO resets
+---------------
+
+Each ``pid_ingest`` runs a level handshake between its two sides, carried
+through ``pid_sync`` in both directions. The ``clk_hit`` side sends a request
+flag, and the ``clk_core`` side sends a reset flag and an acknowledge flag.
+Each flag is a register bit, never a decoded state.
+
+``hit_rst_n`` sets the request at once, and the ``clk_hit`` side stops taking
+hits. The ``clk_core`` side sees the request, stops reading, clears its read
+pointer and CUT request toggle, and raises the acknowledge. The ``clk_hit``
+side then clears its write pointer, its CUT acknowledge toggle and, after its
+own reset only, the overflow counter, and drops the request. The ``clk_core``
+side drops the acknowledge and sends the CUT register again. The ``clk_hit``
+side takes hits once it has loaded the settings.
+
+``core_rst_n`` sets the reset flag, and the ``clk_core`` side is blocked while
+it is in reset. The ``clk_hit`` side sees the flag, stops taking hits, marks
+its CUT copy as not loaded and raises the request. The sequence then continues
+as above once ``core_rst_n`` has been released. With both resets asserted
+each side waits for the other, and the sequence runs after both releases, in
+either order.
+
+The write pointer, the overflow counter and the CUT acknowledge toggle have no
+asynchronous reset. The read pointer and the CUT request toggle are the
+exception to the rule that every ``clk_core`` register is cleared by
+``core_rst_n``. These registers are sampled by the other side, so each is held
+through its own reset and cleared by the handshake once the other side has
+blocked. Every flag that changes together with a pointer is acted on only
+after it has been seen in two successive cycles, so that every bit of the
+pointer has passed its synchronizer first.
+
+The time from a release to hits being accepted again is counted to the first
+``clk_hit`` edge at which a hit on the link is taken into the FIFO. It is
+given for the internal reset and for the reset pin, where the release
+synchronizer adds two ``clk_hit`` cycles or three ``clk_core`` cycles.
+
+============== ============== ===========
+release        worst case     from pin
+============== ============== ===========
+``hit_rst_n``  227 ns         267 ns
+``core_rst_n`` 287 ns         327 ns
+both           287 ns         327 ns
+============== ============== ===========
+
+After a ``hit_rst_n`` release the ``clk_hit`` side needs four cycles (80 ns)
+to see the acknowledge twice and drop the request. The ``clk_core`` side
+needs five cycles (66.7 ns) to see the drop twice and send the CUT settings,
+and the ``clk_hit`` side four cycles (80 ns) to load them. A ``core_rst_n``
+release adds three ``clk_core`` cycles (40 ns) before the acknowledge is
+raised, and the acknowledge takes five ``clk_hit`` cycles (100 ns) instead of
+four because the ``clk_hit`` side is already out of reset. The far side of a
+reset has blocked its own side within five cycles of its clock, well inside
+the 400 ns minimum reset length, and every figure above is within the 1 us
+that :doc:`interface` allows.
