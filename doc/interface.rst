@@ -143,8 +143,9 @@ Accesses fall in three classes.
 - Every other access (reads and writes of H and Wk, writes of WINDOW, SCALEn,
   RBOUNDk and TBOUNDk) needs an idle pipeline. While such an access waits,
   ``seed_ready`` is held low. It is performed once no admitted track is left
-  in the reader, binner, gather or dense stage, which takes at most 150
-  ``clk_core`` cycles. It therefore applies to every track admitted after its
+  in the reader, binner, gather or dense stage. With one track of 64 hits being
+  read and another waiting in the seed register, this takes up to about 210
+  ``clk_core`` cycles (2.8 us). It therefore applies to every track admitted after its
   acknowledge and to none admitted before it. Results already in the result
   FIFO are not affected.
 
@@ -263,7 +264,7 @@ track admitted before ``hold_admission`` has left the dense stage, which can
 be the rest of one window, one more window from the seed register and one
 dense pass. At 24 columns this is about 200 ``clk_core`` cycles, so the worst
 case is about 60 ``clk_reg`` cycles. The longest acknowledge seen in the
-testbench runs was 55 ``clk_reg`` cycles, for a weight write during sustained
+testbench runs was 54 ``clk_reg`` cycles, for a weight write during sustained
 traffic. A CUT write also waits while its link is in reset or still loading
 earlier settings.
 

@@ -482,7 +482,8 @@ signal               meaning
                      held until ``ram_done``
 ``ram_write``        write, else read
 ``ram_done``         one-cycle strobe from the owning unit, with ``ram_rdata``
-``hold_admission``   an access that needs an idle pipeline is waiting
+``hold_admission``   an access that needs an idle pipeline is waiting or in
+                     progress, held until its acknowledge has been given
 ``pipeline_idle``    from ``pid_hit_store``: no admitted track is left in the
                      reader, binner, gather or dense stage, and ``seed_ready``
                      is low, so no seed can be accepted in the cycle of the

@@ -1,0 +1,15 @@
+module pid_clock_mux (
+  input  logic clock0,
+  input  logic clock1,
+  input  logic select,
+  output logic clock_out
+);
+
+  sky130_fd_sc_hd__mux2_8 u_cell (
+    .A0 (clock0),
+    .A1 (clock1),
+    .S  (select),
+    .X  (clock_out)
+  );
+
+endmodule
