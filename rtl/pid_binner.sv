@@ -68,17 +68,36 @@ module pid_binner (
     end
   end
 
+  // bound read-back
+  // The read data is registered here, next to the bounds, because the path
+  // from the register port's address across the die and back does not fit
+  // one cycle. The register port samples it two cycles after the address.
+  logic        radius_read;
+  logic        time_read;
+  logic [5:0]  radius_index;
+  logic [3:0]  time_index;
+  logic [31:0] read_word;
+
+  assign radius_read  = bus_address >= RadiusBase && bus_address <= RadiusBase + 13'd32;
+  assign time_read    = bus_address >= TimeBase && bus_address <= TimeBase + 13'd8;
+  assign radius_index = 6'(bus_address - RadiusBase);
+  assign time_index   = bus_address[3:0];
+
   always_comb begin
-    bus_rdata = 32'd0;
-    for (int bound = 0; bound < 33; bound++) begin
-      if (bus_address == RadiusBase + 13'(bound)) begin
-        bus_rdata = {11'd0, radius_bound[bound]};
-      end
+    read_word = 32'd0;
+    if (radius_read) begin
+      read_word = {11'd0, radius_bound[radius_index]};
     end
-    for (int bound = 0; bound < 9; bound++) begin
-      if (bus_address == TimeBase + 13'(bound)) begin
-        bus_rdata = {20'd0, time_bound[bound]};
-      end
+    if (time_read) begin
+      read_word = {20'd0, time_bound[time_index]};
+    end
+  end
+
+  always_ff @(posedge ingest_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      bus_rdata <= 32'd0;
+    end else begin
+      bus_rdata <= read_word;
     end
   end
 

@@ -1,5 +1,5 @@
 module pid_dense #(
-    parameter int DENSE_COLUMNS = 24
+    parameter int DENSE_COLUMNS = 20
 ) (
     input  logic              core_clk,           // always-on clk_core branch
     input  logic              dense_clk,          // gated clock of the dense region
@@ -125,23 +125,29 @@ module pid_dense #(
     end
 
     // first requantization, Q channels per cycle as layer 1 consumes them
-    logic [15:0] sum_hold [32];
+    localparam int P = (32 + Q - 1) / Q;
+
+    logic [15:0] sum_hold [32 - Q];
     logic        requant_busy;
     logic [2:0]  requant_phase;
     logic        requant_valid;
     logic [2:0]  requant_group;
+    logic [15:0] requant_sum [Q];
     logic [14:0] requant_input [Q];
     logic [22:0] requant_product [Q];
     logic [22:0] requant_shifted [Q];
+    logic [22:0] clamp_mask0;
     logic [6:0]  activation [33];
 
+    // The first group is taken straight from the hand-over, so each group is
+    // written a cycle before layer 1 selects it.
     always_ff @(posedge dense_clk) begin
         if (handover) begin
-            for (int i = 0; i < 32; i++) begin
-                sum_hold[i] <= handover_sums[i];
+            for (int i = 0; i < 32 - Q; i++) begin
+                sum_hold[i] <= handover_sums[i + Q];
             end
         end else if (requant_busy) begin
-            for (int i = 0; i < 32 - Q; i++) begin
+            for (int i = 0; i < 32 - 2 * Q; i++) begin
                 sum_hold[i] <= sum_hold[i + Q];
             end
         end
@@ -156,29 +162,34 @@ module pid_dense #(
         end else begin
             if (handover) begin
                 requant_busy <= 1'b1;
-                requant_phase <= 3'd0;
+                requant_phase <= 3'd1;
             end else if (requant_busy) begin
-                requant_busy <= (requant_phase != 3'((32 + Q - 1) / Q - 1));
+                requant_busy <= (requant_phase != 3'(P - 1));
                 requant_phase <= requant_phase + 3'd1;
             end
-            requant_valid <= requant_busy;
-            requant_group <= requant_phase;
+            requant_valid <= handover | requant_busy;
+            requant_group <= handover ? 3'd0 : requant_phase;
         end
     end
 
+    // relu and multiply
     always_comb begin
         for (int i = 0; i < Q; i++) begin
-            requant_input[i] = sum_hold[i][15] ? 15'd0 : sum_hold[i][14:0];
+            requant_sum[i] = handover ? handover_sums[i] : sum_hold[i];
+            requant_input[i] = requant_sum[i][15] ? 15'd0 : requant_sum[i][14:0];
         end
     end
 
     always_ff @(posedge dense_clk) begin
-        if (requant_busy) begin
+        if (handover || requant_busy) begin
             for (int i = 0; i < Q; i++) begin
                 requant_product[i] <= requant_input[i] * scale0;
             end
         end
     end
+
+    // shift and clamp
+    assign clamp_mask0 = 23'h7FFFFF << (6'(shift0) + 6'd7);
 
     always_comb begin
         for (int i = 0; i < Q; i++) begin
@@ -193,7 +204,7 @@ module pid_dense #(
         if (requant_valid) begin
             for (int i = 0; i < Q; i++) begin
                 if (Q * requant_group + i < 32) begin
-                    activation[Q * requant_group + i] <= (requant_shifted[i][22:7] != 16'd0) ? 7'd127 : requant_shifted[i][6:0];
+                    activation[Q * requant_group + i] <= ((requant_product[i] & clamp_mask0) != 23'd0) ? 7'd127 : requant_shifted[i][6:0];
                 end
             end
         end
@@ -253,7 +264,6 @@ module pid_dense #(
     logic       issue_last;
     logic       capture_valid;
     logic       capture_layer2;
-    logic [2:0] capture_cycle;
     logic [2:0] capture_group;
     logic       capture_first;
     logic       capture_last;
@@ -275,7 +285,6 @@ module pid_dense #(
         issue_first <= read_first;
         issue_last <= read_last;
         capture_layer2 <= issue_layer2;
-        capture_cycle <= issue_cycle;
         capture_group <= issue_group;
         capture_first <= issue_first;
         capture_last <= issue_last;
@@ -285,6 +294,10 @@ module pid_dense #(
     logic [6:0] layer1_input [C1 * Q];
     logic [6:0] layer2_input [C2 * Q];
     logic [6:0] hidden [32];
+    logic [6:0] hidden_result [4];
+    logic       hidden_valid;
+    logic [2:0] hidden_group;
+    logic [Q-1:0][6:0] operand_select;
     logic [Q-1:0][6:0] operand;
 
     always_comb begin
@@ -308,19 +321,34 @@ module pid_dense #(
         end
     end
 
+    // Operands are selected while the macro reads and are registered with
+    // the captured word. Layer-2 cycle 3 is selected in the cycle that h[28]
+    // to h[31] are written, which matters only at 32 columns, so those
+    // lanes take the value being written.
     always_comb begin
         for (int m = 0; m < Q; m++) begin
-            operand[m] = 7'd0;
+            operand_select[m] = 7'd0;
             for (int c = 0; c < C1; c++) begin
-                if (!capture_layer2 && capture_cycle == 3'(c)) begin
-                    operand[m] = layer1_input[c * Q + m];
+                if (!issue_layer2 && issue_cycle == 3'(c)) begin
+                    operand_select[m] = layer1_input[c * Q + m];
                 end
             end
             for (int c = 0; c < C2; c++) begin
-                if (capture_layer2 && capture_cycle == 3'(c)) begin
-                    operand[m] = layer2_input[c * Q + m];
+                if (issue_layer2 && issue_cycle == 3'(c)) begin
+                    operand_select[m] = layer2_input[c * Q + m];
                 end
             end
+            if (3 * Q + m >= 28 && 3 * Q + m < 32) begin
+                if (issue_layer2 && issue_cycle == 3'd3 && hidden_valid && hidden_group == 3'd7) begin
+                    operand_select[m] = hidden_result[(3 * Q + m) % 4];
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge dense_clk) begin
+        if (issue_valid) begin
+            operand <= operand_select;
         end
     end
 
@@ -413,11 +441,10 @@ module pid_dense #(
     end
 
     // layer-1 requantization into the hidden register
-    logic        hidden_valid;
-    logic [2:0]  hidden_group;
     logic [19:0] hidden_input [4];
     logic [27:0] hidden_product [4];
     logic [27:0] hidden_shifted [4];
+    logic [27:0] clamp_mask1;
     logic [3:0]  hidden_over;
 
     always_ff @(posedge dense_clk or negedge core_rst_n) begin
@@ -451,17 +478,20 @@ module pid_dense #(
         end
     end
 
+    assign clamp_mask1 = 28'hFFFFFFF << (6'(shift1) + 6'd7);
+
     always_comb begin
         for (int l = 0; l < 4; l++) begin
             hidden_shifted[l] = hidden_product[l] >> shift1;
-            hidden_over[l] = (hidden_shifted[l][27:7] != 21'd0);
+            hidden_over[l] = ((hidden_product[l] & clamp_mask1) != 28'd0);
+            hidden_result[l] = hidden_over[l] ? 7'd127 : hidden_shifted[l][6:0];
         end
     end
 
     always_ff @(posedge dense_clk) begin
         if (hidden_valid) begin
             for (int l = 0; l < 4; l++) begin
-                hidden[4 * hidden_group + l] <= hidden_over[l] ? 7'd127 : hidden_shifted[l][6:0];
+                hidden[4 * hidden_group + l] <= hidden_result[l];
             end
         end
     end

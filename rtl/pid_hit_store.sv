@@ -1,5 +1,5 @@
 module pid_hit_store #(
-  parameter int DENSE_COLUMNS = 24
+  parameter int DENSE_COLUMNS = 20
 ) (
   input  logic        core_clk,
   input  logic        ingest_clk,

@@ -1,5 +1,5 @@
 module pid_regs #(
-  parameter int DENSE_COLUMNS = 24
+  parameter int DENSE_COLUMNS = 20
 ) (
   input  logic        reg_clk,
   input  logic        reg_rst_n,
@@ -230,7 +230,7 @@ module pid_regs #(
                         | bus_rdata_ingest0
                         | bus_rdata_ingest1
                         | bus_rdata_hit_store
-                        | bus_rdata_binner
+                        | (is_rbound | is_tbound ? bus_rdata_binner : 32'd0)
                         | bus_rdata_dense
                         | bus_rdata_output;
 

@@ -1,5 +1,5 @@
 module rich_pid #(
-  parameter int DENSE_COLUMNS = 24
+  parameter int DENSE_COLUMNS = 20
 ) (
   input  logic        clk_hit,
   input  logic        hit0_valid,

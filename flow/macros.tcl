@@ -1,0 +1,118 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+proc microns {value} {
+  global dbu
+  return [expr {double($value) / $dbu}]
+}
+
+# macros by name
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram} {
+    continue
+  }
+  set name [$inst getName]
+  if {[regexp {u_gather[./]u_weight(\d)[./]u_macro$} $name -> index]} {
+    set weight($index) $inst
+  } elseif {[regexp {u_hit_store[./]u_ram[./]u_macro$} $name]} {
+    set hit_store $inst
+  }
+}
+if {[array size weight] != 8 || ![info exists hit_store]} {
+  error "expected W0 to W7 and H, found [array names weight] and [info exists hit_store]"
+}
+
+# bank geometry
+set core [$block getCoreArea]
+set core_left [microns [$core xMin]]
+set core_bottom [microns [$core yMin]]
+set core_height [expr {[microns [$core yMax]] - $core_bottom}]
+set master [$hit_store getMaster]
+set macro_width [microns [$master getWidth]]
+set macro_height [microns [$master getHeight]]
+set side_channel [expr {($core_height - 4 * $macro_height - $centre_channel) / 4}]
+set column_x(0) [expr {$core_left + $west_strip}]
+set column_x(1) [expr {$column_x(0) + $macro_width + $column_gap}]
+set row_y(0) [expr {$core_bottom + $side_channel}]
+set row_y(1) [expr {$row_y(0) + $macro_height + $side_channel}]
+set row_y(2) [expr {$row_y(1) + $macro_height + $centre_channel}]
+set row_y(3) [expr {$row_y(2) + $macro_height + $side_channel}]
+
+# The origin goes onto the site and row grid, and the row is then chosen so
+# that the top edge lies closest to the routed offset above the 6.9 um pitch.
+proc place_macro {inst x y orientation} {
+  global dbu core_left core_bottom macro_height sram_top_pitch sram_top_offset
+  set site_width 0.46
+  set row_height 2.72
+  set x [expr {$core_left + round(($x - $core_left) / $site_width) * $site_width}]
+  set row [expr {round(($y - $core_bottom) / $row_height)}]
+  set best_error 1e9
+  for {set step -3} {$step <= 3} {incr step} {
+    set candidate [expr {$core_bottom + ($row + $step) * $row_height}]
+    set top [expr {$candidate + $macro_height - $sram_top_offset}]
+    set error [expr {abs($top - round($top / $sram_top_pitch) * $sram_top_pitch)}]
+    if {$error < $best_error - 1e-6} {
+      set best_error $error
+      set y $candidate
+    }
+  }
+  $inst setOrient $orientation
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  puts [format "figure macro %s %s at %.2f %.2f to %.2f %.2f, top edge error %.2f" [$inst getName] $orientation \
+    [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}] $best_error]
+}
+
+# weight bank, two columns of four rows
+foreach {index orientation} $bank_orientation {
+  place_macro $weight($index) $column_x([expr {$index % 2}]) $row_y([expr {$index / 2}]) $orientation
+}
+
+# hit store, centred in the west strip and level with W4
+place_macro $hit_store [expr {$core_left + ($west_strip - $macro_width) / 2}] $row_y(2) $hit_store_orientation
+
+# rows
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $minimum_row
+
+# dense array and output in the east strip
+# Without the fence the placer spreads the MAC array through the bank
+# channels, next to the port-1 capture registers, and its nets then cross
+# the middle rows of the bank.
+set strip_left [expr {$column_x(1) + $macro_width + $macro_halo}]
+set core_right [microns [$core xMax]]
+set core_top [microns [$core yMax]]
+set region [odb::dbRegion_create $block east_strip]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {round($strip_left * $dbu)}] [$core yMin] [$core xMax] [$core yMax]
+set group [odb::dbGroup_create $region east_strip]
+set fenced 0
+foreach inst [$block getInsts] {
+  if {[regexp {^u_(dense|output)[./]} [$inst getName]]} {
+    $group addInst $inst
+    incr fenced
+  }
+}
+
+# soft blockages over the column gap and beside H
+# These channels carry the gather trunk, the broadcast buses and the port
+# pins of H, and global routing overflowed at their mouths once the placer
+# had filled them with logic.
+proc soft_blockage {x0 y0 x1 y1} {
+  global dbu block
+  set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+  $blockage setSoft
+}
+set bank_bottom [microns [[$weight(0) getBBox] yMin]]
+set bank_top [microns [[$weight(6) getBBox] yMax]]
+soft_blockage [microns [[$weight(0) getBBox] xMax]] $bank_bottom [microns [[$weight(1) getBBox] xMin]] $bank_top
+set hit_store_box [$hit_store getBBox]
+soft_blockage $core_left [microns [$hit_store_box yMin]] [microns [$hit_store_box xMin]] [microns [$hit_store_box yMax]]
+soft_blockage [microns [$hit_store_box xMax]] [microns [$hit_store_box yMin]] $column_x(0) [microns [$hit_store_box yMax]]
+
+puts [format "figure side_channel_um %.1f" $side_channel]
+puts [format "figure centre_channel_um %.1f" $centre_channel]
+puts [format "figure east_strip_um %.1f" [expr {[microns [$core xMax]] - $column_x(1) - $macro_width}]]
+puts "figure fenced_cells $fenced"
+write_db $::env(OUTPUT)

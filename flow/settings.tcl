@@ -1,0 +1,50 @@
+# floorplan
+set utilization 0.46
+set aspect_ratio 1.2
+set die_margin 11.0
+
+# macros
+set macro_halo 10.0
+set west_strip 810.0
+set column_gap 80.0
+set centre_channel 200.0
+set minimum_channel 60.0
+set minimum_row 14.0
+set bank_orientation {0 MY 1 R0 2 R180 3 MX 4 MY 5 R0 6 R180 7 MX}
+set hit_store_orientation MY
+
+# SRAM top edges are kept 0.8 um above a multiple of 6.9 um, which routed
+# cleanly, where 2.5 and 3.6 um left overflow at the macro edge.
+set sram_top_pitch 6.9
+set sram_top_offset 0.8
+
+# pins and routing
+set horizontal_edge_layer met2
+set vertical_edge_layer met3
+set top_signal_layer met4
+set pin_sides {
+  left {clk_hit hit0_valid hit0_data hit1_valid hit1_data}
+  top {clk_core seed_valid seed_data seed_ready}
+  right {result_valid result_data result_ready}
+  bottom {clk_reg reg_req reg_write reg_addr reg_wdata reg_ack reg_rdata rst_core_n rst_hit_n rst_reg_n scan_clk scan_mode scan_en scan_in scan_out}
+}
+
+# clock root
+set root_distance 100.0
+
+# power grid
+set rail_width 0.48
+set strap_width 1.6
+set strap_pitch 27.2
+set top_strap_width 3.2
+set top_strap_pitch 54.4
+
+# taps
+set tap_distance 14.0
+
+# scan
+set scan_chains 8
+set core_chains 6
+
+# placement
+set place_density 0.55

@@ -1,0 +1,34 @@
+#!/usr/bin/env bash
+# usage: platform_copies.sh OUTPUT_DIR
+set -euo pipefail
+
+output=$1
+sram=sky130_sram_2kbyte_1rw1r_32x512_8
+kit=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros
+mkdir -p "$output"
+
+# The 0.04 ns limit on the address and mask pins is below what any driver
+# meets at the slow corner and stops repair_design (RSZ-0090). The SDC sets
+# the limit that the flow works to instead.
+sed -E '/max_transition[[:space:]]*:[[:space:]]*0\.04[[:space:]]*;/d' \
+  "$kit/lib/${sram}_TT_1p8V_25C.lib" > "$output/$sram.lib"
+if grep -q 'max_transition *: *0.04' "$output/$sram.lib"; then
+  echo "platform_copies: 0.04 ns limit still in $output/$sram.lib" >&2
+  exit 1
+fi
+
+# The LEF has no antenna values, so nets into the macro would pass
+# check_antennas and still break the rule in the GDS.
+awk '
+  /^ *PIN / { input = 0 }
+  /DIRECTION INPUT ;/ { input = 1 }
+  { print }
+  input && /DIRECTION INPUT ;/ { print "      ANTENNAGATEAREA 0.06 ;" }
+' "$kit/lef/$sram.lef" > "$output/$sram.lef"
+inputs=$(grep -c 'DIRECTION INPUT ;' "$output/$sram.lef")
+antennas=$(grep -c 'ANTENNAGATEAREA 0.06 ;' "$output/$sram.lef")
+if [ "$inputs" != "$antennas" ] || [ "$inputs" = 0 ]; then
+  echo "platform_copies: $antennas antenna values for $inputs inputs" >&2
+  exit 1
+fi
+echo "platform_copies: $sram views in $output ($inputs inputs)"
