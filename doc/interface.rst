@@ -159,8 +159,10 @@ a lost hit by up to 100 ns.
 Resets
 ------
 
-Each clock domain has its own active-low reset, asserted asynchronously and
-released synchronously inside the block. Every reset must be held low for at
+Each clock domain has its own active-low reset. ``rst_hit_n`` and
+``rst_reg_n`` are asserted asynchronously, ``rst_core_n`` is taken in on
+``clk_core`` as described below, and all three are released synchronously
+inside the block. Every reset must be held low for at
 least 400 ns, with every clock running. While a domain is in reset, no port
 of that domain accepts a transfer, and each crossing that it takes part in is
 blocked on its own side at once. The far side learns of the reset through a
@@ -171,7 +173,12 @@ samples cleared. No asynchronous reset reaches a register of another domain.
 ``rst_core_n``
    Clears every ``clk_core`` register: WINDOW, CUTn, SCALEn, the bounds, the
    counters SEEDS and RESULTS, both bucket tables and write counts, the tracks
-   in flight and the result FIFO. ``seed_ready`` and ``result_valid`` are low.
+   in flight and the result FIFO. Its assertion is synchronized to
+   ``clk_core`` (see :doc:`clocking`), so the logic enters reset on the fourth
+   ``clk_core`` edge after the pin falls, at the latest. ``seed_ready`` and
+   ``result_valid`` are low from then until after the release. A seed or
+   result transferred in the cycles between the pin and that edge is lost
+   with the rest of the state.
    SRAM accesses are stopped in the clock cycle before the rest of the logic
    is cleared, so no SRAM word changes except one that a register write in
    progress was writing, which then holds its old or its new value. Both hit
