@@ -6,8 +6,10 @@ working concrete cases through it. Each finding below shows a failing case,
 the fix taken into :doc:`specification`, :doc:`interface` or
 :doc:`clocking`, and the bench run or flow run that covers it. Bench runs are
 named by their plusargs (``+test=NAME``) in ``tb/rich_pid_tb.sv``. The
-column "status" gives the last result of that run and names the commit in
-``README.md``'s results table, or says that it has not run yet.
+column "status" gives the last result and the commit it was run at, or says
+that it has not run yet. The bench results are from
+``signoff run --only design,bench`` on the RTL of commit ``160671a``, with
+the bench of ``98e356f``.
 
 First review
 ------------
@@ -15,25 +17,25 @@ First review
 ==== =============================================== ======== =============================================== ============================ ===============
 id   failing case                                    severity fix                                             covered by                   status
 ==== =============================================== ======== =============================================== ============================ ===============
-R1   Buckets of 64 ticks, 64 window hits in four     serious  One ring and bucket table per link, each in its bench ``ring``, ``workload`` see README
+R1   Buckets of 64 ticks, 64 window hits in four     serious  One ring and bucket table per link, each in its bench ``ring``, ``workload`` passed, 98e356f
      buckets: reading an extra bucket at each end             own half of H; windows of whole buckets; reads
      costs 96 cycles per track (170 cycles of                 equal window hits
      latency), or loses 16 hits under a 64-read cap
-R2   A 64-hit track hands over at h, a 4-hit track   serious  The scheduler issues a track's first slot only  bench ``short``              see README
+R2   A 64-hit track hands over at h, a 4-hit track   serious  The scheduler issues a track's first slot only  bench ``short``              passed, 98e356f
      at h + 4 overwrites the activations that                 when its hand-over falls at least D cycles
      layer 1 reads until h + 46                               after the previous one
-R3   31 radius and 7 time thresholds leave open end  serious  33 radius and 9 time bounds, closed bins, hits  bench ``bounds``             see README
+R3   31 radius and 7 time thresholds leave open end  serious  33 radius and 9 time bounds, closed bins, hits  bench ``bounds``             passed, 98e356f
      bins: no hit is ever dropped                             outside dropped
-R4   An empty window sends nothing: the credit never serious  Every read slot carries a keep flag, the last   bench ``empty``              see README
+R4   An empty window sends nothing: the credit never serious  Every read slot carries a keep flag, the last   bench ``empty``              passed, 98e356f
      returns, or old sums are scored again                    slot the end marker, and an empty window sends
                                                               one empty slot; status flags it
-R5   An enable registered from the hand-over opens   serious  Each enable is raised from an upstream token    bench ``gates``,             see README
+R5   An enable registered from the hand-over opens   serious  Each enable is raised from an upstream token    bench ``gates``,             passed, 98e356f
      the dense region one cycle late; a register              two edges ahead; the ingest enable covers       ``workload``
      read of H while idle never gets a clock                  register accesses
-R6   A dense-weight write waiting only for a gather  serious  Weight, scale and table accesses wait for an    bench ``writes``             see README
+R6   A dense-weight write waiting only for a gather  serious  Weight, scale and table accesses wait for an    bench ``writes``             passed, 98e356f
      boundary lands while the previous track still            empty pipeline with admission held off, and
      reads the upper half                                     apply to tracks admitted after the acknowledge
-R7   A clk_reg reset clears the core side of a port  serious  A reset blocks its own side at once; the far    bench ``resets_alone``,      see README
+R7   A clk_reg reset clears the core side of a port  serious  A reset blocks its own side at once; the far    bench ``resets_alone``,      passed, 98e356f
      0 write inside the macro's setup window                  side clears in its own clock after any started  ``resets_cross``
                                                               SRAM access
 R8   Input clkbuf_8, mux2_4 and a root clkbuf_16     serious  Port buffer into one mux2_8 that drives the     gate arrival at every        not run yet
@@ -41,13 +43,19 @@ R8   Input clkbuf_8, mux2_4 and a root clkbuf_16     serious  Port buffer into o
 R9   The south of the west strip is 3.1 mm from the  serious  1.25 to 1.5 mm trunk stages on double-width     insertion and skew of every  not run yet
      pin (3.95 ns); a 2.4 to 3.0 ns band gives                met4, no sink beyond 3.0 mm, a band of 2.85 to  clk_core sink, first clock
      0.78 ns of skew with OCV                                 3.2 ns (0.35 ns, see :doc:`clocking`)           tree
-R10  H with pins on both vertical edges needs        minor    West strip about 810 um, east about 610 um,     first floorplan and          see README
+R10  H with pins on both vertical edges needs        minor    West strip about 810 um, east about 610 um,     first floorplan and          r1, see below
      803 um against a 740 um strip; 40 um halos fill          column gap 80 um, halos 10 um                   ``make check-floorplan``
      the 60 um column gap
-R11  20 columns need ceil(1184/20) = 60 cycles, not  minor    Four lanes of DENSE_COLUMNS/4 multipliers with  ``model/rich_pid_model.py   see README
+R11  20 columns need ceil(1184/20) = 60 cycles, not  minor    Four lanes of DENSE_COLUMNS/4 multipliers with  ``model/rich_pid_model.py   passed, 98e356f
      61; eight lanes fit only 24 and 32                       layer 2 behind layer 1: 63, 54, 45 and 45       --schedule``, bench
                                                               cycles at 20, 24, 28 and 32 columns             ``workload``
 ==== =============================================== ======== =============================================== ============================ ===============
+
+R10 was checked on the placed database of run ``r1`` by
+``scripts/check_floorplan.tcl``: the west strip is 810 um, the column gap is
+80 um in every row, each macro has 80 um or more of channel on its pin edges
+and no cell in its 10 um halo. R8 and R9 need the clock tree, which has not
+been built yet.
 
 The R9 fix was checked once more while the clocking was written down. With
 the derates counted on the unshared 2.2 to 2.55 ns of each path, a 0.4 ns
@@ -62,30 +70,31 @@ of them held for the plan and is fixed in the specification.
 ==== =============================================== ======== =============================================== ============================ ===============
 id   failing case                                    severity fix                                             covered by                   status
 ==== =============================================== ======== =============================================== ============================ ===============
-R12  After a quiet gap of a full 4,096-tick turn on  serious  An always-on age tick every 1,024 cycles; a     bench ``stale``              see README
+R12  After a quiet gap of a full 4,096-tick turn on  serious  An always-on age tick every 1,024 cycles; a     bench ``stale``              passed, 98e356f
      one link, a seed of the same time reads that             bucket entry is invalid 2,048 to 3,072 cycles
      link's old hits as current, since ring pointer           after its last hit
      and hit time advance only with hits
-R13  An asynchronous clk_core reset clears SRAM      serious  clk_core reset synchronized on both edges;      bench ``resets_alone``       see README
+R13  An asynchronous clk_core reset clears SRAM      serious  clk_core reset synchronized on both edges;      bench ``resets_alone``       passed, 98e356f
      address flops while chip select and write                ``core_quiesce`` stops SRAM accesses a cycle    (read-back); recovery and
      enable are still active: a second word is                before the rest clears; gate enables reset      removal timing of the
      written                                                  synchronously                                   reset flops
-R14  rst_hit_n clears the FIFO write pointer at      serious  The write pointer and toggles are held until    bench ``resets_cross``       see README
+R14  rst_hit_n clears the FIFO write pointer at      serious  The write pointer and toggles are held until    bench ``resets_cross``       passed, 98e356f
      once; the core side sees the pointer move                the core side confirms that it has blocked
      before it learns of the reset and reads an               the crossing
      old entry as a new hit
-R15  With 21 hits arriving on link 1 while link 0's  serious  The stale flag also compares each link's write  bench ``stale``              see README
+R15  With 21 hits arriving on link 1 while link 0's  serious  The stale flag also compares each link's write  bench ``stale``              passed, 98e356f
      32 window hits are read, ten of link 1's window          count with its range start after the link's
      hits are overwritten before they are read,               last read
      without a stale flag
-R16  After one domain's reset the clk_hit cut copy   serious  clk_core sends the CUT settings again after     bench ``stale``              see README
+R16  After one domain's reset the clk_hit cut copy   serious  clk_core sends the CUT settings again after     bench ``stale``              passed, 98e356f
      and the CUT register differ until software              either reset, and the link accepts hits only
      writes it again                                          once they are loaded
-R17  An empty window after a 40-hit track hands the  serious  An empty track hands over zero sums, so it is   bench ``empty``              see README
+R17  An empty window after a 40-hit track hands the  serious  An empty track hands over zero sums, so it is   bench ``empty``              passed, 98e356f
      40-hit sums to the dense stage                           scored from momentum and biases alone
 ==== =============================================== ======== =============================================== ============================ ===============
 
 RTL simulation clears all flops in one instant and has no synchronizer jitter,
 so the bench alone cannot show R13 and R14. Their structure is held by the
 crossings check of the sign-off (no asynchronous reset reaches a register of
-another domain) and their timing by the recovery and removal checks.
+another domain) and their timing by the recovery and removal checks. Neither
+has been run yet, since both need the final layout.

@@ -19,8 +19,10 @@ behaviour are in :doc:`interface`. Physical and clocking details are in
 Status
 ------
 
-RTL freeze has not been declared. ``DENSE_COLUMNS`` is set from the first
-synthesis (see the run records under ``runs/``).
+RTL freeze has not been declared. ``DENSE_COLUMNS`` is 20, the allowed
+value whose synthesized cell count lies nearest the planned 37,000 cells,
+although every value gives 98,000 to 111,000 logic cells with synthesis for
+speed (``runs/synthesis_count.rst``).
 
 Names
 -----
@@ -376,20 +378,21 @@ Latency and throughput
 
 The latency of a track is counted from the cycle in which its seed is
 accepted to the first cycle in which its result is on ``result_valid``. The
-planned budget at 64 window hits and 24 columns:
+budget at 64 window hits and 20 columns:
 
 =================================================== ======
 step                                                cycles
 =================================================== ======
 seed register, window lookup, first read and capture 5
 binner pipeline                                      5
-weight read, capture and accumulate                  3
 remaining 63 hits                                    63
-requantize into the activation register              2
-dense layers with drain                              60
+weight read, capture and accumulate to hand-over     3
+requantize, layers 1 and 2 with drain (D + 4)        67
 scores, argmax and result register                   2
-total (requirement: 150)                             140
+total (requirement: 150)                             145
 =================================================== ======
+
+At 24 columns the dense step takes 58 cycles and the total is 136.
 
 Back-to-back tracks of 64 window hits are accepted and scored one every 64
 cycles, with one hit per cycle into the accumulators. The gather of track

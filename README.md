@@ -1,0 +1,91 @@
+# rich_pid
+
+`rich_pid` is the ring-imaging Cherenkov particle-ID classifier of one detector
+quadrant of the trigger chip. It stores photon hits from two links in a
+time-bucketed ring buffer, bins the hits of each track seed's time window by
+squared radius and time residual, accumulates a 32-channel INT8 first layer
+over the ring, and scores the e, pi, K and p hypotheses with two INT8 dense
+layers. It is built in sky130hd (`sky130_fd_sc_hd`) at 75 MHz with nine
+`sky130_sram_2kbyte_1rw1r_32x512_8` macros.
+
+![placed layout](runs/placed.png)
+
+## Targets and results
+
+Figures come from the runs named in the last column, at the commits named
+there. Nothing has been routed yet, so no figure is a sign-off figure and the
+block is **not signed off**.
+
+| target | limit | measured | run, commit |
+|---|---|---|---|
+| clk_core 75 MHz, setup at ss_100C_1v60 | slack >= 0 after routing | -0.136 ns WNS, -0.570 ns TNS at placement, ideal clocks | r1, 160671a |
+| track interval, back-to-back 64-hit tracks | <= 64 cycles | 64 cycles | bench `workload`, 98e356f |
+| latency, seed to result at 64 hits | <= 150 cycles | 143 cycles | bench `workload`, 98e356f |
+| cells | about 37,000 | 98,399 logic cells (629,329 um2) at DENSE_COLUMNS = 20 | r1, 160671a |
+| utilization at the floorplan | 46%, 1.2:1 | 46.0%, 2,884 x 2,404 um core | r1, 160671a |
+| clk_core flops behind a regional gate | >= 90% | 95.5% (8,075 of 8,457, by netlist before the tree) | r1, 160671a |
+| clk_core insertion, skew | <= 3.5 ns, <= 0.6 ns | no clock tree yet | |
+| regional gates from the clk_core port | <= 0.8 ns | no clock tree yet | |
+| clk_hit insertion, skew | <= 3.0 ns, <= 0.5 ns | no clock tree yet | |
+| idle standard-cell power | <= 15% of full load | not measured | |
+| static IR drop | <= 3% per rail | not measured | |
+| sign-off in both modes | SIGNOFF PASS | not run (routing not done) | |
+| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 runs; coverage passed; 28 of 30 and 17 of 20 caught | `signoff run --only lock,design,bench,mutants,coverage`, 98e356f |
+
+## Status
+
+Closed:
+
+- specification, interface, clocking, integration notes and the design
+  review table with seventeen findings (`doc/`);
+- bit-exact reference model with 32 tests and 380 golden tracks per column
+  count (`model/`, `tests/cases/`);
+- full RTL at DENSE_COLUMNS = 20 and the twelve-run testbench, all passing,
+  with coverage and mutants above their bars;
+- constraints for the `func` and `shift` modes;
+- the flow through detailed placement (`make place`), with placed WNS within
+  the 0.67 ns allowed at this stage.
+
+Open:
+
+- the cell count is 2.7 times the planned 37,000 (`runs/synthesis_count.rst`);
+  `signoff/pending` lists it;
+- the clock trunk, clock tree, routing, GDS and the full sign-off have not run,
+  so nothing is signed off;
+- the project's own clock, power and scan-flush scripts need the routed
+  design;
+- RTL freeze has not been declared, so the outline still follows synthesis.
+
+## Repository
+
+| folder | contents |
+|---|---|
+| `doc/` | specification, interface, clocking, floorplan, constraints, integration notes, design review |
+| `rtl/` | SystemVerilog RTL, one module per file |
+| `model/` | bit-exact reference model and the generator of the golden cases |
+| `tb/` | self-checking top-level testbench and the four-state reset check |
+| `tests/cases/` | golden cases written by the model |
+| `constraints/` | SDC by mode (`func`, `shift`) |
+| `flow/` | ORFS synthesis settings and the project's OpenROAD stages |
+| `scripts/` | flow helpers and the project's own checks |
+| `signoff/` | sign-off configuration, locked limits, open items |
+| `runs/` | table of runs, run records, layout picture |
+
+## Tools
+
+The project needs the installed EDA tools (OpenROAD and OpenROAD-flow-scripts
+in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout),
+the sky130A PDK in `$PDK_ROOT`, Python 3, GNU make, and the `signoff` command,
+which is the project's sign-off. Only `SIGNOFF PASS` from `signoff` counts as
+signed off.
+
+## Test command
+
+    make test
+
+This runs the reference model's tests, `signoff run signoff/rich_pid.toml
+--only lock,design,bench,mutants`, the four-state reset check, the flow
+through global placement with the floorplan check, and `signoff run --early`
+on the placed database. CI runs it through `.ci/run`.
+
+`make` builds the placed database, the picture and the floorplan check.
