@@ -2,8 +2,10 @@ Runs
 ====
 
 Each row is one flow run. WNS and TNS are setup figures at ``ss_100C_1v60``
-with the ``func`` constraints, 5% derates and ideal clocks on placement
-parasitics. Hold is not timed before the clock tree. A record of each run
+with the ``func`` constraints and 5% derates on placement parasitics, with
+ideal clocks before the clock tree and propagated clocks after it. Hold is
+the worst hold slack at ``ff_n40C_1v95`` after the tree, and is not timed
+before it. A record of each run
 that decided something is linked in the last column.
 
 ======= ========= ================== ========= ========= ======== ============= ====== ================= ===============================
@@ -12,6 +14,8 @@ run     commit    stage reached      WNS (ns)  TNS (ns)  hold     overflow      
 dc20    before    detailed placement -3.940    -66.257   not run  not measured  no run 817,575           ``placement_r1.rst``
         b62ba78
 r1      160671a   detailed placement -0.136    -0.570    not run  not measured  no run 829,083           ``placement_r1.rst``
+cts1    160671a   global route,      -0.068    -0.068    +0.050   not converged no run not measured      ``cts1.rst``
+                  stopped
 ======= ========= ================== ========= ========= ======== ============= ====== ================= ===============================
 
 Synthesis runs for the choice of ``DENSE_COLUMNS`` are in ``synthesis_count.rst``.

@@ -1,0 +1,240 @@
+# usage: INPUT=db CORNER=ss_100C_1v60 openroad -exit -no_init scripts/clock_figures.tcl
+# Targets can be tightened for a trial through the environment, for example
+# BAND_HIGH=2.0. The exit status is 1 on any miss and 2 on an unreadable input.
+
+proc target {name value} {
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return $value
+}
+
+set corner [target CORNER ss_100C_1v60]
+set insertion_max [target INSERTION_MAX 3.5]
+set skew_max [target SKEW_MAX 0.6]
+set band_low [target BAND_LOW 2.85]
+set band_high [target BAND_HIGH 3.2]
+set gate_max [target GATE_MAX 0.8]
+set hit_insertion_max [target HIT_INSERTION_MAX 3.0]
+set hit_skew_max [target HIT_SKEW_MAX 0.5]
+
+set platform $::env(PLATFORM_DIR)
+set cell_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
+
+# inputs
+if {[catch {
+  read_lef $platform/lef/sky130_fd_sc_hd.tlef
+  read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
+  read_lef $::env(SRAM_LEF)
+  read_liberty $cell_lib
+  read_liberty $::env(SRAM_LIB)
+  read_db $::env(INPUT)
+  set ::clock_tree_built 1
+  read_sdc $::env(FUNC_SDC)
+  source $platform/setRC.tcl
+} message]} {
+  puts "FAIL input: $message"
+  exit 2
+}
+set block [ord::get_db_block]
+
+# Routed nets are extracted, anything earlier is estimated from placement.
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set parasitics extracted
+} else {
+  estimate_parasitics -placement
+  set parasitics placement
+}
+puts "figure corner $corner"
+puts "figure parasitics $parasitics"
+
+set failures 0
+
+proc check {name value relation limit} {
+  global failures
+  puts [format "figure %s %.3f" $name $value]
+  if {[expr "$value $relation $limit"]} {
+    puts [format "PASS %s %.3f %s %.3f" $name $value $relation $limit]
+  } else {
+    puts [format "FAIL %s %.3f not %s %.3f" $name $value $relation $limit]
+    incr failures
+  }
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Follows a clock net down through buffers and inverters to the flop and
+# macro clock pins, and stops at clock gates unless they are wanted.
+proc clock_sinks {net {through_gates 0}} {
+  set sinks {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      set name [$master getName]
+      if {[string match *sdlclkp* $name]} {
+        if {$through_gates && [[$iterm getMTerm] getName] eq "CLK"} {
+          lappend nets [[[$iterm getInst] findITerm GCLK] getNet]
+        }
+      } elseif {[$master isBlock] || [$master isSequential]} {
+        lappend sinks $iterm
+      } else {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+proc arrival {iterm kind} {
+  set value [get_property [get_pins [pin_name $iterm]] arrival_${kind}_rise]
+  if {$value eq "" || abs($value) > 1e6} {
+    return ""
+  }
+  return $value
+}
+
+# root cells
+set core_mux ""
+set hit_mux ""
+set reg_mux ""
+set gates {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {u_clocks[./]u_core_mux[./]u_cell$} $name]} {
+    set core_mux $inst
+  } elseif {[regexp {u_clocks[./]u_hit_mux[./]u_cell$} $name]} {
+    set hit_mux $inst
+  } elseif {[regexp {u_clocks[./]u_reg_mux[./]u_cell$} $name]} {
+    set reg_mux $inst
+  } elseif {[regexp {u_clocks[./]u_gate_(\w+)[./]u_cell$} $name -> region]} {
+    dict set gates $region $inst
+  }
+}
+if {$core_mux eq "" || $hit_mux eq "" || $reg_mux eq "" || [dict size $gates] != 4} {
+  puts "FAIL input: clock muxes or regional gates not found"
+  exit 2
+}
+
+# clk_core sinks by region
+set core_net [[$core_mux findITerm X] getNet]
+set regions [dict create always_on [clock_sinks $core_net]]
+dict for {region gate} $gates {
+  dict set regions $region [clock_sinks [[$gate findITerm GCLK] getNet]]
+}
+set core_sinks [concat {*}[dict values $regions]]
+
+# Every register that the clk_hit and clk_reg trees do not reach, and every
+# SRAM clock pin, belongs to clk_core. A pin that the walk from the core mux
+# does not reach has lost its clock.
+set reached [dict create]
+foreach iterm [concat $core_sinks [clock_sinks [[$hit_mux findITerm X] getNet] 1] \
+                 [clock_sinks [[$reg_mux findITerm X] getNet]]] {
+  dict set reached [get_full_name [get_pins [pin_name $iterm]]] 1
+}
+set expected {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && [$master getName] eq "sky130_sram_2kbyte_1rw1r_32x512_8"} {
+    lappend expected [get_full_name [get_pins [$inst getName]/clk0]] [get_full_name [get_pins [$inst getName]/clk1]]
+  }
+}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  lappend expected [get_full_name $pin]
+}
+set lost [llength [lmap name [lsort -unique $expected] {if {[dict exists $reached $name]} continue; set name}]]
+puts "figure clk_core_sinks [llength $core_sinks]"
+check clk_core_sinks_without_tree $lost <= 0
+
+# derated arrivals
+# Skew counts a late arrival against an early one, less the pessimism of
+# the common path, which ends at the core mux output.
+set late {}
+set early {}
+set missing 0
+foreach iterm $core_sinks {
+  set value [arrival $iterm max]
+  set low [arrival $iterm min]
+  if {$value eq "" || $low eq ""} {
+    incr missing
+    continue
+  }
+  lappend late $value
+  lappend early $low
+}
+check clk_core_sinks_without_arrival $missing <= 0
+if {[llength $late] == 0} {
+  puts "FAIL input: no clk_core arrival"
+  exit 2
+}
+set mux_output [$core_mux findITerm X]
+set common [expr {[arrival $mux_output max] - [arrival $mux_output min]}]
+set skew_derated [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$early] - $common}]
+check clk_core_insertion_late_ns [tcl::mathfunc::max {*}$late] <= $insertion_max
+check clk_core_skew_derated_ns $skew_derated <= $skew_max
+dict for {region gate} $gates {
+  check gate_${region}_arrival_late_ns [arrival [$gate findITerm CLK] max] <= $gate_max
+}
+
+set hit_net [[$hit_mux findITerm X] getNet]
+set hit_sinks [clock_sinks $hit_net 1]
+set hit_late [lsearch -all -inline -not -exact [lmap iterm $hit_sinks {arrival $iterm max}] {}]
+set hit_early [lsearch -all -inline -not -exact [lmap iterm $hit_sinks {arrival $iterm min}] {}]
+set hit_output [$hit_mux findITerm X]
+set hit_common [expr {[arrival $hit_output max] - [arrival $hit_output min]}]
+puts "figure clk_hit_sinks [llength $hit_sinks]"
+check clk_hit_skew_derated_ns [expr {[tcl::mathfunc::max {*}$hit_late] - [tcl::mathfunc::min {*}$hit_early] - $hit_common}] <= $hit_skew_max
+
+# nominal arrivals
+unset_timing_derate
+set nominal [lsearch -all -inline -not -exact [lmap iterm $core_sinks {arrival $iterm max}] {}]
+set low [tcl::mathfunc::min {*}$nominal]
+set high [tcl::mathfunc::max {*}$nominal]
+puts [format "figure clk_core_insertion_min_ns %.3f" $low]
+check clk_core_insertion_max_ns $high <= $insertion_max
+check clk_core_skew_ns [expr {$high - $low}] <= $skew_max
+if {$corner eq "ss_100C_1v60"} {
+  check clk_core_band_low_ns $low >= $band_low
+  check clk_core_band_high_ns $high <= $band_high
+}
+dict for {region sinks} $regions {
+  set values [lsearch -all -inline -not -exact [lmap iterm $sinks {arrival $iterm max}] {}]
+  puts [format "figure region_%s_sinks %d" $region [llength $values]]
+  puts [format "figure region_%s_latency_min_ns %.3f" $region [tcl::mathfunc::min {*}$values]]
+  puts [format "figure region_%s_latency_max_ns %.3f" $region [tcl::mathfunc::max {*}$values]]
+}
+dict for {region gate} $gates {
+  puts [format "figure gate_%s_arrival_ns %.3f" $region [arrival [$gate findITerm CLK] max]]
+}
+
+set hit_nominal [lsearch -all -inline -not -exact [lmap iterm $hit_sinks {arrival $iterm max}] {}]
+set hit_low [tcl::mathfunc::min {*}$hit_nominal]
+set hit_high [tcl::mathfunc::max {*}$hit_nominal]
+puts [format "figure clk_hit_insertion_min_ns %.3f" $hit_low]
+check clk_hit_insertion_max_ns $hit_high <= $hit_insertion_max
+check clk_hit_skew_ns [expr {$hit_high - $hit_low}] <= $hit_skew_max
+
+if {$failures > 0} {
+  puts "clock figures at $corner: $failures targets missed"
+  exit 1
+}
+puts "clock figures at $corner: every target met"
