@@ -1,4 +1,5 @@
-DENSE_COLUMNS ?= 20
+DESIGN_COLUMNS := 20
+DENSE_COLUMNS ?= $(DESIGN_COLUMNS)
 NUM_CORES ?= 8
 export NUM_CORES
 
@@ -19,13 +20,12 @@ RUN ?= dc$(DENSE_COLUMNS)
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 endif
 
-FUNC_SDC := $(firstword $(wildcard constraints/rich_pid.func.sdc) build/flow/standin/rich_pid.func.sdc)
+FUNC_SDC := constraints/rich_pid.func.sdc
 PLATFORM_COPY := build/platform
 SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
 PLATFORM_FILES := $(PLATFORM_COPY)/$(SRAM).lib $(PLATFORM_COPY)/$(SRAM).lef
 KIT_SRAM := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SLOW_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
-FAST_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 
 RUN_DIR := build/flow/$(RUN)
 STAMPS := $(RUN_DIR)/stamps
@@ -34,35 +34,22 @@ ORFS_RESULTS := $(ORFS_WORK)/results/sky130hd/rich_pid/$(RUN)
 ORFS_REPORTS := $(ORFS_WORK)/reports/sky130hd/rich_pid/$(RUN)
 TIME := /usr/bin/time -f 'elapsed %e s, peak memory %M kB'
 
-export FUNC_SDC SLOW_LIB FAST_LIB
+export FUNC_SDC SLOW_LIB
 export SRAM_LEF := $(CURDIR)/$(PLATFORM_COPY)/$(SRAM).lef
 export SRAM_LIB := $(CURDIR)/$(PLATFORM_COPY)/$(SRAM).lib
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 
-.PHONY: all synth floorplan place picture check-floorplan ci-flow timing clean clean-run lint FORCE
-.PHONY: cts route final views signoff
+.PHONY: all synth floorplan place picture check-floorplan ci-flow timing clean clean-run test FORCE
+.PHONY: views signoff
 
-all: place check-floorplan picture
+all: synth place check-floorplan picture
 
 # kit copies
-$(STAMPS)/platform.stamp: FORCE
+$(PLATFORM_COPY)/copies.stamp: FORCE
 	@scripts/stamp.sh $@ scripts/platform_copies.sh $(KIT_SRAM)/lib/$(SRAM)_TT_1p8V_25C.lib $(KIT_SRAM)/lef/$(SRAM).lef
 
-$(PLATFORM_FILES) &: $(STAMPS)/platform.stamp
+$(PLATFORM_FILES) &: $(PLATFORM_COPY)/copies.stamp
 	scripts/platform_copies.sh $(PLATFORM_COPY)
-
-# clock-only stand-in until the constraints land
-build/flow/standin/rich_pid.func.sdc:
-	mkdir -p $(dir $@)
-	printf '%s\n' \
-	  'create_clock -name clk_core -period 13.333 [get_ports clk_core]' \
-	  'create_clock -name clk_hit -period 20.0 [get_ports clk_hit]' \
-	  'create_clock -name clk_reg -period 50.0 [get_ports clk_reg]' \
-	  'set_clock_groups -asynchronous -group clk_core -group clk_hit -group clk_reg' \
-	  'set_clock_uncertainty -setup 0.4 [get_clocks clk_core]' \
-	  'set_clock_uncertainty -setup 0.6 [get_clocks clk_hit]' \
-	  'set_clock_uncertainty -setup 1.5 [get_clocks clk_reg]' \
-	  'set_clock_uncertainty -hold 0.05 [all_clocks]' > $@
 
 # synthesis
 SYNTH_CORES := $(if $(filter 1,$(SWEEP)),4,$(NUM_CORES))
@@ -85,6 +72,15 @@ $(RUN_DIR)/1_synth.v: $(STAMPS)/synth.stamp
 	@grep '^figure' $(RUN_DIR)/cell_count.txt
 
 synth: $(RUN_DIR)/1_synth.v
+
+# the design's own width is the netlist that sign-off reads
+ifeq ($(RUN),dc$(DESIGN_COLUMNS))
+build/flow/synth/rich_pid.v: $(RUN_DIR)/1_synth.v
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+synth: build/flow/synth/rich_pid.v
+endif
 
 # openroad stages, each reading the database of the one before
 STAGES := 2_1_floorplan 2_2_macros 2_3_pins 2_4_pdn 2_5_taps 2_6_clock_root 2_7_scan \
@@ -152,13 +148,19 @@ runs/placed.png: $(RUN_DIR)/3_4_detail_place.odb scripts/picture.tcl scripts/pic
 	SHAPES=$(RUN_DIR)/placed.shapes OUTPUT=$(RUN_DIR)/placed.png $(KLAYOUT) -zz -r scripts/picture.py >> $(RUN_DIR)/logs/picture.log 2>&1
 	cp $(RUN_DIR)/placed.png $@
 
-ci-flow: $(RUN_DIR)/3_1_global_place.odb
-	FLOORPLAN_DB=$(RUN_DIR)/2_1_floorplan.odb PLACED_DB=$(RUN_DIR)/3_1_global_place.odb SETTINGS=flow/settings.tcl \
+ci-flow: synth $(RUN_DIR)/3_2_scan_chains.odb
+	FLOORPLAN_DB=$(RUN_DIR)/2_1_floorplan.odb PLACED_DB=$(RUN_DIR)/3_2_scan_chains.odb SETTINGS=flow/settings.tcl \
 	  $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
 
-# later stages
-cts route final views signoff:
+# clock tree, routing and the final layout
+include flow/route.mk
+
+views signoff:
 	@echo "$@: not part of the flow yet" >&2; exit 1
+
+# the test command of the README and of CI
+test:
+	CORES=$(NUM_CORES) RUN=ci scripts/test.sh
 
 clean-run:
 	rm -rf $(RUN_DIR) $(ORFS_WORK)/*/sky130hd/rich_pid/$(RUN)

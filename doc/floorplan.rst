@@ -2,10 +2,11 @@ rich_pid floorplan
 ==================
 
 ``rich_pid`` is placed flat in one rectangle, 1.2 times as wide as it is
-tall. Nine ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros take 80% of the
-placed area. The eight weight SRAMs form a bank of two columns by four rows in
-the middle of the core, the hit store SRAM sits in the west strip, and the
-standard cells fill the channels around them and the east strip. The scripts
+tall. Nine ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros take 80% of the cell
+and macro area at the floorplan. The eight weight SRAMs form a bank of two
+columns by four rows in the middle of the core, the hit store SRAM sits in
+the west strip, and the standard cells fill the channels around them and the
+east strip. The scripts
 are ``flow/floorplan.tcl``, ``flow/macros.tcl``, ``flow/pins.tcl``,
 ``flow/pdn.tcl``, ``flow/taps.tcl``, ``flow/clock_root.tcl`` and
 ``flow/scan.tcl``, with their settings in ``flow/settings.tcl``. The figures
@@ -72,19 +73,19 @@ core edges:
   above a multiple of 6.9 um. Such top edges left no global-routing overflow
   at the macro edge, where offsets of 2.5 and 3.6 um did.
 
-===== ===== ============================== =================== ============================
-macro orient instance                      lower left (um)     port 0 faces
-===== ===== ============================== =================== ============================
-W0    MY    ``u_gather/u_weight0/u_macro`` (821.10, 136.00)    south edge channel
-W1    R0    ``u_gather/u_weight1/u_macro`` (1584.24, 136.00)   south edge channel
-W2    R180  ``u_gather/u_weight2/u_macro`` (821.10, 688.16)    centre channel
-W3    MX    ``u_gather/u_weight3/u_macro`` (1584.24, 688.16)   centre channel
-W4    MY    ``u_gather/u_weight4/u_macro`` (821.10, 1316.48)   centre channel
-W5    R0    ``u_gather/u_weight5/u_macro`` (1584.24, 1316.48)  centre channel
-W6    R180  ``u_gather/u_weight6/u_macro`` (821.10, 1868.64)   north edge channel
-W7    MX    ``u_gather/u_weight7/u_macro`` (1584.24, 1868.64)  north edge channel
-H     MY    ``u_hit_store/u_ram/u_macro``  (74.52, 1316.48)    ingest, below H
-===== ===== ============================== =================== ============================
+===== =========== ============================== ================== ==================
+macro orientation instance                       lower left (um)    port 0 faces
+===== =========== ============================== ================== ==================
+W0    MY          ``u_gather/u_weight0/u_macro`` (821.10, 136.00)   south edge channel
+W1    R0          ``u_gather/u_weight1/u_macro`` (1584.24, 136.00)  south edge channel
+W2    R180        ``u_gather/u_weight2/u_macro`` (821.10, 688.16)   centre channel
+W3    MX          ``u_gather/u_weight3/u_macro`` (1584.24, 688.16)  centre channel
+W4    MY          ``u_gather/u_weight4/u_macro`` (821.10, 1316.48)  centre channel
+W5    R0          ``u_gather/u_weight5/u_macro`` (1584.24, 1316.48) centre channel
+W6    R180        ``u_gather/u_weight6/u_macro`` (821.10, 1868.64)  north edge channel
+W7    MX          ``u_gather/u_weight7/u_macro`` (1584.24, 1868.64) north edge channel
+H     MY          ``u_hit_store/u_ram/u_macro``  (74.52, 1316.48)   ingest, below H
+===== =========== ============================== ================== ==================
 
 The orientations follow from the pin edges:
 
@@ -214,7 +215,7 @@ Rows and taps
 -------------
 
 ``sky130_fd_sc_hd__tapvpwrvgnd_1`` taps are placed by ``tapcell`` with a
-distance of 14 um, inside the kit's 15 um rule (55,705 taps). Rows inside a
+distance of 14 um, inside the kit's 15 um rule (54,147 taps). Rows inside a
 macro halo are removed first, and no row shorter than 14 um remains.
 
 Scan
@@ -241,7 +242,61 @@ Global placement runs at a target density of 0.55 without timing-driven
 weighting. The chains are then stitched, ports get ``buf_4`` buffers,
 ``repair_design`` fixes slew, capacitance and fanout with the mode pins freed
 from case analysis, and ``repair_timing`` repairs setup at the slow corner.
-The detailed placer then legalizes the result.
+The detailed placer then legalizes the result. Probe and ``lpflow`` cells are
+excluded from every repair, since the probe cells carry metal on every layer
+and stop global routing (GRT-0029).
+
+Timing is judged at ``ss_100C_1v60`` with the ``func`` constraints, 5%
+derates (10% on the SRAM), the clock uncertainty of the constraints, scan
+flops and clock gates in, ideal clocks and placement parasitics. Congestion
+is taken from a global route on met1 to met4 with three rip-up iterations,
+which reports the overflow that remains and where it lies.
+
+The four placements of ``dc20`` show how the guides above came about:
+
+=== =================================================== ========= ========= ========== ===========
+run change                                              WNS (ns)  TNS (ns)  overflow   far sink
+=== =================================================== ========= ========= ========== ===========
+1   timing-driven global placement, no guides           -3.940    -66.257   36,753     2,953 um
+2   east strip fence, plain global placement,           -0.113    -0.952    not routed 3,012 um
+    ``repair_timing``
+3   fence removed before repair, no probe cells         -0.033    -0.033    22,147     3,147 um
+4   south corners emptied, south pins moved inward      -0.069    -0.088    32,789     2,875 um
+=== =================================================== ========= ========= ========== ===========
+
+Run 1 placed the first RTL, whose worst path was the binner's bound
+read-back through a chain of more than 20 gates, which the RTL has since
+registered. Runs 2 to
+4 placed the present RTL. "Far sink" is the ``clk_core`` flop or SRAM
+farthest from the ``clk_core`` pin (Manhattan, limit 3.0 mm). In run 1 the
+timing-driven global placement took 34 minutes, most of it in its own repair
+passes. Without it global placement takes about one minute, and the repair
+stage 14 to 16 minutes.
+
+Run 4 is the current database. Its worst paths are the seed counter behind
+``seed_valid`` (-0.069 ns, a 16-bit increment after the 6.0 ns input delay)
+and, with positive slack, a dense hidden-layer multiply and the result FIFO
+behind ``result_ready``. The picture ``runs/placed.png`` shows it, coloured
+by unit: ingest dark blue, hit store light blue, binner green, gather red,
+dense orange, output purple and register port brown.
+
+Congestion
+----------
+
+Layer usage is low (26% over met1 to met4 in run 4), and the overflow is
+local. In run 1 most of it lay over the middle rows of the bank, where nets
+of the MAC array, spread through the channels, crossed W2, W4 and H. With the
+fence, 73% of the remaining overflow in run 4 lies over W3 and W5 and in the
+centre channel between them, on gather nets that leave the accumulators for
+the MAC array in the east strip. Only 5% lies in the gcells at the macro
+edges, where the pins are.
+
+The congestion map thus confirms the orientations: every pin edge faces a
+channel, and the mouths of the channels do not overflow. It does not yet
+confirm the channel widths. The centre channel and its exit into the east
+strip are short of horizontal tracks for the 512-bit hand-over from the
+accumulators, and routing will need more rip-up iterations there, or a wider
+centre channel.
 
 Checks
 ------

@@ -57,7 +57,8 @@ Hit links
 A hit is taken on each rising edge of ``clk_hit`` at which ``hitN_valid`` is
 high. There is no back-pressure. Hits are lost while the link's side is in
 reset or waiting for its cut settings, when they fail the cut, and when the
-link's FIFO is full (these count in OVERFLOWn).
+link's FIFO is full. Only hits that pass the cut and are lost to a full FIFO
+count in OVERFLOWn.
 
 Seeds
 -----
@@ -74,6 +75,7 @@ Results
 A result transfer happens on a rising edge of ``clk_core`` at which
 ``result_valid`` and ``result_ready`` are both high. Once raised,
 ``result_valid`` and ``result_data`` stay unchanged until the transfer.
+``result_data`` is undefined while ``result_valid`` is low.
 Results leave in the order in which their seeds were accepted. The result
 FIFO holds four results, and admission never accepts a fifth track, so results
 are never dropped while ``result_ready`` is low.
@@ -90,8 +92,8 @@ The port is a four-phase handshake on ``clk_reg``:
 3. The requester drops ``reg_req``.
 4. The block drops ``reg_ack``. The next request may then start.
 
-``reg_ack`` rises no earlier than the second ``clk_reg`` edge after
-``reg_req`` is seen high, and falls within eight ``clk_reg`` cycles after
+``reg_ack`` rises at the earliest on the second ``clk_reg`` edge after the
+edge at which ``reg_req`` is first seen high, and falls within eight ``clk_reg`` cycles after
 ``reg_req`` is seen low. The inputs are sampled on the first edge at which
 ``reg_req`` is seen high with the port idle. A request stays pending while
 the logic behind it is in reset, and is served once that reset ends. Only one
@@ -212,7 +214,8 @@ Scan
 
 ``scan_mode`` and ``scan_en`` are static: both 0 in functional mode, both 1 in
 shift mode. In shift mode ``scan_clk`` clocks every flop and each chain shifts
-from ``scan_in[n]`` to ``scan_out[n]``. Functional behaviour after shift mode
+from ``scan_in[n]`` to ``scan_out[n]``. Before scan insertion, shift mode runs
+the functional logic on ``scan_clk``. Functional behaviour after shift mode
 starts from a reset of all three domains, and the SRAMs must be loaded again.
 
 Register port handshake

@@ -22,7 +22,7 @@ Status
 RTL freeze has not been declared. ``DENSE_COLUMNS`` is 20, the allowed
 value whose synthesized cell count lies nearest the planned 37,000 cells,
 although every value gives 98,000 to 111,000 logic cells with synthesis for
-speed (``runs/synthesis_count.rst``).
+speed (``runs/synthesis.rst``).
 
 Names
 -----

@@ -79,12 +79,16 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $min
 # Without the fence the placer spreads the MAC array through the bank
 # channels, next to the port-1 capture registers, and its nets then cross
 # the middle rows of the bank.
+# Its lower edge keeps the far corner of the strip within reach of the
+# clk_core pin at the centre of the north edge.
 set strip_left [expr {$column_x(1) + $macro_width + $macro_halo}]
 set core_right [microns [$core xMax]]
-set core_top [microns [$core yMax]]
+set die [$block getDieArea]
+set pin_x [expr {[microns [$die xMax]] / 2}]
+set strip_bottom [expr {[microns [$die yMax]] - ($sink_reach - ($core_right - $pin_x))}]
 set region [odb::dbRegion_create $block east_strip]
 $region setRegionType INCLUSIVE
-odb::dbBox_create $region [expr {round($strip_left * $dbu)}] [$core yMin] [$core xMax] [$core yMax]
+odb::dbBox_create $region [expr {round($strip_left * $dbu)}] [expr {round($strip_bottom * $dbu)}] [$core xMax] [$core yMax]
 set group [odb::dbGroup_create $region east_strip]
 set fenced 0
 foreach inst [$block getInsts] {
@@ -93,6 +97,36 @@ foreach inst [$block getInsts] {
     incr fenced
   }
 }
+
+# south corners beyond reach of the clk_core pin
+# Rows are trimmed there rather than blocked, since the global placer takes
+# hard blockages off the free area of the east strip fence as well. The
+# placer had put hit store tables in the west corner, 3.1 mm from the pin.
+set pin_y [microns [$die yMax]]
+set trimmed 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set reach_left [expr {$pin_x - $sink_reach + ($pin_y - [microns [$box yMin]])}]
+  set reach_right [expr {$pin_x + $sink_reach - ($pin_y - [microns [$box yMin]])}]
+  set left [expr {max([$box xMin], round($reach_left * $dbu))}]
+  set right [expr {min([$box xMax], round($reach_right * $dbu))}]
+  if {$left == [$box xMin] && $right == [$box xMax]} {
+    continue
+  }
+  set left [expr {[$box xMin] + (($left - [$box xMin] + $site_width - 1) / $site_width) * $site_width}]
+  set sites [expr {($right - $left) / $site_width}]
+  set name [$row getName]
+  set orientation [$row getOrient]
+  set y [$box yMin]
+  odb::dbRow_destroy $row
+  incr trimmed
+  if {$sites * $site_width >= $minimum_row * $dbu} {
+    odb::dbRow_create $block $name $site $left $y $orientation HORIZONTAL $sites $site_width
+  }
+}
+puts "figure trimmed_rows $trimmed"
 
 # soft blockages over the column gap and beside H
 # These channels carry the gather trunk, the broadcast buses and the port
@@ -114,5 +148,6 @@ soft_blockage [microns [$hit_store_box xMax]] [microns [$hit_store_box yMin]] $c
 puts [format "figure side_channel_um %.1f" $side_channel]
 puts [format "figure centre_channel_um %.1f" $centre_channel]
 puts [format "figure east_strip_um %.1f" [expr {[microns [$core xMax]] - $column_x(1) - $macro_width}]]
+puts [format "figure east_fence_um %.1f %.1f %.1f %.1f" $strip_left $strip_bottom $core_right [microns [$core yMax]]]
 puts "figure fenced_cells $fenced"
 write_db $::env(OUTPUT)

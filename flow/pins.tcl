@@ -49,10 +49,11 @@ set_io_pin_constraint -region top:[expr {0.05 * $die_width}]-[expr {0.42 * $die_
 set_io_pin_constraint -region right:[expr {0.55 * $die_height}]-[expr {0.90 * $die_height}] \
   -pin_names [ports_named {result_valid result_data result_ready}]
 
-# south, register port in the west corner, resets and test in the middle
-set_io_pin_constraint -region bottom:[expr {0.05 * $die_width}]-[expr {0.35 * $die_width}] \
+# south, register port west of the middle, resets and test east of it
+# Both groups stay between the corners that the macro stage leaves empty.
+set_io_pin_constraint -region bottom:[expr {0.30 * $die_width}]-[expr {0.47 * $die_width}] \
   -pin_names [ports_named {clk_reg reg_req reg_write reg_addr reg_wdata reg_ack reg_rdata}]
-set_io_pin_constraint -region bottom:[expr {0.40 * $die_width}]-[expr {0.60 * $die_width}] \
+set_io_pin_constraint -region bottom:[expr {0.53 * $die_width}]-[expr {0.66 * $die_width}] \
   -pin_names [ports_named {rst_core_n rst_hit_n rst_reg_n scan_clk scan_mode scan_en scan_in scan_out}]
 
 place_pins -hor_layers $vertical_edge_layer -ver_layers $horizontal_edge_layer -min_distance 4 -min_distance_in_tracks
@@ -61,13 +62,11 @@ place_pins -hor_layers $vertical_edge_layer -ver_layers $horizontal_edge_layer -
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
     set box [$bpin getBBox]
-    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-    set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-    if {$x < 1} {
+    if {[$box xMin] <= [$die xMin]} {
       set edge left
-    } elseif {$x > $die_width - 1} {
+    } elseif {[$box xMax] >= [$die xMax]} {
       set edge right
-    } elseif {$y < 1} {
+    } elseif {[$box yMin] <= [$die yMin]} {
       set edge bottom
     } else {
       set edge top

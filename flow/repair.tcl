@@ -1,5 +1,15 @@
 source [file join [file dirname [info script]] setup.tcl]
 
+# The east strip fence has served global placement. The detailed placer
+# treats it as exclusive, which would strand the buffers that repair adds
+# there, and it crashes on a fenced tie cell that repair_tie_fanout removes.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # The mode pins are constants in the func constraints, and repair_design
 # leaves constant nets alone. They are freed here so that their trees get
 # buffered like any other net.

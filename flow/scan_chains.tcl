@@ -52,7 +52,11 @@ proc output_net {inst pin} {
 }
 
 # scan flops by domain
-set domain_chains {clk_core {0 1 2 3 4 5} clk_hit {6} clk_reg {7}}
+set core_list {}
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  lappend core_list $chain
+}
+set domain_chains [list clk_core $core_list clk_hit $core_chains clk_reg [expr {$core_chains + 1}]]
 foreach inst [$block getInsts] {
   if {[$inst findITerm SCD] eq "NULL"} {
     continue

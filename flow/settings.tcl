@@ -30,7 +30,10 @@ set pin_sides {
 }
 
 # clock root
+# No clk_core sink may lie more than 3.0 mm from the clk_core pin. Fences
+# stop 100 um short of that, since legalizing moves cells a little.
 set root_distance 100.0
+set sink_reach 2900.0
 
 # power grid
 set rail_width 0.48

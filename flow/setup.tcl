@@ -19,6 +19,10 @@ if {[file extension $::env(INPUT)] eq ".v"} {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Probe cells carry metal on every layer and the lpflow cells serve other
+# power domains, so neither may be chosen by a repair.
+set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_*}]
+
 # constraints and derates
 # The SRAM has only a typical view, so its own delays get 10% either way.
 read_sdc $::env(FUNC_SDC)

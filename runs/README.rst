@@ -18,4 +18,4 @@ cts1    160671a   global route,      -0.068    -0.068    +0.050   not converged 
                   stopped
 ======= ========= ================== ========= ========= ======== ============= ====== ================= ===============================
 
-Synthesis runs for the choice of ``DENSE_COLUMNS`` are in ``synthesis_count.rst``.
+Synthesis runs for the choice of ``DENSE_COLUMNS`` are in ``synthesis.rst``.

@@ -101,6 +101,23 @@ figure placed_utilization_pct [format %.2f $placed_utilization]
 expect {$unplaced == 0} "every instance is placed ($unplaced unplaced)"
 expect {$placed_utilization <= 56.0} "placed utilization at most 56% (46% plus taps, scan and repair)"
 
+# Cells are held to the halos only once they sit on the site grid, since
+# global placement leaves them between sites.
+set legalized 1
+set site_width [expr {round(0.46 * $dbu)}]
+set row_height [expr {round(2.72 * $dbu)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set location [$inst getLocation]
+  if {([lindex $location 0] - [$core xMin]) % $site_width != 0 || ([lindex $location 1] - [$core yMin]) % $row_height != 0} {
+    set legalized 0
+    break
+  }
+}
+figure legalized $legalized
+
 # macros
 set macros {}
 foreach inst [$block getInsts] {
@@ -184,19 +201,30 @@ foreach inst $macros {
   figure channel_[$inst getName]_um [format %.1f $narrowest]
   expect {$narrowest >= $minimum_channel} "[$inst getName] has at least $minimum_channel um of channel on every pin edge"
 
-  # keep-out
-  set intruders 0
-  foreach cell [$block getInsts] {
-    if {[[$cell getMaster] isBlock]} {
-      continue
-    }
-    set cell_box [$cell getBBox]
-    if {[$cell_box xMax] > [$box xMin] - $halo && [$cell_box xMin] < [$box xMax] + $halo &&
-        [$cell_box yMax] > [$box yMin] - $halo && [$cell_box yMin] < [$box yMax] + $halo} {
-      incr intruders
+  # keep-out, by rows and, once legalized, by cells
+  set rows_inside 0
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMax] > [$box xMin] - $halo && [$row_box xMin] < [$box xMax] + $halo &&
+        [$row_box yMax] > [$box yMin] - $halo && [$row_box yMin] < [$box yMax] + $halo} {
+      incr rows_inside
     }
   }
-  expect {$intruders == 0} "no cell inside the $macro_halo um halo of [$inst getName] ($intruders found)"
+  expect {$rows_inside == 0} "no row inside the $macro_halo um halo of [$inst getName] ($rows_inside found)"
+  if {$legalized} {
+    set intruders 0
+    foreach cell [$block getInsts] {
+      if {[[$cell getMaster] isBlock]} {
+        continue
+      }
+      set cell_box [$cell getBBox]
+      if {[$cell_box xMax] > [$box xMin] - $halo && [$cell_box xMin] < [$box xMax] + $halo &&
+          [$cell_box yMax] > [$box yMin] - $halo && [$cell_box yMin] < [$box yMax] + $halo} {
+        incr intruders
+      }
+    }
+    expect {$intruders == 0} "no cell inside the $macro_halo um halo of [$inst getName] ($intruders found)"
+  }
 
   # placement grid
   set on_grid [expr {([$box xMin] - [$core xMin]) % round(0.46 * $dbu) == 0 && ([$box yMin] - [$core yMin]) % round(2.72 * $dbu) == 0}]

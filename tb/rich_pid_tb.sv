@@ -73,21 +73,30 @@ module rich_pid_tb;
   );
 
   // clock generation
+  // the functional clocks stop low while shift mode runs on scan_clk
+  bit functional_clocks = 1'b1;
+  bit scan_clock_on = 1'b0;
+
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 13.333;
     #3.1;
-    forever #(core_period / 2.0) clk_core = ~clk_core;
+    forever #(core_period / 2.0) clk_core = functional_clocks && !clk_core;
   end
 
   initial begin
     #7.3;
-    forever #10.0 clk_hit = ~clk_hit;
+    forever #10.0 clk_hit = functional_clocks && !clk_hit;
   end
 
   initial begin
     #11.9;
-    forever #25.0 clk_reg = ~clk_reg;
+    forever #25.0 clk_reg = functional_clocks && !clk_reg;
+  end
+
+  initial begin
+    #5.0;
+    forever #20.0 scan_clk = scan_clock_on && !scan_clk;
   end
 
   longint core_cycle = 0;
@@ -1000,8 +1009,11 @@ module rich_pid_tb;
         break;
       end
     end
-    if (!aborted && cycles < 2)
-      fail($sformatf("reg_ack for address %h came in the first clk_reg cycle of the request", address));
+    // reg_req is raised between edges, so the first edge sees it and the earliest
+    // acknowledge follows the third edge
+    if (!aborted && cycles < 3)
+      fail($sformatf("reg_ack for address %h rose %0d clk_reg edge(s) after reg_req was seen high",
+                     address, cycles - 1));
     read_data = reg_rdata;
     reg_req = 1'b0;
     if (!aborted) begin
@@ -1432,6 +1444,57 @@ module rich_pid_tb;
     $display("FIGURE idle_end_ns %0d", $time);
     quiet_check = 1'b0;
     check_counters();
+    flood_links();
+  endtask
+
+  // both links at the full clk_hit rate outrun the merge and the FIFOs overflow. every kept hit
+  // then ends up in its ring or in OVERFLOWn, and reading the ring back through H tells which
+  task automatic flood_links();
+    logic [31:0] sent [2][$];
+    logic [31:0] word;
+    logic [31:0] lost;
+    longint base;
+    longint start;
+    int stored;
+    int next;
+    bit found;
+
+    base = fresh_buckets(4);
+    start = hit_tick + 8;
+    for (int n = 0; n < 200; n++) begin
+      push_hit(0, base + n, n, 20, n % 9 == 4 ? 4'h8 : 4'h0, start + n);
+      push_hit(1, base + n, n, 21, 4'h0, start + n + n / 7);
+      if (n % 9 != 4)
+        sent[0].push_back({4'h0, 12'(base + n), 8'd20, 8'(n)});
+      sent[1].push_back({4'h0, 12'(base + n), 8'd21, 8'(n)});
+    end
+    hit_rate = 2.0;
+    wait_hits_drained();
+    hit_rate = 1.3;
+
+    for (int link = 0; link < 2; link++) begin
+      reg_read_word(ADDRESS_OVERFLOW + 13'(link), lost);
+      stored = 0;
+      next = 0;
+      for (int k = 0; k < 256 && next < sent[link].size(); k++) begin
+        reg_read_word(ADDRESS_H + 13'(256 * link + k), word);
+        found = 1'b0;
+        while (next < sent[link].size() && !found) begin
+          found = sent[link][next] === word;
+          next++;
+        end
+        if (!found)
+          break;
+        stored++;
+      end
+      note($sformatf("flood on link %0d: %0d kept hits sent, %0d stored, OVERFLOW%0d reads %0d",
+                     link, sent[link].size(), stored, link, lost));
+      if (lost == 0)
+        fail($sformatf("test construction: the flood lost no hit on link %0d", link));
+      if (32'(stored) + lost != 32'(sent[link].size()))
+        fail($sformatf("link %0d: %0d kept hits sent, %0d in the ring, but OVERFLOW%0d reads %0d",
+                       link, sent[link].size(), stored, link, lost));
+    end
   endtask
 
   // golden cases of the reference model
@@ -1820,6 +1883,90 @@ module rich_pid_tb;
     stream_on = 1'b0;
     wait_hits_drained();
     check_counters();
+    shift_mode();
+  endtask
+
+  // with the functional clocks stopped, seed_ready (clk_core) and reg_ack (clk_reg) can change only
+  // on scan_clk edges. before scan insertion they follow their own logic, after it the chains,
+  // which a toggling scan_in fills
+  task automatic shift_mode();
+    bit ready_moved;
+    bit ack_moved;
+    bit ready_start;
+    bit ack_start;
+    int cycles;
+
+    while (reg_busy || reg_requests.size() > 0)
+      @(negedge clk_reg);
+    reg_busy = 1'b1;
+
+    // stop the functional clocks low, then enter shift mode under reset
+    @(negedge clk_core);
+    functional_clocks = 1'b0;
+    #60;
+    scan_mode = 1'b1;
+    scan_en = 1'b1;
+    rst_core_n = 1'b0;
+    rst_hit_n = 1'b0;
+    rst_reg_n = 1'b0;
+    core_assert_time = $realtime;
+    core_reset_event = 1'b1;
+    store_clear();
+    config_reset();
+    scan_clock_on = 1'b1;
+    repeat (10)
+      @(negedge scan_clk);
+    ready_start = seed_ready;
+    ack_start = reg_ack;
+
+    // release, then an ID read and a toggling scan_in
+    rst_core_n = 1'b1;
+    rst_hit_n = 1'b1;
+    rst_reg_n = 1'b1;
+    reg_write = 1'b0;
+    reg_addr = ADDRESS_ID;
+    reg_req = 1'b1;
+    ready_moved = 1'b0;
+    ack_moved = 1'b0;
+    cycles = 0;
+    while (!(ready_moved && ack_moved) && cycles < 4096) begin
+      scan_in = ~scan_in;
+      @(negedge scan_clk);
+      cycles++;
+      ready_moved |= seed_ready !== ready_start;
+      ack_moved |= reg_ack !== ack_start;
+    end
+    if (!ready_moved)
+      fail($sformatf("seed_ready held %b for %0d scan_clk cycles in shift mode", ready_start, cycles));
+    if (!ack_moved)
+      fail($sformatf("reg_ack held %b for %0d scan_clk cycles in shift mode", ack_start, cycles));
+    if (ready_moved && ack_moved)
+      note($sformatf("shift mode: seed_ready and reg_ack changed within %0d scan_clk cycles", cycles));
+
+    // back to functional mode through all three resets
+    reg_req = 1'b0;
+    scan_in = 8'h00;
+    rst_core_n = 1'b0;
+    rst_hit_n = 1'b0;
+    rst_reg_n = 1'b0;
+    core_assert_time = $realtime;
+    core_reset_event = 1'b1;
+    repeat (4)
+      @(negedge scan_clk);
+    scan_clock_on = 1'b0;
+    #60;
+    scan_mode = 1'b0;
+    scan_en = 1'b0;
+    functional_clocks = 1'b1;
+    #450;
+    rst_reg_n = 1'b1;
+    hit_reset_release();
+    @(posedge clk_core);
+    #1.0;
+    core_reset_release();
+    wait_core(40);
+    reg_busy = 1'b0;
+    reg_expect(ADDRESS_ID, {24'h504901, 8'(columns)}, "ID after shift mode");
   endtask
 
   // random register writes under sustained traffic
@@ -1979,7 +2126,70 @@ module rich_pid_tb;
       stream_on = 1'b0;
       wait_hits_drained();
     end
+    reg_request_across_reset();
     check_counters();
+  endtask
+
+  // a request held high through rst_reg_n is not taken again, one raised during the reset is
+  task automatic reg_request_across_reset();
+    int cycles;
+
+    while (reg_busy || reg_requests.size() > 0)
+      @(negedge clk_reg);
+    reg_busy = 1'b1;
+    @(negedge clk_reg);
+    reg_write = 1'b0;
+    reg_addr = ADDRESS_ID;
+    reg_wdata = $urandom();
+    reg_req = 1'b1;
+    cycles = 0;
+    while (!reg_ack && cycles < 100) begin
+      @(negedge clk_reg);
+      cycles++;
+    end
+    if (!reg_ack)
+      fail("no reg_ack for the ID read before the clk_reg reset");
+
+    #7;
+    rst_reg_n = 1'b0;
+    #450;
+    rst_reg_n = 1'b1;
+    for (int n = 0; n < 16; n++) begin
+      @(negedge clk_reg);
+      if (reg_ack) begin
+        fail($sformatf("reg_ack rose %0d clk_reg cycles after the rst_reg_n release for a request held high through it",
+                       n + 1));
+        break;
+      end
+    end
+    reg_req = 1'b0;
+    repeat (10)
+      @(negedge clk_reg);
+    if (reg_ack)
+      fail("reg_ack still high after the held request fell");
+
+    #7;
+    rst_reg_n = 1'b0;
+    repeat (2)
+      @(negedge clk_reg);
+    reg_wdata = $urandom();
+    reg_req = 1'b1;
+    #400;
+    rst_reg_n = 1'b1;
+    cycles = 0;
+    while (!reg_ack && cycles < 100) begin
+      @(negedge clk_reg);
+      cycles++;
+    end
+    if (!reg_ack)
+      fail("a request raised during the clk_reg reset was not served after it");
+    else if (reg_rdata !== {24'h504901, 8'(columns)})
+      fail($sformatf("ID reads %h for a request raised during the clk_reg reset", reg_rdata));
+    reg_req = 1'b0;
+    repeat (10)
+      @(negedge clk_reg);
+    reg_busy = 1'b0;
+    reg_expect(ADDRESS_ID, {24'h504901, 8'(columns)}, "ID after the clk_reg resets");
   endtask
 
   task automatic small_batch();
@@ -2259,7 +2469,45 @@ module rich_pid_tb;
     write_scales();
     write_bounds(4, 2, -32, 8);
     bucket_tracks('{60, 60}, 30);
+    ageing_sweep();
     check_counters();
+  endtask
+
+  function automatic void sweep_seed(input longint ts, input bit empty);
+    logic [47:0] seed;
+    logic [47:0] result;
+    string reason;
+    seed = make_seed(ts, 512, 512, $urandom_range(255));
+    if (!predict(seed, 1'b0, result, reason))
+      fail($sformatf("test construction, ageing sweep: %s", reason));
+    else if (result[42] !== empty)
+      fail($sformatf("test construction: ageing sweep seed at time %0d gives status %b", ts, result[47:42]));
+    queue_seed(seed);
+  endfunction
+
+  // every entry of both bucket tables, read 1,600 cycles after its hit and again 3,160 cycles after,
+  // just past the longest life that the bench allows for an entry
+  task automatic ageing_sweep();
+    longint base;
+    longint start;
+
+    reg_write_word(ADDRESS_WINDOW, 32'h00);
+    base = fresh_buckets(64);
+    start = core_cycle + 20;
+    for (int step = 0; step < 64 + 20; step++) begin
+      while (core_cycle < start + 160 * step)
+        @(negedge clk_core);
+      if (step < 64)
+        for (int link = 0; link < 2; link++)
+          push_hit(link, base + 64 * step + 16 + 8 * link, 128, 128 + link, 4'h0);
+      if (step >= 10 && step < 64 + 10)
+        sweep_seed(base + 64 * (step - 10) + 32, 1'b0);
+      while (core_cycle < start + 160 * step + 120)
+        @(negedge clk_core);
+      if (step >= 19 && step < 64 + 19)
+        sweep_seed(base + 64 * (step - 19) + 32, 1'b1);
+    end
+    wait_tracks_done();
   endtask
 
   // run control

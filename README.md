@@ -48,7 +48,7 @@ Closed:
 
 Open:
 
-- the cell count is 2.7 times the planned 37,000 (`runs/synthesis_count.rst`);
+- the cell count is 2.7 times the planned 37,000 (`runs/synthesis.rst`);
   `signoff/pending` lists it;
 - the clock trunk, clock tree, routing, GDS and the full sign-off have not run,
   so nothing is signed off;
