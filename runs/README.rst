@@ -11,9 +11,10 @@ that decided something is linked in the last column.
 ======= ========= ================== ========= ========= ======== ============= ====== ================= ===============================
 run     commit    stage reached      WNS (ns)  TNS (ns)  hold     overflow      DRC    cell area (um2)   record
 ======= ========= ================== ========= ========= ======== ============= ====== ================= ===============================
-dc20    before    detailed placement -3.940    -66.257   not run  not measured  no run 817,575           ``placement_r1.rst``
-        b62ba78
+dc20,   before    detailed placement -3.940    -66.257   not run  not measured  no run 817,575           ``placement_r1.rst``
+first   b62ba78
 r1      160671a   detailed placement -0.136    -0.570    not run  not measured  no run 829,083           ``placement_r1.rst``
+dc20    32909e8   detailed placement -0.069    -0.088    not run  32,789        no run 830,967           ``placement_dc20.rst``
 cts1    160671a   global route,      -0.068    -0.068    +0.050   not converged no run not measured      ``cts1.rst``
                   stopped
 ======= ========= ================== ========= ========= ======== ============= ====== ================= ===============================

@@ -32,7 +32,7 @@ signoff_step() {
 
 step model python3 -m unittest model.test_model
 step cases python3 model/make_cases.py --check
-step function signoff_step build/signoff/ci-function --only lock,design,bench,mutants
+step function signoff_step build/signoff/ci-function --only lock,design,bench,mutants,coverage
 step xcheck scripts/xcheck.sh
 step flow make ci-flow RUN="$RUN" NUM_CORES="$CORES"
 step early signoff_step build/signoff/ci-early --early "build/flow/$RUN/3_2_scan_chains.odb"

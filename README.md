@@ -18,19 +18,19 @@ block is **not signed off**.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| clk_core 75 MHz, setup at ss_100C_1v60 | slack >= 0 after routing | -0.136 ns WNS, -0.570 ns TNS at placement, ideal clocks | r1, 160671a |
+| clk_core 75 MHz, setup at ss_100C_1v60 | slack >= 0 after routing | -0.069 ns WNS, -0.088 ns TNS at placement, ideal clocks | dc20, 32909e8 |
 | track interval, back-to-back 64-hit tracks | <= 64 cycles | 64 cycles | bench `workload`, 98e356f |
 | latency, seed to result at 64 hits | <= 150 cycles | 143 cycles | bench `workload`, 98e356f |
 | cells | about 37,000 | 98,399 logic cells (629,329 um2) at DENSE_COLUMNS = 20 | r1, 160671a |
-| utilization at the floorplan | 46%, 1.2:1 | 46.0%, 2,884 x 2,404 um core | r1, 160671a |
-| clk_core flops behind a regional gate | >= 90% | 95.5% (8,075 of 8,457, by netlist before the tree) | r1, 160671a |
-| clk_core insertion, skew | <= 3.5 ns, <= 0.6 ns | no clock tree yet | |
-| regional gates from the clk_core port | <= 0.8 ns | no clock tree yet | |
-| clk_hit insertion, skew | <= 3.0 ns, <= 0.5 ns | no clock tree yet | |
+| utilization at the floorplan | 46%, 1.2:1 | 46.0%, 2,884 x 2,404 um core; 48.9% placed | dc20, 32909e8 |
+| clk_core flops behind a regional gate | >= 90% | 95.5% (8,075 of 8,457, by netlist before the tree) | dc20, 32909e8 |
+| clk_core insertion, skew | <= 3.5 ns, <= 0.6 ns | 5.094 ns, 1.388 ns at ss_100C_1v60, first tree, placement parasitics | cts1, 187055d |
+| regional gates from the clk_core port | <= 0.8 ns | 0.693 ns at ss_100C_1v60 | cts1, 187055d |
+| clk_hit insertion, skew | <= 3.0 ns, <= 0.5 ns | 3.062 ns, 0.519 ns at ss_100C_1v60 | cts1, 187055d |
 | idle standard-cell power | <= 15% of full load | not measured | |
 | static IR drop | <= 3% per rail | not measured | |
 | sign-off in both modes | SIGNOFF PASS | not run (routing not done) | |
-| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 runs; coverage passed; 28 of 30 and 17 of 20 caught | `signoff run --only lock,design,bench,mutants,coverage`, 98e356f |
+| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 runs; 99.6% lines, 99.1% branches; 29 of 30 and 19 of 20 caught | `signoff run --only lock,design,bench,mutants,coverage`, 32909e8 |
 
 ## Status
 
@@ -44,14 +44,21 @@ Closed:
   with coverage and mutants above their bars;
 - constraints for the `func` and `shift` modes;
 - the flow through detailed placement (`make place`), with placed WNS within
-  the 0.67 ns allowed at this stage.
+  the 0.67 ns allowed at this stage;
+- CI (`.ci/run`, about 12 minutes on this machine).
 
 Open:
 
 - the cell count is 2.7 times the planned 37,000 (`runs/synthesis.rst`);
   `signoff/pending` lists it;
-- the clock trunk, clock tree, routing, GDS and the full sign-off have not run,
-  so nothing is signed off;
+- the first clock tree (`runs/cts1.rst`) misses insertion and skew at the slow
+  corner, and global routing has not converged (the placed design overflows
+  by 32,789 in the centre of the bank, `runs/placement_dc20.rst`);
+- detailed routing, GDS, the hand-off views and the full sign-off have not
+  run, so nothing is signed off;
+- a second draw of mutants (`--seed 2`) catches 25 of 30, under the bar of
+  26; one survivor there (an early bus write strobe) is not yet explained;
+- the SEEDS counter path from `seed_valid` fails by 0.069 ns at placement;
 - the project's own clock, power and scan-flush scripts need the routed
   design;
 - RTL freeze has not been declared, so the outline still follows synthesis.
@@ -84,7 +91,7 @@ signed off.
     make test
 
 This runs the reference model's tests, `signoff run signoff/rich_pid.toml
---only lock,design,bench,mutants`, the four-state reset check, the flow
+--only lock,design,bench,mutants,coverage`, the four-state reset check, the flow
 through global placement with the floorplan check, and `signoff run --early`
 on the placed database. CI runs it through `.ci/run`.
 
