@@ -96,5 +96,6 @@ R17  An empty window after a 40-hit track hands the  serious  An empty track han
 RTL simulation clears all flops in one instant and has no synchronizer jitter,
 so the bench alone cannot show R13 and R14. Their structure is held by the
 crossings check of the sign-off (no asynchronous reset reaches a register of
-another domain) and their timing by the recovery and removal checks. Neither
-has been run yet, since both need the final layout.
+another domain), which passed with ten entries on the placed netlist of run
+``dc20`` (``runs/logic_dc20.rst``). Their timing rests on the recovery and
+removal checks, which need the final layout and have not run yet.

@@ -99,6 +99,9 @@ module pid_hit_store #(
   logic [2:0]  credits;
   logic [2:0]  tracks_in_flight;
   logic [15:0] seed_count;
+  // the count follows the accept by a cycle, since the increment behind the
+  // 6 ns input budget of seed_valid does not fit the period
+  logic        seed_counted;
   logic        seed_accept;
   logic        seed_release;
   logic        seed_full_next;
@@ -118,11 +121,13 @@ module pid_hit_store #(
       credits <= 3'd0;
       tracks_in_flight <= 3'd0;
       seed_count <= 16'd0;
+      seed_counted <= 1'b0;
     end else begin
       seed_ready <= !seed_full_next && (credits_next < 3'd4) && !hold_admission;
       credits <= credits_next;
       tracks_in_flight <= tracks_in_flight + {2'd0, seed_accept} - {2'd0, track_done};
-      if (seed_accept) begin
+      seed_counted <= seed_accept;
+      if (seed_counted) begin
         seed_count <= seed_count + 16'd1;
       end
     end

@@ -47,3 +47,54 @@ output_pct = [0, 50]
 name = ["u_gather*u_weight*u_macro/addr0", "u_gather*u_weight*u_macro/addr1", "u_gather*u_weight*u_macro/wmask0",
         "u_hit_store*u_ram*u_macro/addr0", "u_hit_store*u_ram*u_macro/addr1", "u_hit_store*u_ram*u_macro/wmask0"]
 reason = "the SRAM Liberty limits these inputs to 0.04 ns, which no kit cell can drive; the flow reads a copy without that limit and the pins are held to the SDC's 1.5 ns"
+
+# crossings, found in the placed netlist of dc20
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingest0.core_state", "u_ingest0.cut_ack_toggle", "u_ingest0.cut_toggle", "u_ingest0.hit_state[0]", "u_ingest0.overflow_gray", "u_ingest0.read_gray", "u_ingest0.read_pointer[4]", "u_ingest0.write_gray", "u_ingest0.write_pointer[4]", "u_ingest1.core_state", "u_ingest1.cut_ack_toggle", "u_ingest1.cut_toggle", "u_ingest1.hit_state[0]", "u_ingest1.overflow_gray", "u_ingest1.read_gray", "u_ingest1.read_pointer[4]", "u_ingest1.write_gray", "u_ingest1.write_pointer[4]", "u_regs.core_busy", "u_regs.core_done", "u_regs.request"]
+reason = "hit FIFO Gray pointers, CUT toggles, overflow Gray counts, the FIFO reset handshake flags and the register port's request, busy and done levels, each through pid_sync"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_reg_n"]
+to = ["u_clocks.u_reg_reset.stage1", "u_clocks.u_reg_reset.stage2"]
+reason = "an outside pin, asserted asynchronously and released through pid_reset_sync in clk_reg"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_hit_n"]
+to = ["u_clocks.u_hit_reset.stage1", "u_clocks.u_hit_reset.stage2"]
+reason = "an outside pin, asserted asynchronously and released through pid_reset_sync in clk_hit"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n"]
+to = ["u_clocks.u_core_reset.stage1"]
+reason = "an outside pin, synchronized on both edges in clk_core, so that SRAM pins and gate enables change only with the clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_data"]
+to = ["u_regs.reg_rdata"]
+reason = "read data held in clk_core while the done level is high; clk_reg loads it when the synchronized done is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.held_write", "u_regs.held_wdata", "u_regs.held_address"]
+to = ["u_regs.ram_write", "u_regs.bus_wdata", "u_regs.bus_address"]
+reason = "request fields held in clk_reg under the request level; clk_core copies them when the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingest0.cut_mask_setting", "u_ingest0.cut_low_setting", "u_ingest0.cut_high_setting", "u_ingest1.cut_mask_setting", "u_ingest1.cut_low_setting", "u_ingest1.cut_high_setting"]
+to = ["u_ingest0.cut_mask", "u_ingest0.cut_low", "u_ingest0.cut_high", "u_ingest1.cut_mask", "u_ingest1.cut_low", "u_ingest1.cut_high"]
+reason = "CUT settings held in clk_core; clk_hit loads them when the synchronized toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingest0.g_entry[*].entry_data", "u_ingest1.g_entry[*].entry_data"]
+to = ["u_hit_store.merge_hit"]
+reason = "FIFO words written in clk_hit; clk_core reads an entry only when the synchronized Gray write pointer has passed it"
