@@ -45,7 +45,9 @@ Closed:
 - constraints for the `func` and `shift` modes;
 - the flow through detailed placement (`make place`), with placed WNS within
   the 0.67 ns allowed at this stage;
-- CI (`.ci/run`, about 12 minutes on this machine).
+- CI (`.ci/run`, about 12 minutes on this machine);
+- sign-off's `size`, `structure` and `crossings` pass on the placed netlist
+  of `dc20` (`runs/logic_dc20.rst`).
 
 Open:
 
@@ -58,7 +60,9 @@ Open:
   run, so nothing is signed off;
 - a second draw of mutants (`--seed 2`) catches 25 of 30, under the bar of
   26; one survivor there (an early bus write strobe) is not yet explained;
-- the SEEDS counter path from `seed_valid` fails by 0.069 ns at placement;
+- the SEEDS counter path from `seed_valid` failed by 0.069 ns at the
+  placement of `dc20`; `af61b71` counts from a registered accept, and has
+  not been placed yet;
 - the project's own clock, power and scan-flush scripts need the routed
   design;
 - RTL freeze has not been declared, so the outline still follows synthesis.
