@@ -215,7 +215,9 @@ Scan
 ``scan_mode`` and ``scan_en`` are static: both 0 in functional mode, both 1 in
 shift mode. In shift mode ``scan_clk`` clocks every flop and each chain shifts
 from ``scan_in[n]`` to ``scan_out[n]``. Before scan insertion, shift mode runs
-the functional logic on ``scan_clk``. Functional behaviour after shift mode
+the functional logic on ``scan_clk``. In functional mode ``scan_out`` is
+undefined: it is tied low in the RTL and shows the last flop of each chain
+once the chains are stitched. Functional behaviour after shift mode
 starts from a reset of all three domains, and the SRAMs must be loaded again.
 
 Register port handshake
