@@ -2486,7 +2486,8 @@ module rich_pid_tb;
   endfunction
 
   // every entry of both bucket tables, read 1,600 cycles after its hit and again 3,160 cycles after,
-  // just past the longest life that the bench allows for an entry
+  // just past the longest life that the bench allows for an entry. The hits lie ten pixels from the
+  // centre, inside the bins, so a track that loses one link's entry changes its sums.
   task automatic ageing_sweep();
     longint base;
     longint start;
@@ -2499,7 +2500,7 @@ module rich_pid_tb;
         @(negedge clk_core);
       if (step < 64)
         for (int link = 0; link < 2; link++)
-          push_hit(link, base + 64 * step + 16 + 8 * link, 128, 128 + link, 4'h0);
+          push_hit(link, base + 64 * step + 16 + 8 * link, 138, 128 + link, 4'h0);
       if (step >= 10 && step < 64 + 10)
         sweep_seed(base + 64 * (step - 10) + 32, 1'b0);
       while (core_cycle < start + 160 * step + 120)
