@@ -392,7 +392,8 @@ scores, argmax and result register                   2
 total (requirement: 150)                             145
 =================================================== ======
 
-At 24 columns the dense step takes 58 cycles and the total is 136.
+At 24 columns the dense step takes 58 cycles and the total is 136. The bench
+measures 145 cycles at 20 columns (run ``workload``).
 
 Back-to-back tracks of 64 window hits are accepted and scored one every 64
 cycles, with one hit per cycle into the accumulators. The gather of track

@@ -1,7 +1,9 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-set trunk_cell sky130_fd_sc_hd__clkbuf_16
-set trunk_master [[ord::get_db] findMaster $trunk_cell]
+set head_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set inverter_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16]
+set leaf_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_4]
+set macro_leaf_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_2]
 
 proc microns {value} {
   global dbu
@@ -64,8 +66,10 @@ proc split_points {points count span} {
   return [concat [split_points $low $count $span] [split_points $high $count $span]]
 }
 
-# Joins every part smaller than count to the part with the nearest centroid.
-proc merge_small {groups count} {
+# Joins every part smaller than count to the part with the nearest centroid,
+# if that lies within reach um.
+proc merge_small {groups count {reach Inf}} {
+  set kept {}
   while {[llength $groups] > 1} {
     set groups [lsort -command {apply {{a b} {expr {[llength $a] - [llength $b]}}}} $groups]
     set small [lindex $groups 0]
@@ -84,9 +88,13 @@ proc merge_small {groups count} {
         set nearest $index
       }
     }
+    if {$best > $reach} {
+      lappend kept $small
+      continue
+    }
     lset groups $nearest [concat [lindex $groups $nearest] $small]
   }
-  return $groups
+  return [concat $groups $kept]
 }
 
 # Moves a point out of every macro and its halo, to the nearest free edge.
@@ -114,18 +122,53 @@ proc clear_of_macros {x y} {
   return [list $x $y]
 }
 
-# Adds a trunk buffer at a point, driven from a net, and returns its output net.
-proc add_repeater {name point input} {
-  global block trunk_master dbu
-  set inst [odb::dbInst_create $block $trunk_master $name]
+proc add_driver {name master point input} {
+  global block dbu
+  set inst [odb::dbInst_create $block $master $name]
   lassign [clear_of_macros {*}$point] x y
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus PLACED
   set output [odb::dbNet_create $block $name]
   $output setSigType CLOCK
-  [$inst findITerm A] connect $input
-  [$inst findITerm X] connect $output
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $input
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $output
+    }
+  }
   return $output
+}
+
+proc toward {x y to_x to_y fraction} {
+  return [list [expr {$x + $fraction * ($to_x - $x)}] [expr {$y + $fraction * ($to_y - $y)}]]
+}
+
+# Groups taps {x y index} that lie within width degrees of each other, as
+# seen from the root, into sectors of at most count taps.
+proc sectors {taps root_x root_y width count} {
+  set angled [lmap tap $taps {
+    lassign $tap x y
+    list [expr {atan2($y - $root_y, $x - $root_x) * 180 / acos(-1)}] $tap
+  }]
+  set result {}
+  set current {}
+  set first 0.0
+  foreach entry [lsort -real -index 0 $angled] {
+    lassign $entry angle tap
+    if {[llength $current] > 0 && ($angle - $first > $width || [llength $current] >= $count)} {
+      lappend result $current
+      set current {}
+    }
+    if {[llength $current] == 0} {
+      set first $angle
+    }
+    lappend current $tap
+  }
+  if {[llength $current] > 0} {
+    lappend result $current
+  }
+  return $result
 }
 
 # root cells
@@ -164,10 +207,11 @@ dict for {branch driver} $branches {
 }
 
 # taps
-# Parts of at most 800 sinks within 700 um keep every leaf tree to about
-# three levels. Stray sinks join the nearest part rather than get a tap.
-set tap_sinks 800
-set tap_span 700.0
+# A tap inverter drives the leaf inverters of its part directly, so a part
+# is kept to about 200 sinks within 350 um, which is about 0.3 pF of leaf
+# inputs and wire.
+set tap_sinks 200
+set tap_span 350.0
 set tap_least 20
 set taps {}
 dict for {branch points} $sinks {
@@ -222,59 +266,90 @@ dict for {branch groups} $taps {
   dict set taps $branch [lsearch -all -inline -not -exact $groups {}]
 }
 
-# non-default rule for the trunk
-# Twice the width halves the resistance of the long runs, and twice the
-# spacing keeps the coupling of the neighbours off the trunk.
-create_ndr -name trunk_double \
-  -width {li1 *1 met1 *1 met2 *1 met3 *2 met4 *2 met5 *1} \
-  -spacing {li1 *1 met1 *1 met2 *1 met3 *2 met4 *2 met5 *1}
-
 # trunks
-# Each tap has its own chain from a root repeater beside the gate, with a
-# repeater at least every 1.5 mm, so that no buffer drives more than one
-# long run. A shared trunk with branches loaded its repeaters to 0.6 to
-# 0.8 ns each at the slow corner.
-set repeater_pitch 1500.0
+# Every sink sees the same six clkinv_16 and clkinv_4 stages below its gate:
+# a fanout inverter beside the gate, one sector inverter for each group of
+# taps in one direction, two run inverters at a quarter and at 0.6 of the
+# way to the tap, the tap inverter and the leaf inverter. A clkbuf_16 at the
+# slow corner takes about twice the delay of a clkinv_16 on the same run,
+# and the gate itself is too weak to drive more than one clkinv_16. The
+# always-on branch gets a clkbuf_16 head in place of a gate.
+set sector_width 30.0
+set sector_taps 6
+set leaf_sinks 20
+set leaf_span 60.0
+set leaf_least 6
 set tap_nets {}
 set tap_table {}
-set trunk_nets {}
 dict for {branch driver} $branches {
   set groups [dict get $taps $branch]
   lassign [pin_point $driver] root_x root_y
   foreach iterm [dict get $sinks $branch] {
     [lindex $iterm 2] disconnect
   }
-  lappend trunk_nets [$driver getNet]
-
-  for {set index 0} {$index < [llength $groups]} {incr index} {
-    set group [lindex $groups $index]
-    lassign [centroid $group] tap_x tap_y
-    set distance [expr {abs($tap_x - $root_x) + abs($tap_y - $root_y)}]
-    set stages [expr {max(1, int(ceil($distance / $repeater_pitch)))}]
-    set net [$driver getNet]
-    for {set stage 0} {$stage < $stages} {incr stage} {
-      set fraction [expr {double($stage) / $stages}]
-      set point [list [expr {$root_x + $fraction * ($tap_x - $root_x)}] \
-                      [expr {$root_y + $fraction * ($tap_y - $root_y)}]]
-      set net [add_repeater trunk_${branch}_${index}_$stage $point $net]
-      lappend trunk_nets $net
-    }
-    set tap_net [add_repeater tap_${branch}_$index [list $tap_x $tap_y] $net]
-    foreach point $group {
-      [lindex $point 2] connect $tap_net
-    }
-    lappend tap_nets [$tap_net getName]
-    dict set tap_table [$tap_net getName] [lmap point $group {lindex $point 2}]
-    puts [format "figure tap %s at %.0f %.0f sinks %d distance %.0f repeaters %d" \
-      [$tap_net getName] $tap_x $tap_y [llength $group] $distance $stages]
+  set net [$driver getNet]
+  if {$branch eq "always_on"} {
+    set net [add_driver trunk_${branch}_head $head_master [list $root_x [expr {$root_y - 10}]] $net]
   }
-}
-foreach net $trunk_nets {
-  assign_ndr -ndr trunk_double -net [$net getName]
+  set fan_net [add_driver trunk_${branch}_fan $inverter_master [list $root_x [expr {$root_y - 20}]] $net]
+
+  set tap_points {}
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    lappend tap_points [concat [centroid [lindex $groups $index]] $index]
+  }
+  set sector 0
+  foreach members [sectors $tap_points $root_x $root_y $sector_width $sector_taps] {
+    lassign [centroid $members] sector_x sector_y
+    set sector_net [add_driver trunk_${branch}_sector_$sector $inverter_master \
+      [toward $root_x [expr {$root_y - 30}] $sector_x $sector_y 0.02] $fan_net]
+
+    foreach member $members {
+      lassign $member tap_x tap_y index
+      set group [lindex $groups $index]
+      set near_net [add_driver tap_${branch}_${index}_near $inverter_master \
+        [toward $root_x $root_y $tap_x $tap_y 0.25] $sector_net]
+      set far_net [add_driver tap_${branch}_${index}_far $inverter_master \
+        [toward $root_x $root_y $tap_x $tap_y 0.6] $near_net]
+      set tap_net [add_driver tap_${branch}_$index $inverter_master [list $tap_x $tap_y] $far_net]
+
+      # An SRAM clock pin often lies away from the registers of its tap, so
+      # it gets a small leaf of its own beside the pin.
+      set registers {}
+      set macro 0
+      foreach point $group {
+        set iterm [lindex $point 2]
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+          set leaf_net [add_driver tap_${branch}_${index}_macro_$macro $macro_leaf_master \
+            [lrange $point 0 1] $tap_net]
+          $iterm connect $leaf_net
+          incr macro
+        } else {
+          lappend registers $point
+        }
+      }
+      set clusters {}
+      if {[llength $registers] > 0} {
+        set clusters [merge_small [split_points $registers $leaf_sinks $leaf_span] $leaf_least $leaf_span]
+      }
+      for {set cluster 0} {$cluster < [llength $clusters]} {incr cluster} {
+        set points [lindex $clusters $cluster]
+        set leaf_net [add_driver tap_${branch}_${index}_leaf_$cluster $leaf_master [centroid $points] $tap_net]
+        foreach point $points {
+          [lindex $point 2] connect $leaf_net
+        }
+      }
+      lappend tap_nets [$tap_net getName]
+      dict set tap_table [$tap_net getName] [lmap point $group {lindex $point 2}]
+      set distance [expr {abs($tap_x - $root_x) + abs($tap_y - $root_y)}]
+      puts [format "figure tap %s at %.0f %.0f sinks %d leaves %d distance %.0f sector %d" \
+        [$tap_net getName] $tap_x $tap_y [llength $group] [llength $clusters] $distance $sector]
+    }
+    incr sector
+  }
 }
 global_connect
 
-# clk_hit and clk_reg trees, ordinary
+# clk_hit and clk_reg trees
 set other_nets {}
 foreach pattern {{u_clocks[./]u_hit_mux[./]u_cell$} {u_clocks[./]u_reg_mux[./]u_cell$}} {
   foreach inst [$block getInsts] {
@@ -289,21 +364,27 @@ foreach inst [$block getInsts] {
   }
 }
 
-# leaf trees below the taps
 set_propagated_clock [all_clocks]
-clock_tree_synthesis -clk_nets [join [concat $tap_nets $other_nets]] \
+clock_tree_synthesis -clk_nets [join $other_nets] \
   -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 60 \
-  -apply_ndr none
+  -balance_levels -apply_ndr none
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
 
 # tap balancing
 # Near taps come out early, so each gets clkbuf_4 stages ahead of its tap
-# buffer until its latest sink is within a stage of the latest tap. The
-# plan's band is on nominal arrivals, so the derates are off while measuring.
+# inverter, to the nearest stage below the latest tap. A tap still more than
+# a trim short of it then gets a clkinv_8 as tap inverter, which adds about
+# 0.1 ns. The plan's band is on nominal arrivals, so the derates are off
+# while measuring.
 set pad_cell sky130_fd_sc_hd__clkbuf_4
+set trim_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_8]
 set band_high 3.2
-set stage_delay 0.2
+set stage_delay 0.3
+set trim 0.08
 unset_timing_derate
 
 proc latest_arrivals {} {
@@ -320,26 +401,26 @@ proc latest_arrivals {} {
 }
 
 set latest [latest_arrivals]
+set target [expr {max([tcl::mathfunc::max {*}[dict values $latest]], $band_high - 0.15)}]
+puts [format "figure balance target %.3f" $target]
 for {set round 0} {$round < 3} {incr round} {
-  set target [expr {max([tcl::mathfunc::max {*}[dict values $latest]], $band_high - 0.15)}]
   set padding {}
   dict for {tap_name arrival} $latest {
-    set stages [expr {int(floor(($target - $arrival) / $stage_delay + 0.25))}]
+    set stages [expr {int(floor(($target - $arrival) / $stage_delay + 0.5))}]
     if {$stages < 1} {
       continue
     }
     set tap_inst [$block findInst $tap_name]
-    set tap_input [$tap_inst findITerm A]
     set box [$tap_inst getBBox]
     for {set stage 0} {$stage < $stages} {incr stage} {
-      insert_buffer -buffer_cell $pad_cell -net [[$tap_input getNet] getName] \
+      insert_buffer -buffer_cell $pad_cell -net [[[$tap_inst findITerm A] getNet] getName] \
         -load_pins [get_pins $tap_name/A] \
         -location [list [microns [$box xMin]] [microns [$box yMin]]] \
         -buffer_name ${tap_name}_delay
     }
     dict set padding $tap_name $stages
   }
-  puts [format "figure balance round %d target %.3f taps padded %d" $round $target [dict size $padding]]
+  puts [format "figure balance round %d taps padded %d" $round [dict size $padding]]
   if {[dict size $padding] == 0} {
     break
   }
@@ -356,12 +437,21 @@ for {set round 0} {$round < 3} {incr round} {
   set stage_delay [expr {max(0.05, $added / $count)}]
   puts [format "figure balance stage_delay %.3f" $stage_delay]
 }
+
+set trimmed 0
+dict for {tap_name arrival} $latest {
+  if {$target - $arrival > $trim} {
+    [$block findInst $tap_name] swapMaster $trim_master
+    incr trimmed
+  }
+}
+puts [format "figure balance taps trimmed %d" $trimmed]
+set latest [latest_arrivals]
 dict for {tap_name arrival} $latest {
   puts [format "figure tap_latest %s %.3f" $tap_name $arrival]
 }
 
-# legalize the new buffers
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# legalize the delay stages
 detailed_placement
 check_placement -verbose
 

@@ -4,15 +4,19 @@ set_propagated_clock [all_clocks]
 # layers
 # Signals stay on met1 to met4, since met5 carries only the grid. The
 # reductions keep room on met1 and met2 for pin access, which the detailed
-# router needs most around the SRAM pins and in the narrow channels.
-set_routing_layers -signal met1-$top_signal_layer -clock met3-$top_signal_layer
+# router needs most around the SRAM pins and in the narrow channels. Clock
+# nets may use met2, because about 600 leaf nets with up to 20 flop pins
+# each crowded met3 and met4 above the registers when held to them.
+set_routing_layers -signal met1-$top_signal_layer -clock met2-$top_signal_layer
 set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 
 pin_access
-global_route -verbose -congestion_iterations 30 \
+# The route is written even with overflow left, so that the congestion
+# report shows where it lies.
+global_route -verbose -congestion_iterations 30 -allow_congestion \
   -congestion_report_file $::env(RUN_DIR)/congestion.rpt
 
 # antennas

@@ -8,15 +8,17 @@ the worst hold slack at ``ff_n40C_1v95`` after the tree, and is not timed
 before it. A record of each run
 that decided something is linked in the last column.
 
-======= ========= ================== ========= ========= ======== ============= ====== ================= ===============================
-run     commit    stage reached      WNS (ns)  TNS (ns)  hold     overflow      DRC    cell area (um2)   record
-======= ========= ================== ========= ========= ======== ============= ====== ================= ===============================
-dc20,   before    detailed placement -3.940    -66.257   not run  not measured  no run 817,575           ``placement_r1.rst``
+======= =========== ================== ========= ========= ======== ============= ====== ================= ===============================
+run     commit      stage reached      WNS (ns)  TNS (ns)  hold     overflow      DRC    cell area (um2)   record
+======= =========== ================== ========= ========= ======== ============= ====== ================= ===============================
+dc20,   before      detailed placement -3.940    -66.257   not run  not measured  no run 817,575           ``placement_r1.rst``
 first   b62ba78
-r1      160671a   detailed placement -0.136    -0.570    not run  not measured  no run 829,083           ``placement_r1.rst``
-dc20    32909e8   detailed placement -0.069    -0.088    not run  32,789        no run 830,967           ``placement_dc20.rst``
-cts1    160671a   global route,      -0.068    -0.068    +0.050   not converged no run not measured      ``cts1.rst``
-                  stopped
-======= ========= ================== ========= ========= ======== ============= ====== ================= ===============================
+r1      160671a     detailed placement -0.136    -0.570    not run  not measured  no run 829,083           ``placement_r1.rst``
+dc20    32909e8     detailed placement -0.069    -0.088    not run  32,789        no run 830,967           ``placement_dc20.rst``
+cts1    160671a     global route,      -0.068    -0.068    +0.050   not converged no run not measured      ``cts1.rst``
+                    stopped
+cts2    uncommitted global route,      -0.116    -0.144    +0.050   not measured  no run 852,107           ``cts2.rst``
+                    running
+======= =========== ================== ========= ========= ======== ============= ====== ================= ===============================
 
 Synthesis runs for the choice of ``DENSE_COLUMNS`` are in ``synthesis.rst``.

@@ -19,8 +19,8 @@ block is **not signed off**.
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | clk_core 75 MHz, setup at ss_100C_1v60 | slack >= 0 after routing | -0.069 ns WNS, -0.088 ns TNS at placement, ideal clocks | dc20, 32909e8 |
-| track interval, back-to-back 64-hit tracks | <= 64 cycles | 64 cycles | bench `workload`, 98e356f |
-| latency, seed to result at 64 hits | <= 150 cycles | 143 cycles | bench `workload`, 98e356f |
+| track interval, back-to-back 64-hit tracks | <= 64 cycles | 64 cycles | bench `workload`, da85271 |
+| latency, seed to result at 64 hits | <= 150 cycles | 145 cycles | bench `workload`, da85271 |
 | cells | about 37,000 | 98,399 logic cells (629,329 um2) at DENSE_COLUMNS = 20 | r1, 160671a |
 | utilization at the floorplan | 46%, 1.2:1 | 46.0%, 2,884 x 2,404 um core; 48.9% placed | dc20, 32909e8 |
 | clk_core flops behind a regional gate | >= 90% | 95.5% (8,075 of 8,457, by netlist before the tree) | dc20, 32909e8 |
