@@ -38,24 +38,28 @@ R6   A dense-weight write waiting only for a gather  serious  Weight, scale and 
 R7   A clk_reg reset clears the core side of a port  serious  A reset blocks its own side at once; the far    bench ``resets_alone``,      passed, 98e356f
      0 write inside the macro's setup window                  side clears in its own clock after any started  ``resets_cross``
                                                               SRAM access
-R8   Input clkbuf_8, mux2_4 and a root clkbuf_16     serious  Port buffer into one mux2_8 that drives the     gate arrival at every        not run yet
+R8   Input clkbuf_8, mux2_4 and a root clkbuf_16     serious  Port buffer into one mux2_8 that drives the     gate arrival at every        met, cts2   
      reach the gates in 0.92 to 1.01 ns                       four gates directly: 0.61 to 0.70 ns derated    corner, first clock tree
-R9   The south of the west strip is 3.1 mm from the  serious  1.25 to 1.5 mm trunk stages on double-width     insertion and skew of every  not run yet
+R9   The south of the west strip is 3.1 mm from the  serious  1.25 to 1.5 mm trunk stages on double-width     insertion and skew of every  missed, cts2
      pin (3.95 ns); a 2.4 to 3.0 ns band gives                met4, no sink beyond 3.0 mm, a band of 2.85 to  clk_core sink, first clock
      0.78 ns of skew with OCV                                 3.2 ns (0.35 ns, see :doc:`clocking`)           tree
 R10  H with pins on both vertical edges needs        minor    West strip about 810 um, east about 610 um,     first floorplan and          r1, see below
      803 um against a 740 um strip; 40 um halos fill          column gap 80 um, halos 10 um                   ``make check-floorplan``
      the 60 um column gap
-R11  20 columns need ceil(1184/20) = 60 cycles, not  minor    Four lanes of DENSE_COLUMNS/4 multipliers with  ``model/rich_pid_model.py   passed, 98e356f
-     61; eight lanes fit only 24 and 32                       layer 2 behind layer 1: 63, 54, 45 and 45       --schedule``, bench
+R11  20 columns need ceil(1184/20) = 60 cycles, not  minor    Four lanes of DENSE_COLUMNS/4 multipliers with  schedule table of the model, passed, 98e356f
+     61; eight lanes fit only 24 and 32                       layer 2 behind layer 1: 63, 54, 45 and 45       bench ``workload``
                                                               cycles at 20, 24, 28 and 32 columns             ``workload``
 ==== =============================================== ======== =============================================== ============================ ===============
 
 R10 was checked on the placed database of run ``r1`` by
 ``scripts/check_floorplan.tcl``: the west strip is 810 um, the column gap is
 80 um in every row, each macro has 80 um or more of channel on its pin edges
-and no cell in its 10 um halo. R8 and R9 need the clock tree, which has not
-been built yet.
+and no cell in its 10 um halo. R8 and R9 were measured by ``scripts/clock_figures.tcl`` on run ``cts2``
+(placement parasitics). The gates are reached in 0.620 ns at the slow corner,
+so R8 holds. Insertion reaches 3.574 ns and the derated skew 0.789 ns, so R9
+is not met yet: the regional gate alone takes 0.46 ns at the slow corner, and
+the slowest path of the built tree is 3.298 ns before balancing, above the
+planned band of 2.85 to 3.2 ns.
 
 The R9 fix was checked once more while the clocking was written down. With
 the derates counted on the unshared 2.2 to 2.55 ns of each path, a 0.4 ns
@@ -87,7 +91,7 @@ R15  With 21 hits arriving on link 1 while link 0's  serious  The stale flag als
      hits are overwritten before they are read,               last read
      without a stale flag
 R16  After one domain's reset the clk_hit cut copy   serious  clk_core sends the CUT settings again after     bench ``stale``              passed, 98e356f
-     and the CUT register differ until software              either reset, and the link accepts hits only
+     and the CUT register differ until software               either reset, and the link accepts hits only
      writes it again                                          once they are loaded
 R17  An empty window after a 40-hit track hands the  serious  An empty track hands over zero sums, so it is   bench ``empty``              passed, 98e356f
      40-hit sums to the dense stage                           scored from momentum and biases alone

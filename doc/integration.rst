@@ -10,20 +10,20 @@ Views
 
 ``make views`` writes the hand-off views under ``build/views/``:
 
-============================ ======================================================
-view                         contents
-============================ ======================================================
-``rich_pid.gds``             layout, with the SRAM macros' layout merged in
-``rich_pid.lef``             abstract with pins on met1 to met4 and supply pins on
-                             met5
-``rich_pid.func.<corner>.lib`` timing model in functional mode, one per corner, each
-                             written in a session with that corner alone
-``rich_pid.shift.<corner>.lib`` timing model in shift mode
-``rich_pid.v``               final netlist
-``rich_pid.<corner>.spef``   extracted parasitics
-``rich_pid.func.sdc``,       constraints by mode
+================================== ================================================
+view                               contents
+================================== ================================================
+``rich_pid.gds``                   layout, with the SRAM macros' layout merged in
+``rich_pid.lef``                   abstract with pins on met1 to met4 and supply
+                                   pins on met5
+``rich_pid.func.<corner>.lib``     timing model in functional mode, one per corner,
+                                   each written in a session with that corner alone
+``rich_pid.shift.<corner>.lib``    timing model in shift mode
+``rich_pid.v``                     final netlist
+``rich_pid.<corner>.spef``         extracted parasitics
+``rich_pid.func.sdc``,             constraints by mode
 ``rich_pid.shift.sdc``
-============================ ======================================================
+================================== ================================================
 
 The views are not built yet. ``README.md`` says which stages have run.
 

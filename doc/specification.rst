@@ -380,9 +380,9 @@ The latency of a track is counted from the cycle in which its seed is
 accepted to the first cycle in which its result is on ``result_valid``. The
 budget at 64 window hits and 20 columns:
 
-=================================================== ======
-step                                                cycles
-=================================================== ======
+==================================================== ======
+step                                                 cycles
+==================================================== ======
 seed register, window lookup, first read and capture 5
 binner pipeline                                      5
 remaining 63 hits                                    63
@@ -390,7 +390,7 @@ weight read, capture and accumulate to hand-over     3
 requantize, layers 1 and 2 with drain (D + 4)        67
 scores, argmax and result register                   2
 total (requirement: 150)                             145
-=================================================== ======
+==================================================== ======
 
 At 24 columns the dense step takes 58 cycles and the total is 136. The bench
 measures 145 cycles at 20 columns (run ``workload``).

@@ -24,13 +24,13 @@ block is **not signed off**.
 | cells | about 37,000 | 98,399 logic cells (629,329 um2) at DENSE_COLUMNS = 20 | r1, 160671a |
 | utilization at the floorplan | 46%, 1.2:1 | 46.0%, 2,884 x 2,404 um core; 48.9% placed | dc20, 32909e8 |
 | clk_core flops behind a regional gate | >= 90% | 95.5% (8,075 of 8,457, by netlist before the tree) | dc20, 32909e8 |
-| clk_core insertion, skew | <= 3.5 ns, <= 0.6 ns | 5.094 ns, 1.388 ns at ss_100C_1v60, first tree, placement parasitics | cts1, 187055d |
-| regional gates from the clk_core port | <= 0.8 ns | 0.693 ns at ss_100C_1v60 | cts1, 187055d |
-| clk_hit insertion, skew | <= 3.0 ns, <= 0.5 ns | 3.062 ns, 0.519 ns at ss_100C_1v60 | cts1, 187055d |
+| clk_core insertion, skew | <= 3.5 ns, <= 0.6 ns | 3.063 to 3.574 ns, skew 0.511 ns (0.789 ns derated) at ss_100C_1v60, placement parasitics; met at tt and ff | cts2, 5064c01 |
+| regional gates from the clk_core port | <= 0.8 ns | 0.620 ns at ss_100C_1v60 | cts2, 5064c01 |
+| clk_hit insertion, skew | <= 3.0 ns, <= 0.5 ns | 3.062 ns, 0.519 ns at ss_100C_1v60 | cts2, 5064c01 |
 | idle standard-cell power | <= 15% of full load | not measured | |
 | static IR drop | <= 3% per rail | not measured | |
 | sign-off in both modes | SIGNOFF PASS | not run (routing not done) | |
-| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 runs; 99.6% lines, 99.1% branches; 29 of 30 and 19 of 20 caught | `signoff run --only lock,design,bench,mutants,coverage`, 32909e8 |
+| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 runs; coverage passed; 28 of 30 and 19 of 20 caught | `signoff run --only lock,design,bench,mutants,coverage`, d2d8fb3 |
 
 ## Status
 
@@ -53,8 +53,9 @@ Open:
 
 - the cell count is 2.7 times the planned 37,000 (`runs/synthesis.rst`);
   `signoff/pending` lists it;
-- the first clock tree (`runs/cts1.rst`) misses insertion and skew at the slow
-  corner, and global routing has not converged (the placed design overflows
+- the clock tree of `cts2` (`runs/cts2.rst`, `doc/clock_tree.rst`) misses
+  insertion by 74 ps and skew by 0.19 ns (derated) at the slow corner, and
+  clk_hit by 62 ps and 19 ps; global routing has not converged (the placed design overflows
   by 32,789 in the centre of the bank, `runs/placement_dc20.rst`);
 - detailed routing, GDS, the hand-off views and the full sign-off have not
   run, so nothing is signed off;
