@@ -22,3 +22,21 @@ FIFO words). Each now has a ``[[crossing]]`` entry with its reason in
 
 The check judges structure only. Gray coding, pulse widths and data
 stability are left to the bench (runs ``resets_cross`` and ``stale``).
+
+Gate-level simulation
+---------------------
+
+The same copy of the configuration ran ``gatesim``: the twelve bench runs of
+``da85271`` on the synthesized netlist of ``dc20`` and on the netlist of its
+placed database (scan chains stitched, ``scan_en`` and ``scan_mode`` held
+low), each from three random starts and from all ones::
+
+    PASS  gatesim      24 of 24 items passed, 1376 s
+
+An earlier run with the bench of ``32909e8`` failed three items: the
+workload's windows held fewer than 64 hits under some random seeds (the
+interval check between results and seeds then differed by one cycle), and
+the idle run required ``scan_out`` to stay low, which a stitched chain does
+not. Both were faults of the bench, mended in ``da85271``. The netlists are
+of the RTL of ``160671a``, which differs from the present RTL only in the
+SEEDS counter.

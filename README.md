@@ -46,8 +46,8 @@ Closed:
 - the flow through detailed placement (`make place`), with placed WNS within
   the 0.67 ns allowed at this stage;
 - CI (`.ci/run`, about 12 minutes on this machine);
-- sign-off's `size`, `structure` and `crossings` pass on the placed netlist
-  of `dc20` (`runs/logic_dc20.rst`).
+- sign-off's `size`, `structure`, `crossings` and `gatesim` pass on the
+  synthesized and placed netlists of `dc20` (`runs/logic_dc20.rst`).
 
 Open:
 
