@@ -55,17 +55,21 @@ Open:
   `signoff/pending` lists it;
 - the clock tree of `cts2` (`runs/cts2.rst`, `doc/clock_tree.rst`) misses
   insertion by 74 ps and skew by 0.19 ns (derated) at the slow corner, and
-  clk_hit by 62 ps and 19 ps; global routing has not converged (the placed design overflows
-  by 32,789 in the centre of the bank, `runs/placement_dc20.rst`);
+  clk_hit by 62 ps and 19 ps; global routing has not converged (the placed
+  design overflows by 32,789 in the centre of the bank,
+  `runs/placement_dc20.rst`);
 - detailed routing, GDS, the hand-off views and the full sign-off have not
   run, so nothing is signed off;
-- a second draw of mutants (`--seed 2`) catches 25 of 30, under the bar of
-  26; one survivor there (an early bus write strobe) is not yet explained;
+- a second draw of mutants (`--seed 2`, bench of `da85271`) catches 24 of 30,
+  under the bar of 26; among its survivors are register writes that no
+  longer wait for an idle pipeline, so the bench's `writes` run does not yet
+  show that rule;
 - the SEEDS counter path from `seed_valid` failed by 0.069 ns at the
   placement of `dc20`; `af61b71` counts from a registered accept, and has
   not been placed yet;
-- the project's own clock, power and scan-flush scripts need the routed
-  design;
+- the own clock check (`scripts/clock_figures.tcl`) runs on the tree with
+  placement parasitics only; the idle-power script and the scan flush are not
+  written yet;
 - RTL freeze has not been declared, so the outline still follows synthesis.
 
 ## Repository
