@@ -39,7 +39,7 @@ export SRAM_LEF := $(CURDIR)/$(PLATFORM_COPY)/$(SRAM).lef
 export SRAM_LIB := $(CURDIR)/$(PLATFORM_COPY)/$(SRAM).lib
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 
-.PHONY: all synth floorplan place picture check-floorplan ci-flow timing clean clean-run test FORCE
+.PHONY: all synth floorplan place picture check-floorplan ci-flow timing clean clean-run test scan-flush FORCE
 .PHONY: views signoff
 
 all: synth place check-floorplan picture
@@ -157,6 +157,10 @@ include flow/route.mk
 
 views signoff:
 	@echo "$@: not part of the flow yet" >&2; exit 1
+
+# scan shift through every chain of the placed database
+scan-flush: $(RUN_DIR)/3_4_detail_place.odb
+	scripts/scan_flush.sh $<
 
 # the test command of the README and of CI
 test:

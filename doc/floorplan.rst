@@ -318,3 +318,59 @@ read:
 - eight chains from ``scan_in`` to ``scan_out`` that hold every scan flop,
   none ending on a first synchronizer stage;
 - the six clock root cells fixed within 100 um of the ``clk_core`` pin.
+
+Scan flush
+----------
+
+``signoff`` does not trace the scan chains, so ``scripts/scan_flush.sh``
+flushes them in a shift-mode simulation of the placed netlist. It reads a
+placed database (by default ``build/flow/dc20/3_4_detail_place.odb``), and
+``scripts/scan_netlist.tcl`` writes its netlist without supply pins and
+traces each chain from ``scan_in[n]`` to ``scan_out[n]`` through the ``SCD``
+pins, counting the flops and any inverters on the way. Verilator then builds
+``tb/rich_pid_scan_tb.sv`` with the netlist, the kit's functional cell models
+(``FUNCTIONAL``, ``UNIT_DELAY`` empty) and a copy of the SRAM model with its
+messages off. The kit's ``sdlclkp`` model is the latch and AND gate of the
+real cell, so the regional gates are simulated as built.
+
+The bench holds ``scan_mode`` and ``scan_en`` high, the three functional
+clocks low and every reset pin high, and runs ``scan_clk`` at 40 ns. Every
+chain receives its own 32-bit LFSR sequence for twice the longest chain plus
+64 cycles. A chain of length L passes when the bit driven before edge k is
+seen on ``scan_out[n]`` after edge k + L - 1 for the whole run, so the
+compared stream is longer than the chain and both continuity and length are
+proven. On a miss the bench searches for the length at which the stream does
+emerge and prints it. The script exits non-zero on any failed chain, on a
+missing tool or file, on a failed build and on a simulation that times out.
+An optional second argument gives a netlist to simulate in place of the one
+written from the database.
+
+Results for run ``dc20`` (2,882 shift cycles):
+
+===== ========== ====== ========== ======
+chain clock      length inversions result
+===== ========== ====== ========== ======
+0     clk_core   1409   0          pass
+1     clk_core   1409   0          pass
+2     clk_core   1409   0          pass
+3     clk_core   1408   0          pass
+4     clk_core   1409   0          pass
+5     clk_core   1409   0          pass
+6     clk_hit    1214   0          pass
+7     clk_reg    91     0          pass
+===== ========== ====== ========== ======
+
+The lengths equal those reported by ``flow/scan_chains.tcl`` and together
+hold all 9,758 scan flops. A run takes about 2.5 minutes on three threads,
+most of it in Verilator's translation and the C++ build at ``-O0``, and the
+simulation itself about 3 seconds. With the ``SCD`` pin of the 600th flop of
+chain 3 tied low in a copy of the netlist, chain 3 failed with 773 of 1475
+bits wrong and no length at which the pattern emerges, and the script exited
+with 1.
+
+Note that Verilator is two-state, so unknown values are not seen. The same
+bench run by hand in Icarus, which is four-state, also passed every chain on
+``dc20`` but took about 5 minutes. The cell models have no delays, and the
+placed netlist has no clock tree yet. A netlist after clock tree synthesis
+has buffers on the clock paths and can have hold buffers on the shift paths,
+so it must be flushed again.

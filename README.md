@@ -68,8 +68,9 @@ Open:
   placement of `dc20`; `af61b71` counts from a registered accept, and has
   not been placed yet;
 - the own clock check (`scripts/clock_figures.tcl`) runs on the tree with
-  placement parasitics only; the idle-power script and the scan flush are not
-  written yet;
+  placement parasitics only; the idle-power script is not written yet; the scan flush
+  (`make scan-flush`) passes on the placed database of `dc20` (eight chains,
+  1,409 flops at most) and has not run after a clock tree;
 - RTL freeze has not been declared, so the outline still follows synthesis.
 
 ## Repository
