@@ -8,8 +8,8 @@ delayed to match the far ones. The clock tree builder is used only for
 ``clk_hit`` and ``clk_reg``. The scripts are ``flow/cts.tcl`` (trunk, leaf
 inverters and tap balancing) and ``flow/cts_repair.tcl`` (timing repair on
 the built tree), and ``scripts/clock_figures.tcl`` measures the result. The
-figures below come from the run ``cts2``, which starts from the placed
-database of ``r1``.
+figures below come from the run ``cts3``, which starts from the same placed
+database as ``cts2``.
 
 Root
 ----
@@ -73,7 +73,7 @@ leaf  ``clkinv_4`` at the centroid of at   the flop clock pins   0.28, 0.26
 
 The delays are those of ``cts2`` at the slow corner on the paths to the
 farthest output tap and to the farthest always-on tap (2.7 mm from the
-gate). In a trial with taps of up to 250 sinks a tap inverter took 0.51 ns,
+gate). The trunk of ``cts3`` is the same. In a trial with taps of up to 250 sinks a tap inverter took 0.51 ns,
 which set the limit of 200 sinks.
 
 A sector holds the taps of one branch that lie within 30 degrees of each
@@ -91,39 +91,114 @@ The trunk carries no non-default rule. With the platform's met3 values a
 default width, and the double-width rule stopped global routing near the
 root in ``cts1``.
 
-The path to the farthest output tap in ``cts2`` shows the stages:
+The path to the latest sink in ``cts3``, a flop on the always-on branch,
+shows the stages with a delay cell ahead of the tap inverter:
 
 ================================= ============ ==============
 point                             arrival (ns) stage (ns)
 ================================= ============ ==============
-gate ``CLK``                      0.590        0.590
-gate ``GCLK``                     1.053        0.463
-fan, sector, near, far outputs    2.084        1.031
-two ``clkbuf_4`` delay stages     2.734        0.650
-tap inverter                      2.995        0.261
-leaf inverter, flop ``CLK``       3.274        0.279
+core mux ``X``                    0.590        0.590
+head ``clkbuf_16``                0.874        0.284
+fan, sector, near, far outputs    1.806        0.932
+``clkdlybuf4s25_2`` delay cell    2.551        0.745
+tap inverter                      2.940        0.389
+leaf inverter, flop ``CLK``       3.209        0.269
 ================================= ============ ==============
+
+Balancing
+---------
+
+After the trunks and leaves are built and legalized, the sinks are timed at
+the slow corner with placement parasitics and without derates. Each tap is
+judged by its latest sink, and the latest tap sets the aim. Before any
+change the taps of ``cts3`` lie between 2.130 and 3.298 ns.
+
+A tap within 0.1 ns of the latest one whose tap inverter drives at least
+eight leaves is split. A second ``clkinv_16`` (``tap_<branch>_<n>_split``)
+is placed at the centroid of the far half of its leaves and fed from the
+same far inverter. Each half comes in 0.05 to 0.1 ns earlier and is then
+balanced with its own sinks. Two rounds split 2 and 9 taps and bring the
+aim down to 3.194 ns. A third round finds no tap left to split.
+
+Each earlier tap then gets one delay cell, or one pair of inverters, between
+its far inverter and its tap inverter. The choice is the entry below whose
+delay is nearest to the gap, among those that pass the aim by at most 5 ps.
+The delays were measured on the taps of ``cts3`` before balancing. Because
+the cell always drives one ``clkinv_16`` beside it, each delay held to
+within 10 ps from tap to tap. The ``clkbuf_4`` chains of ``cts2`` added 0.2
+to 0.35 ns a stage, depending on the slew at their input.
+
+=============================================== ===========
+delay cell                                      delay (ns)
+=============================================== ===========
+``clkinv_8`` then ``clkinv_16``                 0.176
+``clkinv_4`` then ``clkinv_8``                  0.189
+``clkbuf_16``                                   0.228
+``clkbuf_8``                                    0.269
+``clkbuf_4``                                    0.375
+``clkbuf_2``                                    0.483
+``clkdlybuf4s18_2``                             0.595
+``clkdlybuf4s15_2``                             0.655
+``clkdlybuf4s25_2``                             0.769
+``clkbuf_1``                                    0.902
+``clkdlybuf4s18_1``                             0.950
+``clkdlybuf4s25_1``                             1.123
+``clkdlybuf4s50_2``                             1.190
+``clkdlybuf4s50_1``                             1.377
+=============================================== ===========
+
+In a trial that also had pairs with a ``clkinv_1`` or ``clkinv_2`` input
+stage, taps ended up to 38 ps past the aim after legalization, so these
+pairs are not used. The delay cells are legalized before the next step
+because legalization alone moved the latest taps by up to 20 ps.
+
+A tap that is still more than 50 ps early tries a ``clkinv_8`` as tap
+inverter, as far inverter, and as both, one trial per timing update. It
+keeps the choice that lands nearest the aim without passing it by more than
+5 ps, or none. A trim adds 0.04 to 0.24 ns depending on the leaf load, so it
+is chosen by measurement. The far inverter of a split tap drives both halves
+and is not trimmed. Near inverters are never trimmed, because each one loads
+the sector net of the other taps in its sector. A trial that also trimmed
+near inverters left taps up to 37 ps past the aim.
+
+Last, a leaf inverter whose first sink is more than 0.28 ns before the
+latest sink gets the next smaller cell (``clkinv_2`` for ``clkinv_4``,
+``clkinv_1`` for ``clkinv_2``), for up to two rounds. A leaf whose last sink
+then becomes the latest is restored.
+
+From the log of ``4_1_cts`` in ``cts3``::
+
+    figure balance before 2.130 to 3.298
+    figure balance round 0 taps split 2
+    figure balance round 1 taps split 9
+    figure balance target 3.194
+    figure balance taps trimmed 36 of 44
+    figure balance after 2.885 to 3.209
 
 clk_hit and clk_reg
 -------------------
 
 ``clock_tree_synthesis`` is given the ``clk_hit`` and ``clk_reg`` mux
-outputs and the 32 FIFO entry clocks of ``u_ingest0`` and ``u_ingest1``. Nets
-behind a clock gate are listed because the builder leaves an unlisted one
-untouched. The builder uses ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16``,
-clusters of 20 sinks within 60 um, level balancing and no non-default rule.
+outputs and the 32 FIFO entry clocks of ``u_ingest0`` and ``u_ingest1``. The
+builder uses ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16``, clusters of 20
+sinks within 60 um and no non-default rule.
 
-Balancing
----------
+Global placement puts the hit mux (``u_clocks/u_hit_mux/u_cell``) beside the
+FIFO write sides, about 760 um east of the ``clk_hit`` pin. Before the
+builder runs, a ``clkbuf_16`` (``clk_hit_buffer``) is placed beside the pin
+to drive that run. Without it, at the slow corner the port took 0.37 ns into
+0.10 pF and the mux 0.82 ns with a 0.44 ns input slew. With it, the buffer
+takes 0.32 ns and the mux 0.43 ns.
 
-After the trunks and leaves are built and legalized, the latest nominal
-arrival of each tap is measured at the slow corner with placement
-parasitics, and the latest tap sets the aim (3.298 ns in ``cts2``, or
-3.05 ns if every tap is earlier). Each earlier tap gets ``clkbuf_4`` stages
-ahead of its tap inverter, rounded to the nearest stage, for up to three
-rounds. Each round uses the delay per stage that the previous one added
-(0.30 ns at first). A tap that is still more than 80 ps short then gets a
-``clkinv_8`` as its tap inverter.
+The builder balances the tree to the 32 entry gates and the tree to the
+190 other ``clk_hit`` registers separately. The entry flops sit behind the
+gate and two more buffer levels and arrive about 0.4 ns after the other
+registers. After the ``clk_core`` balancing, each branch of the hit mux
+output is timed, and every branch but the latest gets the single cell from
+the table above that leaves the smallest spread over all ``clk_hit`` sinks.
+In ``cts3`` the register branch (2.165 to 2.276 ns) gets a ``clkbuf_4``
+ahead of the builder's ``clkbuf_regs_0_``, against 2.576 to 2.684 ns on the
+gate branch.
 
 Targets
 -------
@@ -159,55 +234,50 @@ sinks behind each gate and on the always-on branch.
 Results
 -------
 
-The figures are from ``build/flow/cts2/4_2_cts_repair.odb`` with placement
+The figures are from ``build/flow/cts3/4_2_cts_repair.odb`` with placement
 parasitics. The SRAM timing rests on its typical view at every corner, so its
 figures are estimates.
 
 =============================== ============== ============== ==============
 figure                          ss_100C_1v60   tt_025C_1v80   ff_n40C_1v95
 =============================== ============== ============== ==============
-clk_core insertion, min (ns)    3.063          1.737          1.194
-clk_core insertion, max (ns)    3.574 FAIL     2.073          1.458
-clk_core insertion, late (ns)   3.753 FAIL     2.177          1.531
-clk_core skew (ns)              0.511          0.336          0.264
-clk_core skew, derated (ns)     0.789 FAIL     0.498          0.376
+clk_core insertion, min (ns)    2.885          1.658          1.139
+clk_core insertion, max (ns)    3.209          1.872          1.315
+clk_core insertion, late (ns)   3.369          1.965          1.381
+clk_core skew (ns)              0.323          0.214          0.176
+clk_core skew, derated (ns)     0.574          0.361          0.279
 gate arrival, late (ns)         0.620          0.341          0.232
-ingest region (ns)              3.089 to 3.574 1.740 to 2.073 1.196 to 1.458
-gather region (ns)              3.063 to 3.521 1.737 to 2.033 1.194 to 1.426
-dense region (ns)               3.121 to 3.449 1.764 to 2.000 1.209 to 1.407
-output region (ns)              3.177 to 3.394 1.814 to 1.956 1.264 to 1.368
-always-on branch (ns)           3.069 to 3.437 1.784 to 1.976 1.253 to 1.376
-clk_hit insertion, max (ns)     3.062 FAIL     1.722          1.175
-clk_hit skew (ns)               0.519 FAIL     0.267          0.178
-clk_hit skew, derated (ns)      0.684 FAIL     0.362          0.241
+ingest region (ns)              2.885 to 3.199 1.669 to 1.854 1.167 to 1.306
+gather region (ns)              2.993 to 3.201 1.683 to 1.859 1.145 to 1.311
+dense region (ns)               2.925 to 3.203 1.658 to 1.872 1.139 to 1.292
+output region (ns)              2.983 to 3.201 1.708 to 1.863 1.198 to 1.299
+always-on branch (ns)           2.975 to 3.209 1.710 to 1.868 1.188 to 1.315
+clk_hit insertion, min (ns)     2.384          1.366          0.940
+clk_hit insertion, max (ns)     2.667          1.506          1.034
+clk_hit skew (ns)               0.283          0.140          0.094
+clk_hit skew, derated (ns)      0.460          0.241          0.161
 =============================== ============== ============== ==============
 
-Every target is met at the typical and fast corners. At the slow corner the
-band's lower edge and the nominal skew are met, and the gates are reached in
-0.620 ns. The latest sink is 74 ps over the insertion target, and the
-derated skew is 0.189 ns over its target.
+Every target is met at every corner except the upper edge of the band at
+the slow corner. The latest sink reaches 3.209 ns, 9 ps past 3.2 ns, so
+``make clock-figures`` exits with 1. The derated ``clk_core`` skew is 26 ps
+under its target. Its earliest sink (2.885 ns) is the single flop on a
+``clkinv_1`` leaf of ``tap_ingest_31``, a split tap whose far inverter
+cannot be trimmed.
 
-The slowest path before balancing reached 3.298 ns, so the trunk itself is
-within the insertion target. The misses come from the balancing, which left
-the taps between 3.18 and 3.57 ns where they were aimed at 3.298 ns. A
-``clkbuf_4`` stage adds 0.2 to 0.35 ns, depending on the slew at its input,
-and the second and third rounds overshot with the smaller measured step.
-The setup misses that remain after repair are skew paths. The worst
-(-0.116 ns) launches in the gather region at 3.473 ns and captures in the
-dense region at 3.049 ns.
-
-The ``clk_hit`` figures did not change from ``cts1``, and level balancing
-had no effect on them.
+The worst setup path after repair (-0.064 ns) is a data path from the gather
+region (launch clock at 3.321 ns, late) to the dense region (capture at
+2.947 ns, early).
 
 Open items
 ----------
 
-- Balancing needs a finer step than one ``clkbuf_4``, for example a choice
-  of delay cell by the remaining gap, so that every tap lands within about
-  0.1 ns of the aim. With the within-tap spread of 0.05 to 0.15 ns this
-  would bring the slow-corner insertion to about 3.35 ns and the derated
-  skew under 0.5 ns.
-- The band's upper edge (3.2 ns) is not reachable with this structure, since
-  the slowest tap is at 3.298 ns before any delay is added.
-- The ``clk_hit`` tree misses its insertion and skew targets by 62 ps and
-  19 ps at the slow corner.
+- The band's upper edge (3.2 ns) is missed by 9 ps. The aim is set by the
+  taps left after two split rounds (3.194 ns), and delay cells and trims
+  land within about 15 ps of it.
+- The clock figures are on placement parasitics. They have not been
+  measured after global routing with extracted parasitics, where the
+  derated skew has 26 ps of margin.
+- The slew at the clock pins against the 1.5 ns limit has not been measured
+  on this tree. The ``clkinv_1`` leaves and the ``clkinv_8`` tap inverters
+  are the weakest drivers.

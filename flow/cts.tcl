@@ -97,14 +97,18 @@ proc merge_small {groups count {reach Inf}} {
   return [concat $groups $kept]
 }
 
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+
 # Moves a point out of every macro and its halo, to the nearest free edge.
 proc clear_of_macros {x y} {
-  global block macro_halo
+  global block macro_halo macros
   set margin [expr {$macro_halo + 3.0}]
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
+  foreach inst $macros {
     set box [$inst getBBox]
     set left [expr {[microns [$box xMin]] - $margin}]
     set right [expr {[microns [$box xMax]] + $margin}]
@@ -351,105 +355,378 @@ global_connect
 
 # clk_hit and clk_reg trees
 set other_nets {}
-foreach pattern {{u_clocks[./]u_hit_mux[./]u_cell$} {u_clocks[./]u_reg_mux[./]u_cell$}} {
-  foreach inst [$block getInsts] {
-    if {[regexp $pattern [$inst getName]]} {
-      lappend other_nets [[[$inst findITerm X] getNet] getName]
-    }
-  }
-}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__sdlclkp_4" && [regexp {^u_ingest} [$inst getName]]} {
-    lappend other_nets [[[$inst findITerm GCLK] getNet] getName]
+  if {[regexp {u_clocks[./]u_hit_mux[./]u_cell$} [$inst getName]]} {
+    set hit_mux $inst
+  } elseif {[regexp {u_clocks[./]u_reg_mux[./]u_cell$} [$inst getName]]} {
+    lappend other_nets [[$inst findITerm X] getNet]
+  } elseif {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__sdlclkp_4" && [regexp {^u_ingest} [$inst getName]]} {
+    lappend other_nets [[$inst findITerm GCLK] getNet]
   }
 }
+lappend other_nets [[$hit_mux findITerm X] getNet]
+
+# Global placement puts the hit mux beside the FIFO write sides, about
+# 760 um from the clk_hit pin. A clkbuf_16 at the pin drives that run,
+# because the port alone took 0.37 ns and left the mux a 0.44 ns slew.
+set hit_port [$block findBTerm clk_hit]
+set pin_box [[lindex [$hit_port getBPins] 0] getBBox]
+insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [[$hit_port getNet] getName] \
+  -location [list [expr {[microns [$pin_box xMax]] + 10}] [microns [$pin_box yMin]]] \
+  -buffer_name clk_hit_buffer
+[[lindex [[$hit_port getNet] getITerms] 0] getInst] rename clk_hit_buffer
 
 set_propagated_clock [all_clocks]
-clock_tree_synthesis -clk_nets [join $other_nets] \
+clock_tree_synthesis -clk_nets [join [lmap net $other_nets {$net getName}]] \
   -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 60 \
-  -balance_levels -apply_ndr none
+  -apply_ndr none
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 
 # tap balancing
-# Near taps come out early, so each gets clkbuf_4 stages ahead of its tap
-# inverter, to the nearest stage below the latest tap. A tap still more than
-# a trim short of it then gets a clkinv_8 as tap inverter, which adds about
-# 0.1 ns. The plan's band is on nominal arrivals, so the derates are off
-# while measuring.
-set pad_cell sky130_fd_sc_hd__clkbuf_4
-set trim_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_8]
-set band_high 3.2
-set stage_delay 0.3
-set trim 0.08
+# Taps are balanced on nominal arrivals, so the derates stay off from here.
 unset_timing_derate
 
-proc latest_arrivals {} {
-  global tap_table
+# Returns the earliest and latest arrival of the sinks of every group.
+proc arrival_ranges {groups} {
   estimate_parasitics -placement
-  set latest {}
-  dict for {tap_name tap_sinks} $tap_table {
-    set arrivals [lmap iterm $tap_sinks {
+  set ranges {}
+  dict for {name group_sinks} $groups {
+    set arrivals [lmap iterm $group_sinks {
       get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise
     }]
-    dict set latest $tap_name [tcl::mathfunc::max {*}$arrivals]
+    dict set ranges $name [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
   }
-  return $latest
+  return $ranges
 }
 
-set latest [latest_arrivals]
-set target [expr {max([tcl::mathfunc::max {*}[dict values $latest]], $band_high - 0.15)}]
-puts [format "figure balance target %.3f" $target]
-for {set round 0} {$round < 3} {incr round} {
-  set padding {}
-  dict for {tap_name arrival} $latest {
-    set stages [expr {int(floor(($target - $arrival) / $stage_delay + 0.5))}]
-    if {$stages < 1} {
+proc latest {ranges} {
+  return [tcl::mathfunc::max {*}[lmap {name range} $ranges {lindex $range 1}]]
+}
+
+proc earliest {ranges} {
+  return [tcl::mathfunc::min {*}[lmap {name range} $ranges {lindex $range 0}]]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# slow taps
+# A tap within 0.1 ns of the latest one that drives eight leaves or more gets
+# a second clkinv_16 for the far half of its leaves. The far inverter then
+# has two loads, and both halves come in 0.05 to 0.1 ns earlier. From here on
+# each tap or split inverter is balanced with its own sinks.
+set split_range 0.1
+set split_leaves 8
+set ranges [arrival_ranges $tap_table]
+puts [format "figure balance before %.3f to %.3f" [earliest $ranges] [latest $ranges]]
+for {set round 0} {$round < 2} {incr round} {
+  set slowest [latest $ranges]
+  set split 0
+  dict for {tap_name range} $ranges {
+    set tap_inst [$block findInst $tap_name]
+    if {[lindex $range 1] < $slowest - $split_range || [string match *_split $tap_name] ||
+        [$block findInst ${tap_name}_split] ne "NULL"} {
       continue
     }
-    set tap_inst [$block findInst $tap_name]
-    set box [$tap_inst getBBox]
-    for {set stage 0} {$stage < $stages} {incr stage} {
-      insert_buffer -buffer_cell $pad_cell -net [[[$tap_inst findITerm A] getNet] getName] \
-        -load_pins [get_pins $tap_name/A] \
-        -location [list [microns [$box xMin]] [microns [$box yMin]]] \
-        -buffer_name ${tap_name}_delay
+    set leaves {}
+    foreach iterm [[[$tap_inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend leaves [concat [pin_point $iterm] [list $iterm]]
+      }
     }
-    dict set padding $tap_name $stages
+    if {[llength $leaves] < $split_leaves} {
+      continue
+    }
+    set far_half [lindex [split_points $leaves [expr {[llength $leaves] - 1}] Inf] end]
+    set split_net [add_driver ${tap_name}_split $inverter_master [centroid $far_half] \
+      [[$tap_inst findITerm A] getNet]]
+    foreach point $far_half {
+      [lindex $point 2] disconnect
+      [lindex $point 2] connect $split_net
+    }
+    set kept {}
+    set moved {}
+    foreach iterm [dict get $tap_table $tap_name] {
+      if {[[[driver_of [$iterm getNet]] findITerm A] getNet] eq $split_net} {
+        lappend moved $iterm
+      } else {
+        lappend kept $iterm
+      }
+    }
+    dict set tap_table $tap_name $kept
+    dict set tap_table ${tap_name}_split $moved
+    incr split
   }
-  puts [format "figure balance round %d taps padded %d" $round [dict size $padding]]
-  if {[dict size $padding] == 0} {
+  puts [format "figure balance round %d taps split %d" $round $split]
+  if {$split == 0} {
     break
   }
-
-  # the next round steps by the delay that this one added per stage
-  set before $latest
-  set latest [latest_arrivals]
-  set added 0.0
-  set count 0
-  dict for {tap_name stages} $padding {
-    set added [expr {$added + [dict get $latest $tap_name] - [dict get $before $tap_name]}]
-    incr count $stages
-  }
-  set stage_delay [expr {max(0.05, $added / $count)}]
-  puts [format "figure balance stage_delay %.3f" $stage_delay]
+  global_connect
+  set ranges [arrival_ranges $tap_table]
 }
 
+# delay pads
+# Each early tap gets one cell, or an inverter pair, ahead of its tap
+# inverter, whichever delay is nearest to its gap. Driving a clkinv_16 at the
+# slow corner, each of these adds its delay to within 10 ps, where a chain of
+# clkbuf_4 stages varied from 0.2 to 0.35 ns a stage with the input slew.
+set pad_delays {
+  {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16} 0.176
+  {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8} 0.189
+  sky130_fd_sc_hd__clkbuf_16 0.228
+  sky130_fd_sc_hd__clkbuf_8 0.269
+  sky130_fd_sc_hd__clkbuf_4 0.375
+  sky130_fd_sc_hd__clkbuf_2 0.483
+  sky130_fd_sc_hd__clkdlybuf4s18_2 0.595
+  sky130_fd_sc_hd__clkdlybuf4s15_2 0.655
+  sky130_fd_sc_hd__clkdlybuf4s25_2 0.769
+  sky130_fd_sc_hd__clkbuf_1 0.902
+  sky130_fd_sc_hd__clkdlybuf4s18_1 0.950
+  sky130_fd_sc_hd__clkdlybuf4s25_1 1.123
+  sky130_fd_sc_hd__clkdlybuf4s50_2 1.190
+  sky130_fd_sc_hd__clkdlybuf4s50_1 1.377
+}
+set overshoot 0.005
+set target [latest $ranges]
+puts [format "figure balance target %.3f" $target]
+set pairs {}
+set padded 0
+dict for {tap_name range} $ranges {
+  set gap [expr {$target - [lindex $range 1]}]
+  set pad_cells {}
+  set pad_error $gap
+  foreach {cells delay} $pad_delays {
+    if {$delay <= $gap + $overshoot && abs($gap - $delay) < $pad_error} {
+      set pad_cells $cells
+      set pad_error [expr {abs($gap - $delay)}]
+    }
+  }
+  set tap_inst [$block findInst $tap_name]
+  set box [$tap_inst getBBox]
+  set point [list [microns [$box xMin]] [microns [$box yMin]]]
+  if {[llength $pad_cells] == 1} {
+    insert_buffer -buffer_cell $pad_cells -net [[[$tap_inst findITerm A] getNet] getName] \
+      -load_pins [get_pins $tap_name/A] -location $point -buffer_name ${tap_name}_delay
+    incr padded
+  } elseif {[llength $pad_cells] == 2} {
+    dict set pairs $tap_name $pad_cells
+  }
+}
+
+# The pairs are built in the database after every buffer is in, because
+# insert_buffer refuses to run on a netlist changed behind the estimator.
+dict for {tap_name pad_cells} $pairs {
+  set tap_inst [$block findInst $tap_name]
+  set box [$tap_inst getBBox]
+  set point [list [microns [$box xMin]] [microns [$box yMin]]]
+  set net [[$tap_inst findITerm A] getNet]
+  set stage 0
+  foreach cell $pad_cells {
+    set net [add_driver ${tap_name}_delay_$stage [[ord::get_db] findMaster $cell] $point $net]
+    incr stage
+  }
+  [$tap_inst findITerm A] disconnect
+  [$tap_inst findITerm A] connect $net
+}
+global_connect
+puts [format "figure balance taps padded %d, with a pair %d" [expr {$padded + [dict size $pairs]}] [dict size $pairs]]
+
+# The pads are legalized before the trims are measured, since legalization
+# alone moved the latest taps by up to 20 ps.
+detailed_placement
+
+# trims
+# A tap still more than 50 ps early tries a clkinv_8 as tap inverter, as far
+# inverter and as both, and keeps whichever lands nearest the target. The
+# far inverter of a split tap drives both halves and is left alone. A near
+# inverter is never trimmed, because it loads the sector net that the other
+# taps of its sector share.
+set trim_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_8]
+set trim_gap 0.05
+set ranges [arrival_ranges $tap_table]
+set trials {}
+dict for {tap_name range} $ranges {
+  if {$target - [lindex $range 1] <= $trim_gap} {
+    continue
+  }
+  set options [list [list $tap_name]]
+  if {![string match *_split $tap_name] && [$block findInst ${tap_name}_split] eq "NULL"} {
+    lappend options [list ${tap_name}_far] [list $tap_name ${tap_name}_far]
+  }
+  dict set trials $tap_name [list $options [list [list {} [lindex $range 1]]]]
+}
+for {set option 0} {$option < 3} {incr option} {
+  set tried {}
+  dict for {tap_name trial} $trials {
+    lassign $trial options results
+    foreach name [concat {*}$options] {
+      [$block findInst $name] swapMaster $inverter_master
+    }
+    if {$option < [llength $options]} {
+      foreach name [lindex $options $option] {
+        [$block findInst $name] swapMaster $trim_master
+      }
+      lappend tried $tap_name
+    }
+  }
+  if {[llength $tried] == 0} {
+    break
+  }
+  set ranges [arrival_ranges $tap_table]
+  foreach tap_name $tried {
+    lassign [dict get $trials $tap_name] options results
+    lappend results [list [lindex $options $option] [lindex [dict get $ranges $tap_name] 1]]
+    dict set trials $tap_name [list $options $results]
+  }
+}
 set trimmed 0
-dict for {tap_name arrival} $latest {
-  if {$target - $arrival > $trim} {
-    [$block findInst $tap_name] swapMaster $trim_master
+dict for {tap_name trial} $trials {
+  lassign $trial options results
+  foreach name [concat {*}$options] {
+    [$block findInst $name] swapMaster $inverter_master
+  }
+  set best {}
+  set best_error Inf
+  foreach result $results {
+    lassign $result names arrival
+    set error [expr {abs($target - $arrival)}]
+    if {$arrival <= $target + $overshoot && $error < $best_error} {
+      set best $names
+      set best_error $error
+    }
+  }
+  foreach name $best {
+    [$block findInst $name] swapMaster $trim_master
+  }
+  if {[llength $best] > 0} {
     incr trimmed
   }
 }
-puts [format "figure balance taps trimmed %d" $trimmed]
-set latest [latest_arrivals]
-dict for {tap_name arrival} $latest {
-  puts [format "figure tap_latest %s %.3f" $tap_name $arrival]
+puts [format "figure balance taps trimmed %d of %d" $trimmed [dict size $trials]]
+
+# early leaves
+# A leaf whose first sink is more than 0.28 ns before the latest one gets the
+# next smaller inverter, unless that makes its last sink the latest.
+set leaf_window 0.28
+set smaller [dict create sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_2 \
+  sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_1]
+set leaf_table {}
+dict for {tap_name tap_sinks} $tap_table {
+  foreach iterm $tap_sinks {
+    dict lappend leaf_table [[driver_of [$iterm getNet]] getName] $iterm
+  }
 }
+for {set round 0} {$round < 2} {incr round} {
+  set leaf_ranges [arrival_ranges $leaf_table]
+  set slowest [latest $leaf_ranges]
+  set resized {}
+  dict for {leaf_name range} $leaf_ranges {
+    set leaf_inst [$block findInst $leaf_name]
+    set master [[$leaf_inst getMaster] getName]
+    if {[lindex $range 0] < $slowest - $leaf_window && [dict exists $smaller $master]} {
+      $leaf_inst swapMaster [[ord::get_db] findMaster [dict get $smaller $master]]
+      dict set resized $leaf_name $master
+    }
+  }
+  set leaf_ranges [arrival_ranges $leaf_table]
+  set restored 0
+  dict for {leaf_name master} $resized {
+    if {[lindex [dict get $leaf_ranges $leaf_name] 1] > $slowest} {
+      [$block findInst $leaf_name] swapMaster [[ord::get_db] findMaster $master]
+      incr restored
+    }
+  }
+  puts [format "figure balance round %d leaves resized %d restored %d" $round [dict size $resized] $restored]
+  if {[dict size $resized] == $restored} {
+    break
+  }
+}
+
+# clk_hit branches
+# The builder balances the entry gates and the other clk_hit registers as
+# separate trees, and the registers behind the gates come out about 0.4 ns
+# later. Each branch of the hit mux output that ends early gets the pad
+# cell that leaves the smallest spread over all clk_hit sinks.
+proc clock_sinks {net} {
+  set sinks {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {([$master isSequential] || [$master isBlock]) && ![string match *sdlclkp* [$master getName]]} {
+        lappend sinks $iterm
+        continue
+      }
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+set hit_net [[$hit_mux findITerm X] getNet]
+set hit_branches {}
+foreach iterm [$hit_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  if {[[[$iterm getInst] getMaster] isSequential]} {
+    dict set hit_branches $pin_name [list $iterm]
+    continue
+  }
+  set branch_sinks {}
+  foreach output [[$iterm getInst] getITerms] {
+    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+      lappend branch_sinks {*}[clock_sinks [$output getNet]]
+    }
+  }
+  dict set hit_branches $pin_name $branch_sinks
+}
+set hit_ranges [arrival_ranges $hit_branches]
+set reference [lindex [lsort -real -decreasing -stride 2 -index {1 1} $hit_ranges] 0]
+lassign [dict get $hit_ranges $reference] reference_low reference_high
+dict for {pin_name range} $hit_ranges {
+  lassign $range low high
+  set pad_cell ""
+  set spread [expr {max($reference_high, $high) - min($reference_low, $low)}]
+  foreach {cells delay} $pad_delays {
+    set padded_spread [expr {max($reference_high, $high + $delay) - min($reference_low, $low + $delay)}]
+    if {[llength $cells] == 1 && $padded_spread < $spread} {
+      set pad_cell $cells
+      set spread $padded_spread
+    }
+  }
+  puts [format "figure hit_branch %s %.3f %.3f pad %s" $pin_name $low $high [expr {$pad_cell eq "" ? "none" : $pad_cell}]]
+  if {$pad_cell ne ""} {
+    set box [[$block findInst [string range $pin_name 0 [string last / $pin_name]-1]] getBBox]
+    insert_buffer -buffer_cell $pad_cell -net [$hit_net getName] -load_pins [get_pins $pin_name] \
+      -location [list [microns [$box xMin]] [microns [$box yMin]]] -buffer_name clk_hit_delay
+  }
+}
+
+set ranges [arrival_ranges $tap_table]
+dict for {tap_name range} $ranges {
+  puts [format "figure tap_range %s %.3f %.3f" $tap_name {*}$range]
+}
+puts [format "figure balance after %.3f to %.3f" [earliest $ranges] [latest $ranges]]
 
 # legalize the delay stages
 detailed_placement

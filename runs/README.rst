@@ -19,6 +19,7 @@ cts1    160671a     global route,      -0.068    -0.068    +0.050   not converge
                     stopped
 cts2    uncommitted global route,      -0.116    -0.144    +0.050   not measured  no run 852,107           ``cts2.rst``
                     running
+cts3    uncommitted clock tree repair  -0.064    -0.065    +0.051   not run       no run 851,935           ``cts3.rst``
 ======= =========== ================== ========= ========= ======== ============= ====== ================= ===============================
 
 Synthesis runs for the choice of ``DENSE_COLUMNS`` are in ``synthesis.rst``.
