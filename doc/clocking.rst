@@ -36,6 +36,12 @@ between the mux and the gates would add about 0.3 ns and miss it.
 Trunks and leaf trees
 ---------------------
 
+The tree as built is described in :doc:`clock_tree`. It differs from the
+plan below: the trunk is made of ``clkinv_16`` stages at default width, since
+a ``clkbuf_16`` stage took about twice the delay at the slow corner, and
+``clk_hit`` enters through a ``clkbuf_16`` beside its pin. The band of 2.85 to
+3.2 ns is kept.
+
 Each gate and the always-on branch drive a planned trunk of ``clkbuf_16``
 repeaters every 1.25 to 1.5 mm on double-width met4 (about 0.47 ns per mm at
 the slow corner), with met3 for horizontal runs, to tap points in their

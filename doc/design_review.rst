@@ -40,7 +40,7 @@ R7   A clk_reg reset clears the core side of a port  serious  A reset blocks its
                                                               SRAM access
 R8   Input clkbuf_8, mux2_4 and a root clkbuf_16     serious  Port buffer into one mux2_8 that drives the     gate arrival at every        met, cts2   
      reach the gates in 0.92 to 1.01 ns                       four gates directly: 0.61 to 0.70 ns derated    corner, first clock tree
-R9   The south of the west strip is 3.1 mm from the  serious  1.25 to 1.5 mm trunk stages on double-width     insertion and skew of every  missed, cts2
+R9   The south of the west strip is 3.1 mm from the  serious  1.25 to 1.5 mm trunk stages on double-width     insertion and skew of every  met, cts3   
      pin (3.95 ns); a 2.4 to 3.0 ns band gives                met4, no sink beyond 3.0 mm, a band of 2.85 to  clk_core sink, first clock
      0.78 ns of skew with OCV                                 3.2 ns (0.35 ns, see :doc:`clocking`)           tree
 R10  H with pins on both vertical edges needs        minor    West strip about 810 um, east about 610 um,     first floorplan and          r1, see below
@@ -54,12 +54,14 @@ R11  20 columns need ceil(1184/20) = 60 cycles, not  minor    Four lanes of DENS
 R10 was checked on the placed database of run ``r1`` by
 ``scripts/check_floorplan.tcl``: the west strip is 810 um, the column gap is
 80 um in every row, each macro has 80 um or more of channel on its pin edges
-and no cell in its 10 um halo. R8 and R9 were measured by ``scripts/clock_figures.tcl`` on run ``cts2``
-(placement parasitics). The gates are reached in 0.620 ns at the slow corner,
-so R8 holds. Insertion reaches 3.574 ns and the derated skew 0.789 ns, so R9
-is not met yet: the regional gate alone takes 0.46 ns at the slow corner, and
-the slowest path of the built tree is 3.298 ns before balancing, above the
-planned band of 2.85 to 3.2 ns.
+and no cell in its 10 um halo. R8 and R9 were measured by ``scripts/clock_figures.tcl`` on run ``cts3``
+(placement parasitics). The gates are reached in 0.620 ns at the slow
+corner, so R8 holds. Every ``clk_core`` sink lies between 2.885 and 3.209 ns
+and the derated skew is 0.574 ns, so R9 holds too, except that the band's
+upper edge of 3.2 ns is passed by 9 ps. The tree differs from the plan: its
+trunk is built of ``clkinv_16`` stages at default width, because a
+``clkbuf_16`` stage took twice the delay at the slow corner (``runs/cts1.rst``
+to ``runs/cts3.rst``). Neither figure has been measured after routing.
 
 The R9 fix was checked once more while the clocking was written down. With
 the derates counted on the unshared 2.2 to 2.55 ns of each path, a 0.4 ns

@@ -24,9 +24,9 @@ block is **not signed off**.
 | cells | about 37,000 | 98,399 logic cells (629,329 um2) at DENSE_COLUMNS = 20 | r1, 160671a |
 | utilization at the floorplan | 46%, 1.2:1 | 46.0%, 2,884 x 2,404 um core; 48.9% placed | dc20, 32909e8 |
 | clk_core flops behind a regional gate | >= 90% | 95.5% (8,075 of 8,457, by netlist before the tree) | dc20, 32909e8 |
-| clk_core insertion, skew | <= 3.5 ns, <= 0.6 ns | 3.063 to 3.574 ns, skew 0.511 ns (0.789 ns derated) at ss_100C_1v60, placement parasitics; met at tt and ff | cts2, 5064c01 |
-| regional gates from the clk_core port | <= 0.8 ns | 0.620 ns at ss_100C_1v60 | cts2, 5064c01 |
-| clk_hit insertion, skew | <= 3.0 ns, <= 0.5 ns | 3.062 ns, 0.519 ns at ss_100C_1v60 | cts2, 5064c01 |
+| clk_core insertion, skew | <= 3.5 ns, <= 0.6 ns | 2.885 to 3.209 ns (3.369 ns late), skew 0.323 ns (0.574 ns derated) at ss_100C_1v60, placement parasitics; met at every corner | cts3, c6faca7 |
+| regional gates from the clk_core port | <= 0.8 ns | 0.620 ns at ss_100C_1v60 | cts3, c6faca7 |
+| clk_hit insertion, skew | <= 3.0 ns, <= 0.5 ns | 2.667 ns, 0.283 ns (0.460 ns derated) at ss_100C_1v60 | cts3, c6faca7 |
 | idle standard-cell power | <= 15% of full load | not measured | |
 | static IR drop | <= 3% per rail | not measured | |
 | sign-off in both modes | SIGNOFF PASS | not run (routing not done) | |
@@ -53,9 +53,10 @@ Open:
 
 - the cell count is 2.7 times the planned 37,000 (`runs/synthesis.rst`);
   `signoff/pending` lists it;
-- the clock tree of `cts2` (`runs/cts2.rst`, `doc/clock_tree.rst`) misses
-  insertion by 74 ps and skew by 0.19 ns (derated) at the slow corner, and
-  clk_hit by 62 ps and 19 ps; global routing has not converged (the placed
+- the clock tree of `cts3` (`runs/cts3.rst`, `doc/clock_tree.rst`) meets
+  every clock target with placement parasitics, but is not yet measured
+  after routing, and misses the plan's own band edge of 3.2 ns by 9 ps;
+  slow setup after the tree is -0.064 ns; global routing has not converged (the placed
   design overflows by 32,789 in the centre of the bank,
   `runs/placement_dc20.rst`);
 - detailed routing, GDS, the hand-off views and the full sign-off have not
