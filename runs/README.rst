@@ -17,9 +17,9 @@ r1      160671a     detailed placement -0.136    -0.570    not run  not measured
 dc20    32909e8     detailed placement -0.069    -0.088    not run  32,789        no run 830,967           ``placement_dc20.rst``
 cts1    160671a     global route,      -0.068    -0.068    +0.050   not converged no run not measured      ``cts1.rst``
                     stopped
-cts2    uncommitted global route,      -0.116    -0.144    +0.050   not measured  no run 852,107           ``cts2.rst``
-                    running
-cts3    uncommitted clock tree repair  -0.064    -0.065    +0.051   not run       no run 851,935           ``cts3.rst``
+cts2    5064c01     global route,      -0.116    -0.144    +0.050   not measured  no run 852,107           ``cts2.rst``
+                    stopped
+cts3    c6faca7     clock tree repair  -0.064    -0.065    +0.051   not run       no run 851,935           ``cts3.rst``
 ======= =========== ================== ========= ========= ======== ============= ====== ================= ===============================
 
 Synthesis runs for the choice of ``DENSE_COLUMNS`` are in ``synthesis.rst``.

@@ -73,6 +73,8 @@ Global routing
 
 Global routing was started with clocks allowed on met2 to met4, the same
 layer adjustments as ``cts1`` and ``-allow_congestion``, so that it writes
-the route and the congestion report even if overflow remains. It had not
-finished when this record was written, so its overflow is not recorded.
-Detailed routing, fill and the GDS were not run.
+the route and the congestion report even if overflow remains. The stage
+starts with an explicit ``pin_access``, which was still running after about
+60 minutes (the last lines were ``DRT-0082 Complete 20000 groups``), and the
+run ended there without an overflow figure. Detailed routing, fill and the
+GDS were not run.
