@@ -162,6 +162,7 @@ module rich_pid_tb;
   bit weight_known [8][512];
 
   bit pending_on = 1'b0;
+  bit pending_loose = 1'b0;
   logic [12:0] pending_address = 13'd0;
   logic [31:0] pending_data = 32'd0;
   bit cut_pending = 1'b0;
@@ -779,7 +780,7 @@ module rich_pid_tb;
       end else begin
         track.options[0] = result;
         track.option_count = 1;
-        if (pending_on && predict(track.seed, 1'b1, result, reason)) begin
+        if (pending_on && pending_loose && predict(track.seed, 1'b1, result, reason)) begin
           track.options[1] = result;
           track.option_count = 2;
         end
@@ -868,6 +869,8 @@ module rich_pid_tb;
       seed_valid = 1'b0;
     end
     if (core_reset_event) begin
+      if (pending_on)
+        pending_loose = 1'b1;
       tracks.delete();
       seeds_accepted = 0;
       results_taken = 0;
@@ -1014,11 +1017,15 @@ module rich_pid_tb;
                      address, cycles - 1));
     read_data = reg_rdata;
     reg_req = 1'b0;
+    if (aborted && pending_on && pending_address == address)
+      pending_loose = 1'b1;
     if (!aborted) begin
       if (write) begin
         config_store(address, data);
-        if (pending_on && pending_address == address)
+        if (pending_on && pending_address == address) begin
           pending_on = 1'b0;
+          pending_loose = 1'b0;
+        end
         if (is_cut(address))
           cut_pending = 1'b0;
       end
@@ -1998,7 +2005,90 @@ module rich_pid_tb;
     end
   endtask
 
+  // tracks already accepted whose result the given write would change
+  function automatic int tracks_changed(input logic [12:0] address, input logic [31:0] data);
+    logic [47:0] result;
+    string reason;
+    bit saved_on;
+    logic [12:0] saved_address;
+    logic [31:0] saved_data;
+    int changed;
+    saved_on = pending_on;
+    saved_address = pending_address;
+    saved_data = pending_data;
+    pending_on = 1'b1;
+    pending_address = address;
+    pending_data = data;
+    changed = 0;
+    foreach (tracks[n])
+      if (tracks[n].option_count == 1 && predict(tracks[n].seed, 1'b1, result, reason)
+          && result !== tracks[n].options[0])
+        changed++;
+    pending_on = saved_on;
+    pending_address = saved_address;
+    pending_data = saved_data;
+    return changed;
+  endfunction
+
+  // one write that needs an idle pipeline, issued while tracks it would change are in flight
+  task automatic write_in_flight(input logic [12:0] address, input logic [31:0] data, input string what);
+    int cycles;
+    int changed;
+    int id;
+    cycles = 0;
+    changed = 0;
+    while (changed == 0) begin
+      @(negedge clk_core);
+      if (tracks.size() >= 3)
+        changed = tracks_changed(address, data);
+      cycles++;
+      if (cycles > 4000) begin
+        fail($sformatf("test construction: no moment found where the %s write changes a track in flight", what));
+        return;
+      end
+    end
+    id = reg_submit(1'b1, address, data);
+    reg_wait(id);
+    note($sformatf("%s written with %0d of the tracks in flight changed by it", what, changed));
+  endtask
+
+  // CUT1 rewritten between two buckets, with hits sent up to the request and from the acknowledge
+  task automatic cut_write_between_buckets();
+    longint base;
+    logic [31:0] value;
+    int id;
+
+    seed_stream_on = 1'b0;
+    wait_tracks_done();
+    stream_on = 1'b0;
+    wait_hits_drained();
+    base = fresh_buckets(4);
+    value = cut_reg[1] == 32'h0008_0F00 ? 32'h0000_1F10 : 32'h0008_0F00;
+
+    ring_hits(base, 48, 512, 512, 12, 0, 63, 3, 30);
+    while (hit_queue0.size() > 0 || hit_queue1.size() > 0)
+      @(negedge clk_hit);
+    fork
+      begin
+        id = reg_submit(1'b1, ADDRESS_CUT + 1, value);
+        reg_wait(id);
+      end
+      begin
+        @(posedge reg_ack);
+        @(negedge clk_reg);
+        #1;
+        ring_hits(base + 64, 48, 512, 512, 12, 0, 63, 3, 30);
+      end
+    join
+    wait_hits_drained();
+
+    for (int b = 0; b < 3; b++)
+      queue_seed(make_seed(base + 64 * b + 32, 512, 512, $urandom_range(255)));
+    wait_tracks_done();
+  endtask
+
   task automatic test_writes();
+    logic [31:0] radius_low;
     standard_setup(32'h01, -96, 16);
     stream_start();
     wait_core(4 * 96);
@@ -2011,12 +2101,20 @@ module rich_pid_tb;
       wait_core($urandom_range(60));
       random_config_write();
     end
-    seed_stream_left = 4;
-    wait_tracks_done();
-    seed_stream_on = 1'b0;
+
+    // changes that the tracks in flight must not see
     ready_mode = 0;
-    stream_on = 1'b0;
-    wait_hits_drained();
+    // the random writes above leave most scores clamped, so SCALE2 goes first
+    write_in_flight(ADDRESS_SCALE + 2, scale_reg[2] == 32'h0C01 ? 32'h0A01 : 32'h0C01, "SCALE2");
+    write_in_flight(weight_address(0, 256 + 8 * layer1_steps), ~weight[0][256 + 8 * layer1_steps], "W0 score word");
+    write_in_flight(ADDRESS_SCALE, scale_reg[0] == 32'h0618 ? 32'h0720 : 32'h0618, "SCALE0");
+    write_in_flight(ADDRESS_SCALE + 1, scale_reg[1] == 32'h0701 ? 32'h0640 : 32'h0701, "SCALE1");
+    radius_low = rbound_reg[0];
+    write_in_flight(ADDRESS_RBOUND, rbound_reg[32], "RBOUND0 above every hit");
+    write_in_flight(ADDRESS_RBOUND, radius_low, "RBOUND0 restored");
+    check_config();
+
+    cut_write_between_buckets();
     check_config();
     check_counters();
   endtask
@@ -2040,6 +2138,7 @@ module rich_pid_tb;
                      macro, word, data, old_value, new_value));
     weight[macro][word] = data;
     pending_on = 1'b0;
+    pending_loose = 1'b0;
   endtask
 
   task automatic reload_config(input logic [31:0] window);
@@ -2127,7 +2226,36 @@ module rich_pid_tb;
       wait_hits_drained();
     end
     reg_request_across_reset();
+    for (int offset = 60; offset <= 180; offset += 40)
+      cut_write_across_reg_reset(offset);
     check_counters();
+  endtask
+
+  // rst_hit_n stalls a CUT write near the point where the link loads it, then rst_reg_n drops its
+  // request, and the next access must still wait until that write is finished
+  task automatic cut_write_across_reg_reset(input int offset);
+    logic [31:0] value;
+    int id;
+
+    value = cut_reg[1] == 32'h0000_1A02 ? 32'h0004_1D01 : 32'h0000_1A02;
+    reg_expect(ADDRESS_WINDOW, window_reg, "WINDOW");
+    id = reg_submit(1'b1, ADDRESS_CUT + 1, value, 2000);
+    @(posedge reg_req);
+    #(25 + offset);
+    hit_reset_assert();
+    #100;
+    pulse_reg_reset(450.0);
+    reg_wait(id);
+    fork
+      begin
+        #1000;
+        hit_reset_release();
+      end
+      reg_expect(ADDRESS_ID, {24'h504901, 8'(columns)}, "ID read after a CUT write cut off by rst_reg_n");
+    join
+    reg_expect(ADDRESS_CUT + 1, value, "CUT1 written before the clk_reg reset");
+    config_store(ADDRESS_CUT + 1, value);
+    cut_pending = 1'b0;
   endtask
 
   // a request held high through rst_reg_n is not taken again, one raised during the reset is
@@ -2383,6 +2511,7 @@ module rich_pid_tb;
                            macro, word, data, position));
           weight[macro][word] = data;
           pending_on = 1'b0;
+          pending_loose = 1'b0;
         end else begin
           pulse_core_reset(400.0);
           reg_wait(write_id);
