@@ -30,7 +30,7 @@ block is **not signed off**.
 | idle standard-cell power | <= 15% of full load | not measured | |
 | static IR drop | <= 3% per rail | not measured | |
 | sign-off in both modes | SIGNOFF PASS | not run (routing not done) | |
-| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 runs; coverage passed; 28 of 30 and 19 of 20 caught | `signoff run --only lock,design,bench,mutants,coverage`, d2d8fb3 |
+| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 runs; coverage passed; 28 of 30 and 19 of 20 caught (26 of 30 and 14 of 20 with `--seed 2`) | `signoff run --only lock,design,bench,mutants,coverage`, 50ba059 |
 
 ## Status
 
@@ -61,10 +61,6 @@ Open:
   `runs/placement_dc20.rst`);
 - detailed routing, GDS, the hand-off views and the full sign-off have not
   run, so nothing is signed off;
-- a second draw of mutants (`--seed 2`, bench of `da85271`) catches 24 of 30,
-  under the bar of 26; among its survivors are register writes that no
-  longer wait for an idle pipeline, so the bench's `writes` run does not yet
-  show that rule;
 - the SEEDS counter path from `seed_valid` failed by 0.069 ns at the
   placement of `dc20`; `af61b71` counts from a registered accept, and has
   not been placed yet;
