@@ -8,8 +8,8 @@ the fix taken into :doc:`specification`, :doc:`interface` or
 named by their plusargs (``+test=NAME``) in ``tb/rich_pid_tb.sv``. The
 column "status" gives the last result and the commit it was run at, or says
 that it has not run yet. The bench results are from
-``signoff run --only design,bench`` on the RTL of commit ``160671a``, with
-the bench of ``98e356f``.
+``make test`` (``signoff run --only lock,design,bench,mutants,coverage``) on
+a clean checkout of commit ``7e97b4d``.
 
 First review
 ------------
@@ -17,25 +17,25 @@ First review
 ==== =============================================== ======== =============================================== ============================ ===============
 id   failing case                                    severity fix                                             covered by                   status
 ==== =============================================== ======== =============================================== ============================ ===============
-R1   Buckets of 64 ticks, 64 window hits in four     serious  One ring and bucket table per link, each in its bench ``ring``, ``workload`` passed, 98e356f
+R1   Buckets of 64 ticks, 64 window hits in four     serious  One ring and bucket table per link, each in its bench ``ring``, ``workload`` passed, 7e97b4d
      buckets: reading an extra bucket at each end             own half of H; windows of whole buckets; reads
      costs 96 cycles per track (170 cycles of                 equal window hits
      latency), or loses 16 hits under a 64-read cap
-R2   A 64-hit track hands over at h, a 4-hit track   serious  The scheduler issues a track's first slot only  bench ``short``              passed, 98e356f
+R2   A 64-hit track hands over at h, a 4-hit track   serious  The scheduler issues a track's first slot only  bench ``short``              passed, 7e97b4d
      at h + 4 overwrites the activations that                 when its hand-over falls at least D cycles
      layer 1 reads until h + 46                               after the previous one
-R3   31 radius and 7 time thresholds leave open end  serious  33 radius and 9 time bounds, closed bins, hits  bench ``bounds``             passed, 98e356f
+R3   31 radius and 7 time thresholds leave open end  serious  33 radius and 9 time bounds, closed bins, hits  bench ``bounds``             passed, 7e97b4d
      bins: no hit is ever dropped                             outside dropped
-R4   An empty window sends nothing: the credit never serious  Every read slot carries a keep flag, the last   bench ``empty``              passed, 98e356f
+R4   An empty window sends nothing: the credit never serious  Every read slot carries a keep flag, the last   bench ``empty``              passed, 7e97b4d
      returns, or old sums are scored again                    slot the end marker, and an empty window sends
                                                               one empty slot; status flags it
-R5   An enable registered from the hand-over opens   serious  Each enable is raised from an upstream token    bench ``gates``,             passed, 98e356f
+R5   An enable registered from the hand-over opens   serious  Each enable is raised from an upstream token    bench ``gates``,             passed, 7e97b4d
      the dense region one cycle late; a register              two edges ahead; the ingest enable covers       ``workload``
      read of H while idle never gets a clock                  register accesses
-R6   A dense-weight write waiting only for a gather  serious  Weight, scale and table accesses wait for an    bench ``writes``             passed, 98e356f
+R6   A dense-weight write waiting only for a gather  serious  Weight, scale and table accesses wait for an    bench ``writes``             passed, 7e97b4d
      boundary lands while the previous track still            empty pipeline with admission held off, and
      reads the upper half                                     apply to tracks admitted after the acknowledge
-R7   A clk_reg reset clears the core side of a port  serious  A reset blocks its own side at once; the far    bench ``resets_alone``,      passed, 98e356f
+R7   A clk_reg reset clears the core side of a port  serious  A reset blocks its own side at once; the far    bench ``resets_alone``,      passed, 7e97b4d
      0 write inside the macro's setup window                  side clears in its own clock after any started  ``resets_cross``
                                                               SRAM access
 R8   Input clkbuf_8, mux2_4 and a root clkbuf_16     serious  Port buffer into one mux2_8 that drives the     gate arrival at every        met, cts2   
@@ -46,7 +46,7 @@ R9   The south of the west strip is 3.1 mm from the  serious  1.25 to 1.5 mm tru
 R10  H with pins on both vertical edges needs        minor    West strip about 810 um, east about 610 um,     first floorplan and          r1, see below
      803 um against a 740 um strip; 40 um halos fill          column gap 80 um, halos 10 um                   ``make check-floorplan``
      the 60 um column gap
-R11  20 columns need ceil(1184/20) = 60 cycles, not  minor    Four lanes of DENSE_COLUMNS/4 multipliers with  schedule table of the model, passed, 98e356f
+R11  20 columns need ceil(1184/20) = 60 cycles, not  minor    Four lanes of DENSE_COLUMNS/4 multipliers with  schedule table of the model, passed, 7e97b4d
      61; eight lanes fit only 24 and 32                       layer 2 behind layer 1: 63, 54, 45 and 45       bench ``workload``
                                                               cycles at 20, 24, 28 and 32 columns             ``workload``
 ==== =============================================== ======== =============================================== ============================ ===============
@@ -76,26 +76,26 @@ of them held for the plan and is fixed in the specification.
 ==== =============================================== ======== =============================================== ============================ ===============
 id   failing case                                    severity fix                                             covered by                   status
 ==== =============================================== ======== =============================================== ============================ ===============
-R12  After a quiet gap of a full 4,096-tick turn on  serious  An always-on age tick every 1,024 cycles; a     bench ``stale``              passed, 98e356f
+R12  After a quiet gap of a full 4,096-tick turn on  serious  An always-on age tick every 1,024 cycles; a     bench ``stale``              passed, 7e97b4d
      one link, a seed of the same time reads that             bucket entry is invalid 2,048 to 3,072 cycles
      link's old hits as current, since ring pointer           after its last hit
      and hit time advance only with hits
-R13  An asynchronous clk_core reset clears SRAM      serious  clk_core reset synchronized on both edges;      bench ``resets_alone``       passed, 98e356f
+R13  An asynchronous clk_core reset clears SRAM      serious  clk_core reset synchronized on both edges;      bench ``resets_alone``       passed, 7e97b4d
      address flops while chip select and write                ``core_quiesce`` stops SRAM accesses a cycle    (read-back); recovery and
      enable are still active: a second word is                before the rest clears; gate enables reset      removal timing of the
      written                                                  synchronously                                   reset flops
-R14  rst_hit_n clears the FIFO write pointer at      serious  The write pointer and toggles are held until    bench ``resets_cross``       passed, 98e356f
+R14  rst_hit_n clears the FIFO write pointer at      serious  The write pointer and toggles are held until    bench ``resets_cross``       passed, 7e97b4d
      once; the core side sees the pointer move                the core side confirms that it has blocked
      before it learns of the reset and reads an               the crossing
      old entry as a new hit
-R15  With 21 hits arriving on link 1 while link 0's  serious  The stale flag also compares each link's write  bench ``stale``              passed, 98e356f
+R15  With 21 hits arriving on link 1 while link 0's  serious  The stale flag also compares each link's write  bench ``stale``              passed, 7e97b4d
      32 window hits are read, ten of link 1's window          count with its range start after the link's
      hits are overwritten before they are read,               last read
      without a stale flag
-R16  After one domain's reset the clk_hit cut copy   serious  clk_core sends the CUT settings again after     bench ``stale``              passed, 98e356f
+R16  After one domain's reset the clk_hit cut copy   serious  clk_core sends the CUT settings again after     bench ``stale``              passed, 7e97b4d
      and the CUT register differ until software               either reset, and the link accepts hits only
      writes it again                                          once they are loaded
-R17  An empty window after a 40-hit track hands the  serious  An empty track hands over zero sums, so it is   bench ``empty``              passed, 98e356f
+R17  An empty window after a 40-hit track hands the  serious  An empty track hands over zero sums, so it is   bench ``empty``              passed, 7e97b4d
      40-hit sums to the dense stage                           scored from momentum and biases alone
 ==== =============================================== ======== =============================================== ============================ ===============
 
