@@ -19,7 +19,8 @@ cts1    160671a     global route,      -0.068    -0.068    +0.050   not converge
                     stopped
 cts2    5064c01     global route,      -0.116    -0.144    +0.050   not measured  no run 852,107           ``cts2.rst``
                     stopped
-cts3    c6faca7     clock tree repair  -0.064    -0.065    +0.051   not run       no run 851,935           ``cts3.rst``
+cts3    c6faca7     global route, not  -0.064    -0.065    +0.051   86,495        no run 851,935           ``cts3.rst``
+                    converged
 ======= =========== ================== ========= ========= ======== ============= ====== ================= ===============================
 
 Synthesis runs for the choice of ``DENSE_COLUMNS`` are in ``synthesis.rst``.

@@ -94,3 +94,26 @@ Not checked
 Global routing, extraction, detailed routing and the slew limit at the
 clock pins were not run on this tree. The figures rest on placement
 parasitics, and the derated ``clk_core`` skew has 26 ps of margin.
+
+Global route on cts3
+--------------------
+
+A global route of the repaired database was run with the layer settings of
+``flow/global_route.tcl`` but without its ``pin_access`` step (which had not
+finished after an hour on ``cts2``), 30 congestion iterations and
+``-allow_congestion``. It took 41 minutes and did not converge::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    met1            718823        358873           49.93%             8 /  2 / 25206
+    met2            740220        432784           58.47%             1 /  8 / 39392
+    met3            789252        307298           38.94%             9 /  2 / 14055
+    met4            502892        142413           28.32%             2 /  4 / 7842
+    Total          2751187       1241368           45.12%            20 / 16 / 86495
+
+Timing on the congested global routes reads -25.96 ns of setup slack, which
+reflects the detours and says nothing yet about the design. The overflow lies
+where the placement of ``dc20`` already showed it: the centre channel of the
+bank, whose sums and port-1 words leave for the MAC array in the east strip.
+The channel and its exit have to widen, or the data crossing it has to
+shrink, before routing can converge. The script was a scratch copy and is
+not committed, so this result is not reproducible from the repository.

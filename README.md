@@ -56,7 +56,8 @@ Open:
 - the clock tree of `cts3` (`runs/cts3.rst`, `doc/clock_tree.rst`) meets
   every clock target with placement parasitics, but is not yet measured
   after routing, and misses the plan's own band edge of 3.2 ns by 9 ps;
-  slow setup after the tree is -0.064 ns; global routing has not converged (the placed
+  slow setup after the tree is -0.064 ns; global routing has not converged
+  (86,495 of overflow on `cts3` after 30 iterations) (the placed
   design overflows by 32,789 in the centre of the bank,
   `runs/placement_dc20.rst`);
 - detailed routing, GDS, the hand-off views and the full sign-off have not
