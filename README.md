@@ -57,8 +57,8 @@ Open:
   every clock target with placement parasitics, but is not yet measured
   after routing, and misses the plan's own band edge of 3.2 ns by 9 ps;
   slow setup after the tree is -0.064 ns; global routing has not converged
-  (86,495 of overflow on `cts3` after 30 iterations) (the placed
-  design overflows by 32,789 in the centre of the bank,
+  (86,495 of overflow on `cts3` after 30 iterations, in the centre channel
+  of the bank, where the placement of `dc20` already overflowed by 32,789,
   `runs/placement_dc20.rst`);
 - detailed routing, GDS, the hand-off views and the full sign-off have not
   run, so nothing is signed off;
