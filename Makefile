@@ -155,8 +155,7 @@ ci-flow: synth $(RUN_DIR)/3_2_scan_chains.odb
 # clock tree, routing and the final layout
 include flow/route.mk
 
-views signoff:
-	@echo "$@: not part of the flow yet" >&2; exit 1
+include flow/views.mk
 
 # scan shift through every chain of the placed database
 scan-flush: $(RUN_DIR)/3_4_detail_place.odb

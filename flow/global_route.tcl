@@ -1,5 +1,8 @@
 source [file join [file dirname [info script]] setup.tcl]
-set_propagated_clock [all_clocks]
+
+# port budgets from the built tree
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
 
 # layers
 # Signals stay on met1 to met4, since met5 carries only the grid. The
@@ -13,11 +16,21 @@ set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 
-pin_access
 # The route is written even with overflow left, so that the congestion
 # report shows where it lies.
 global_route -verbose -congestion_iterations 30 -allow_congestion \
   -congestion_report_file $::env(RUN_DIR)/congestion.rpt
+
+# setup repair on the global routes
+# Setup reads worse on global routes than on placement estimates, so the
+# slow corner is repaired once more and the changed nets are routed again.
+estimate_parasitics -global_routing
+puts [format "figure routed_wns_before_repair_ns %.3f" [sta::worst_slack -max]]
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+global_route -start_incremental
+repair_timing -setup -skip_last_gasp -verbose
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(RUN_DIR)/congestion_repair.rpt
 
 # antennas
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30

@@ -98,6 +98,55 @@ foreach inst [$block getInsts] {
   }
 }
 
+# hand-over hold registers
+# The 512 accumulator bits are copied into the dense stage's hold registers
+# at hand-over, which then shift one group of channels a cycle toward the
+# requantizer. Fenced east, the hold registers pulled every accumulator
+# across the east half of the centre channel, whose horizontal routes then
+# overflowed. Outside the fence they sit by the accumulators, and only the
+# first group of the shift chain crosses into the strip. Their input logic
+# follows them as far as it feeds nothing else.
+set released [dict create]
+foreach inst [$group getInsts] {
+  if {[string match {u_dense[./]sum_hold*} [$inst getName]]} {
+    dict set released [$inst getName] $inst
+  }
+}
+set frontier [dict values $released]
+for {set depth 0} {$depth < 3} {incr depth} {
+  set next {}
+  foreach inst $frontier {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [set net [$iterm getNet]] eq "NULL"} {
+        continue
+      }
+      set driver ""
+      set private 1
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [$other getInst]
+        } elseif {![dict exists $released [[$other getInst] getName]]} {
+          set private 0
+        }
+      }
+      if {$driver eq "" || !$private || [dict exists $released [$driver getName]]} {
+        continue
+      }
+      if {![string match {u_dense[./]*} [$driver getName]] || [[$driver getMaster] isSequential]} {
+        continue
+      }
+      dict set released [$driver getName] $driver
+      lappend next $driver
+    }
+  }
+  set frontier $next
+}
+foreach inst [dict values $released] {
+  $group removeInst $inst
+  incr fenced -1
+}
+puts "figure hold_registers_released [dict size $released]"
+
 # south corners beyond reach of the clk_core pin
 # Rows are trimmed there rather than blocked, since the global placer takes
 # hard blockages off the free area of the east strip fence as well. The

@@ -1,6 +1,6 @@
 # clock tree, repair, routing and the final layout, each stage reading the
 # database of the one before
-ROUTE_THREADS := 8
+ROUTE_THREADS := 12
 PLACED_DB ?= $(RUN_DIR)/3_4_detail_place.odb
 FAST_LIB ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 export FAST_LIB

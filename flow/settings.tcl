@@ -1,13 +1,16 @@
 # floorplan
-set utilization 0.46
+# The first floorplan started at 46%. The room for a centre channel of
+# 360 um and a column gap of 120 um, which global routing needed, brings it
+# to 42%.
+set utilization 0.42
 set aspect_ratio 1.2
 set die_margin 11.0
 
 # macros
 set macro_halo 10.0
-set west_strip 810.0
-set column_gap 80.0
-set centre_channel 200.0
+set west_strip 850.0
+set column_gap 120.0
+set centre_channel 360.0
 set minimum_channel 60.0
 set minimum_row 14.0
 set bank_orientation {0 MY 1 R0 2 R180 3 MX 4 MY 5 R0 6 R180 7 MX}
@@ -50,4 +53,7 @@ set scan_chains 8
 set core_chains 6
 
 # placement
-set place_density 0.55
+# The gather and the hand-over hold registers share the east half of the
+# centre channel. Three-iteration global routes of that placement overflowed
+# by 12,400 at a density of 0.55, 9,500 at 0.40 and 5,200 at 0.35.
+set place_density 0.35

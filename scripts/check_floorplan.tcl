@@ -40,10 +40,10 @@ proc open_database {path} {
 }
 
 # settings against the floorplan and scan targets
-expect {$utilization == 0.46} "utilization setting $utilization is 0.46"
+expect {$utilization == 0.42} "utilization setting $utilization is 0.42"
 expect {$aspect_ratio == 1.2} "aspect ratio setting $aspect_ratio is 1.2"
 expect {$macro_halo == 10.0} "macro halo setting $macro_halo is 10 um"
-expect {$column_gap == 80.0} "column gap setting $column_gap is 80 um"
+expect {$column_gap == 120.0} "column gap setting $column_gap is 120 um"
 expect {$minimum_channel >= 60.0} "minimum channel setting $minimum_channel is at least 60 um"
 expect {$minimum_row >= 14.0} "minimum row setting $minimum_row is at least 14 um"
 expect {$top_signal_layer eq "met4"} "top signal layer setting $top_signal_layer is met4"
@@ -77,7 +77,7 @@ set floorplan_utilization [expr {100.0 * $area / ([microns [$core dx]] * [micron
 set ratio [expr {double([$core dx]) / [$core dy]}]
 figure floorplan_utilization_pct [format %.2f $floorplan_utilization]
 figure core_aspect_ratio [format %.3f $ratio]
-expect {abs($floorplan_utilization - 46.0) <= 1.0} "floorplan utilization within 1 point of 46%"
+expect {abs($floorplan_utilization - 42.0) <= 1.0} "floorplan utilization within 1 point of 42%"
 expect {abs($ratio - 1.2) <= 0.01} "core is 1.2 to 1 and wide east-west"
 
 # placed design
@@ -99,7 +99,7 @@ foreach inst [$block getInsts] {
 set placed_utilization [expr {100.0 * $area / ([microns [$core dx]] * [microns [$core dy]])}]
 figure placed_utilization_pct [format %.2f $placed_utilization]
 expect {$unplaced == 0} "every instance is placed ($unplaced unplaced)"
-expect {$placed_utilization <= 56.0} "placed utilization at most 56% (46% plus taps, scan and repair)"
+expect {$placed_utilization <= 52.0} "placed utilization at most 52% (42% plus taps, scan and repair)"
 
 # Cells are held to the halos only once they sit on the site grid, since
 # global placement leaves them between sites.
@@ -156,7 +156,7 @@ for {set index 0} {$index < 8} {incr index} {
     set neighbour [$weight([expr {$index + 1}]) getBBox]
     set gap [microns [expr {[$neighbour xMin] - [$box xMax]}]]
     figure column_gap_row[expr {$index / 2}]_um [format %.2f $gap]
-    expect {abs($gap - 80.0) < 1.0} "column gap in row [expr {$index / 2}] is 80 um"
+    expect {abs($gap - 120.0) < 1.0} "column gap in row [expr {$index / 2}] is 120 um"
   } else {
     set facing [expr {$clock_x - [$box xMin] < 2 * $dbu}]
   }

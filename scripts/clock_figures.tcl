@@ -47,7 +47,24 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  # The platform LEF gives no via resistance, so each cut takes the value of
+  # the kit's nominal LEF, and the wire rules follow the corner.
+  foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  set rules [dict get {ss max tt nom ff min} [string range $corner 0 1]]
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
+  set spef [file join [file dirname $::env(INPUT)] clock_figures_$corner.spef]
+  write_spef $spef
+  read_spef $spef
+  report_parasitic_annotation > $spef.annotation
+  set report [open $spef.annotation]
+  set annotation [read $report]
+  close $report
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] || $unannotated > 0.01 * [llength [$block getNets]]} {
+    puts "FAIL input: drivers without extracted parasitics: $annotation"
+    exit 2
+  }
   set parasitics extracted
 } else {
   estimate_parasitics -placement
