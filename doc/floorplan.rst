@@ -10,28 +10,30 @@ east strip. The scripts
 are ``flow/floorplan.tcl``, ``flow/macros.tcl``, ``flow/pins.tcl``,
 ``flow/pdn.tcl``, ``flow/taps.tcl``, ``flow/clock_root.tcl`` and
 ``flow/scan.tcl``, with their settings in ``flow/settings.tcl``. The figures
-below come from the run ``dc20`` (``DENSE_COLUMNS`` = 20), built with
-``make place``.
+below come from run ``dc20`` at ``eb3fcc6`` (``DENSE_COLUMNS`` = 20), unless a
+section names an earlier run.
 
 Outline
 -------
 
 The core area is the synthesized standard-cell area plus the macro area,
-divided by the starting utilization of 46%. The height is rounded to whole
-rows (2.72 um) and the width to whole sites (0.46 um). The die adds four rows
-above and below the core and 24 sites on each side, which keeps the pins
-clear of the rows.
+divided by the starting utilization of 42%. The first floorplan started at
+46%, and its global route did not converge (see Congestion). The wider
+centre channel and column gap take the difference. The height is rounded to
+whole rows (2.72 um) and the width to whole sites (0.46 um). The die adds
+four rows above and below the core and 24 sites on each side, which keeps
+the pins clear of the rows.
 
-================================== =========================
-quantity                           run ``dc20``
-================================== =========================
-standard-cell area, synthesized    629,329 um2
+================================== =============================
+quantity                           ``dc20`` at ``eb3fcc6``
+================================== =============================
+standard-cell area, synthesized    629,190 um2
 macro area, 9 x 683.10 x 416.54    2,560,846 um2
-core area at 46%                   6,935,001 um2
-core                               2,884.20 x 2,404.48 um
-die                                2,906.28 x 2,426.24 um
+core area at 42%                   7,595,754 um2
+core                               3,018.98 x 2,516.00 um
+die                                3,041.06 x 2,537.76 um
 core origin                        (11.04, 10.88) um
-================================== =========================
+================================== =============================
 
 The outline follows the synthesized area, so each new synthesis moves it
 until the outline is fixed at RTL freeze.
@@ -62,12 +64,13 @@ Weight bank
 ``flow/macros.tcl`` finds the macros by name and places the bank from the
 core edges:
 
-- The west column starts 810 um from the west core edge, and the east column
-  follows after a gap of 80 um for the gather clock trunk and the broadcast
-  buses. The east strip keeps the rest of the width.
-- The centre channel between rows 1 and 2 is 200 um for the accumulators.
-  The four other channels (south edge, rows 0 to 1, rows 2 to 3, north edge)
-  each take a quarter of the height that is left.
+- The west column starts 850 um from the west core edge, and the east column
+  follows after a gap of 120 um for the gather clock trunk and the broadcast
+  buses. The east strip keeps the rest of the width (682.8 um).
+- The centre channel between rows 1 and 2 is 360 um for the accumulators and
+  the hand-over hold registers. The four other channels (south edge, rows 0
+  to 1, rows 2 to 3, north edge) each take a quarter of the height that is
+  left (122.5 um).
 - Each origin goes onto the site and row grid, and the macro is then moved by
   up to three rows so that its top edge lies as close as possible to 0.8 um
   above a multiple of 6.9 um. Such top edges left no global-routing overflow
@@ -76,15 +79,15 @@ core edges:
 ===== =========== ============================== ================== ==================
 macro orientation instance                       lower left (um)    port 0 faces
 ===== =========== ============================== ================== ==================
-W0    MY          ``u_gather/u_weight0/u_macro`` (821.10, 136.00)   south edge channel
-W1    R0          ``u_gather/u_weight1/u_macro`` (1584.24, 136.00)  south edge channel
-W2    R180        ``u_gather/u_weight2/u_macro`` (821.10, 688.16)   centre channel
-W3    MX          ``u_gather/u_weight3/u_macro`` (1584.24, 688.16)  centre channel
-W4    MY          ``u_gather/u_weight4/u_macro`` (821.10, 1316.48)  centre channel
-W5    R0          ``u_gather/u_weight5/u_macro`` (1584.24, 1316.48) centre channel
-W6    R180        ``u_gather/u_weight6/u_macro`` (821.10, 1868.64)  north edge channel
-W7    MX          ``u_gather/u_weight7/u_macro`` (1584.24, 1868.64) north edge channel
-H     MY          ``u_hit_store/u_ram/u_macro``  (74.52, 1316.48)   ingest, below H
+W0    MY          ``u_gather/u_weight0/u_macro`` (861.12, 136.00)   south edge channel
+W1    R0          ``u_gather/u_weight1/u_macro`` (1664.28, 136.00)  south edge channel
+W2    R180        ``u_gather/u_weight2/u_macro`` (861.12, 674.56)   centre channel
+W3    MX          ``u_gather/u_weight3/u_macro`` (1664.28, 674.56)  centre channel
+W4    MY          ``u_gather/u_weight4/u_macro`` (861.12, 1447.04)  centre channel
+W5    R0          ``u_gather/u_weight5/u_macro`` (1664.28, 1447.04) centre channel
+W6    R180        ``u_gather/u_weight6/u_macro`` (861.12, 1985.60)  north edge channel
+W7    MX          ``u_gather/u_weight7/u_macro`` (1664.28, 1985.60) north edge channel
+H     MY          ``u_hit_store/u_ram/u_macro``  (94.30, 1447.04)   ingest, below H
 ===== =========== ============================== ================== ==================
 
 The orientations follow from the pin edges:
@@ -110,7 +113,7 @@ faces the hit store control and the binner to the north, next to the seed
 pins. Its port 0 (``din0`` on the bottom edge, ``clk0`` and ``addr0`` on the
 east edge) faces the ingest logic below it and the bank. No ``clk_core``
 sink may lie more than 3.0 mm (Manhattan) from the ``clk_core`` pin, and the
-south corners of the core are 3.8 mm from it, so H sits above the south-west
+south corners of the core are 4.0 mm from it, so H sits above the south-west
 corner and the corners are kept empty (see below).
 
 Channels
@@ -123,36 +126,59 @@ Every macro edge carries pins, so every edge faces a channel of at least
 channel                             width     rows, after halos
 =================================== ========= =================
 south edge to W0 and W1             125.1 um  115.1 um
-rows 0 to 1 (port 1)                135.6 um  115.6 um
-rows 1 to 2 (centre, port 0)        211.8 um  191.8 um
-rows 2 to 3 (port 1)                135.6 um  115.6 um
-W6 and W7 to the north edge         130.2 um  120.2 um
-column gap                          80.0 um   60.0 um
-west edge to H                      63.5 um   53.5 um
-H to the west column                63.5 um   43.5 um
-east strip                          628.0 um  618.0 um
+rows 0 to 1 (port 1)                122.0 um  102.0 um
+rows 1 to 2 (centre, port 0)        355.9 um  335.9 um
+rows 2 to 3 (port 1)                122.0 um  102.0 um
+W6 and W7 to the north edge         124.7 um  114.7 um
+column gap                          120.1 um  100.1 um
+west edge to H                      83.3 um   73.3 um
+H to the west column                83.7 um   63.7 um
+east strip                          682.6 um  672.6 um
 =================================== ========= =================
 
-The west strip is 810 um because H has pins on both vertical edges and needs
-683.1 um plus two channels of 60 um. A row shorter than 14 um beside a macro
-would get no tap, so ``cut_rows`` removes it.
+The widths differ a little from the settings because each macro is moved
+onto the row grid and by the top-edge rule above. H has pins on both
+vertical edges and needs 683.1 um plus two channels of 60 um, and the west
+strip of 850 um leaves it about 83 um on each side. A row shorter than
+14 um beside a macro would get no tap, so ``cut_rows`` removes it.
 
 Two kinds of guide steer the placer:
 
 - The dense array (``u_dense``) and the output unit (``u_output``) are fenced
-  into the east strip, from x = 2277.2 um to the core edge and from
-  y = 968.3 um to the top. Without the fence the placer spread the MAC array
-  through the bank channels, next to the port-1 capture registers, and its
-  nets crossed the middle rows of the bank (run 1 below). The lower edge keeps
-  the far corner of the strip 2.9 mm from the ``clk_core`` pin. The fence
-  serves global placement only and is removed before repair.
+  into the east strip, from x = 2357.2 um to the core edge and from
+  y = 1147.3 um to the top, except for the hand-over hold registers (see
+  below). Without the fence the placer spread the MAC array through the bank
+  channels, next to the port-1 capture registers, and its nets crossed the
+  middle rows of the bank (run 1 below). The lower edge keeps the far corner
+  of the strip 2.9 mm from the ``clk_core`` pin. The fence serves global
+  placement only and is removed before repair. It holds 50,165 cells.
 - Rows are trimmed in the two south corners wherever a cell would lie more
   than 2.9 mm from the ``clk_core`` pin, which leaves triangles of about
-  960 um on each side empty. Rows rather than blockages are removed, because
-  the global placer also takes hard blockages off the free area of the fence
-  and then diverges (GPL-0307).
+  1,140 um on each side empty (740 rows trimmed). Rows rather than blockages
+  are removed, because the global placer also takes hard blockages off the
+  free area of the fence and then diverges (GPL-0307).
 - Soft blockages cover the column gap and the two channels beside H, which
   carry the gather trunk, the broadcast buses and the port pins of H.
+
+Hand-over hold registers
+------------------------
+
+At the end of a track the gather hands its 32 sums of 16 bits to the dense
+stage. The requantizer takes the first five channels straight from the
+hand-over, and the hold registers (``u_dense/sum_hold``, 432 flops) load the
+other 27 and shift five channels a cycle toward it. Inside the fence the hold
+registers drew all 512 accumulator bits across the east half of the centre
+channel, and its horizontal routes overflowed (see Congestion). They are
+therefore taken out of the fence and placed beside the accumulators, so that
+only the first five channels cross into the strip, once from the hand-over
+and once from the head of the shift chain.
+
+``flow/macros.tcl`` releases every ``u_dense`` instance whose name begins
+with ``sum_hold``. It then walks back from their inputs for up to three
+levels and releases each combinational ``u_dense`` driver whose net has only
+released loads. This releases 2,044 cells. In the placed database the hold registers have a
+median x of 2,074 um, beside the accumulators (2,114 um) and about 280 um
+west of the fence.
 
 Pins
 ----
@@ -181,7 +207,7 @@ Clock root
 ``clk_core`` input net. The buffer, the core scan mux
 ``u_clocks/u_core_mux/u_cell`` and the four regional gates
 ``u_clocks/u_gate_*/u_cell`` are placed on free sites just below the pin and
-fixed, between 15 and 39 um from it against the limit of 100 um. Each gate is
+fixed, between 15 and 46 um from it against the limit of 100 um. Each gate is
 thus reached from the port through two cells. The trunks and the leaf trees
 are built at clock tree synthesis.
 
@@ -202,10 +228,10 @@ met5   3.2 um   54.4 um  horizontal straps and block pins
 ====== ======== ======== ==========================================
 
 The met4 pitch is set by the channels, not by the drop. The narrowest rows
-beside a macro are 43.5 um wide, and a pitch of 27.2 um crosses every such
+beside a macro are 63.7 um wide, and a pitch of 27.2 um crosses every such
 row with at least one strap of each net. The drop itself is small. At 6 mW
 for each SRAM and an assumed 40 mW for the standard cells, the block draws
-about 52 mA, which is about 8 mA per mm2 of core. A met1 rail carries the
+about 52 mA, which is about 7 mA per mm2 of core. A met1 rail carries the
 current of a strip 2.72 um tall and at most 27.2 um long to its strap, and
 its own drop stays far below a millivolt. The met5 mesh is fed along every
 strap at the block pins. Both are far below the limit of 3% of 1.8 V
@@ -215,7 +241,7 @@ Rows and taps
 -------------
 
 ``sky130_fd_sc_hd__tapvpwrvgnd_1`` taps are placed by ``tapcell`` with a
-distance of 14 um, inside the kit's 15 um rule (54,147 taps). Rows inside a
+distance of 14 um, inside the kit's 15 um rule (59,971 taps). Rows inside a
 macro halo are removed first, and no row shorter than 14 um remains.
 
 Scan
@@ -238,11 +264,13 @@ placement ``flow/scan_chains.tcl`` stitches the chains by location, in bands
 Placement
 ---------
 
-Global placement runs at a target density of 0.55 without timing-driven
-weighting. The chains are then stitched, ports get ``buf_4`` buffers,
-``repair_design`` fixes slew, capacitance and fanout with the mode pins freed
-from case analysis, and ``repair_timing`` repairs setup at the slow corner.
-The detailed placer then legalizes the result. Probe and ``lpflow`` cells are
+Global placement runs at a target density of 0.35 without timing-driven
+weighting. The low density leaves routing room in the centre channel, where
+the gather logic and the hold registers sit (see Congestion). The
+chains are then stitched, ports get ``buf_4`` buffers, ``repair_design``
+fixes slew, capacitance and fanout with the mode pins freed from case
+analysis, and ``repair_timing`` repairs setup at the slow corner. The
+detailed placer then legalizes the result. Probe and ``lpflow`` cells are
 excluded from every repair, since the probe cells carry metal on every layer
 and stop global routing (GRT-0029).
 
@@ -252,7 +280,9 @@ flops and clock gates in, ideal clocks and placement parasitics. Congestion
 is taken from a global route on met1 to met4 with three rip-up iterations,
 which reports the overflow that remains and where it lies.
 
-The four placements of ``dc20`` show how the guides above came about:
+The placements of ``dc20`` show how the guides above came about. Runs 1 to 4
+used the first floorplan (46%, density 0.55), and run 5 is ``dc20`` at
+``eb3fcc6`` on the present one:
 
 === =================================================== ========= ========= ========== ===========
 run change                                              WNS (ns)  TNS (ns)  overflow   far sink
@@ -262,41 +292,84 @@ run change                                              WNS (ns)  TNS (ns)  over
     ``repair_timing``
 3   fence removed before repair, no probe cells         -0.033    -0.033    22,147     3,147 um
 4   south corners emptied, south pins moved inward      -0.069    -0.088    32,789     2,875 um
+5   floorplan at 42%, hold registers released,          -0.330    -1.967    2,995      2,822 um
+    density 0.35
 === =================================================== ========= ========= ========== ===========
 
 Run 1 placed the first RTL, whose worst path was the binner's bound
 read-back through a chain of more than 20 gates, which the RTL has since
-registered. Runs 2 to
-4 placed the present RTL. "Far sink" is the ``clk_core`` flop or SRAM
-farthest from the ``clk_core`` pin (Manhattan, limit 3.0 mm). In run 1 the
-timing-driven global placement took 34 minutes, most of it in its own repair
-passes. Without it global placement takes about one minute, and the repair
-stage 14 to 16 minutes.
+registered. Runs 2 to 4 placed the RTL of ``160671a``, and run 5 that of
+``eb3fcc6``, whose seed counter counts from a registered accept. "Far sink"
+is the ``clk_core`` flop or SRAM farthest from the ``clk_core`` pin
+(Manhattan, limit 3.0 mm). In run 1 the timing-driven global placement took
+34 minutes, most of it in its own repair passes. Without it global placement
+takes about one minute, and the repair stage 14 to 16 minutes.
 
-Run 4 is the current database. Its worst paths are the seed counter behind
-``seed_valid`` (-0.069 ns, a 16-bit increment after the 6.0 ns input delay)
-and, with positive slack, a dense hidden-layer multiply and the result FIFO
-behind ``result_ready``. The picture ``runs/placed.png`` shows it, coloured
-by unit: ingest dark blue, hit store light blue, binner green, gather red,
-dense orange, output purple and register port brown.
+Run 5 is the current database, with 166,966 cells, 842,085 um2 of standard
+cells and 44.8% utilization. Its worst path runs from
+``u_hit_store/window_start[0]`` to ``u_hit_store/range_start[17]``
+(-0.330 ns). Its farthest sink is the capture register
+``u_gather/u_weight1/rdata0[9]``. The picture ``runs/placed.png`` shows run 4
+and has not been redrawn for the present floorplan. It is coloured by unit:
+ingest dark blue, hit store light blue, binner green, gather red, dense
+orange, output purple and register port brown.
 
 Congestion
 ----------
 
-Layer usage is low (26% over met1 to met4 in run 4), and the overflow is
-local. In run 1 most of it lay over the middle rows of the bank, where nets
-of the MAC array, spread through the channels, crossed W2, W4 and H. With the
-fence, 73% of the remaining overflow in run 4 lies over W3 and W5 and in the
-centre channel between them, on gather nets that leave the accumulators for
-the MAC array in the east strip. Only 5% lies in the gcells at the macro
-edges, where the pins are.
+Global routing of the first floorplan did not converge. The three-iteration
+route of run 4 overflowed by 32,789, and a 30-iteration route after the clock
+tree (run ``cts3``) still by 86,495. Most of the overflow lay in the east half
+of the centre channel and spread horizontally over W3 and W5. With the wider
+channels, the hold registers still fenced and a density of 0.40, the
+overflowing gcells there (x = 1,850 to 2,360 um, y = 1,091 to 1,447 um) were
+2,183, almost all horizontal. Their net lists held 17,885 entries of the gather's own logic,
+10,543 of ``handover_sums`` and 1,332 of ``u_gather/port0_bytes``.
 
-The congestion map thus confirms the orientations: every pin edge faces a
-channel, and the mouths of the channels do not overflow. It does not yet
-confirm the channel widths. The centre channel and its exit into the east
-strip are short of horizontal tracks for the 512-bit hand-over from the
-accumulators, and routing will need more rip-up iterations there, or a wider
-centre channel.
+Three-iteration global routes of the unrepaired global placement on the
+present floorplan, with the layer adjustments of the global route stage
+(0.45, 0.35, 0.1 and 0.1 on met1 to met4), gave this overflow:
+
+====================== ============ ============
+hold registers         density 0.55 density 0.40
+====================== ============ ============
+in the east fence      26,116       20,333
+released               12,434       9,498
+====================== ============ ============
+
+At a density of 0.35 with the hold registers released the overflow was
+5,211, which set the present guides. Padding the gather cells by four sites
+on each side took off only about 2,000 at 0.55, and routability-driven global
+placement at 0.40 left 6,838.
+
+The global route of run ``dc20`` at ``eb3fcc6`` converged with no overflow
+after 23 of its 30 iterations:
+
+====== ==========
+layer  usage
+====== ==========
+met1   31.00%
+met2   34.39%
+met3   24.45%
+met4   21.29%
+total  28.36%
+====== ==========
+
+The congestion maps and the probe placements are in the run record
+"Floorplan for routing (dc20 at eb3fcc6)".
+
+Capture registers
+-----------------
+
+The read data of a weight SRAM is valid only half a cycle before the
+capturing edge, and the specification captures it at each macro. No region or
+guide holds the read capture registers (``u_gather/u_weightN/rdata0`` and
+``rdata1``) beside their macro, so the floorplan does not yet keep this rule.
+In ``dc20`` at ``eb3fcc6`` the port-0 capture registers lie within 160 um of
+their macros, and the port-1 capture registers of W1, W3, W5 and W7 within
+60 um. Those of W0, W2, W4 and W6 lie a median of 715 to 862 um east of their
+macros (905 um at most), drawn toward the MAC array. Their worst setup slack is +2.31 ns at
+placement, an estimate because the SRAM has only a typical model.
 
 Checks
 ------
@@ -306,9 +379,9 @@ floorplan database, the placed database and ``flow/settings.tcl``. It prints
 each figure and exits non-zero on any miss, or on an input that it cannot
 read:
 
-- utilization at the floorplan within one point of 46%, a 1.2 to 1 core,
-  and at most 56% once placed;
-- the orientation of each SRAM, every ``clk0`` on the column gap, the 80 um
+- utilization at the floorplan within one point of 42%, a 1.2 to 1 core,
+  and at most 52% once placed;
+- the orientation of each SRAM, every ``clk0`` on the column gap, the 120 um
   gap and the row order of the bank;
 - at least 60 um of channel on every edge of every SRAM, no row inside a
   10 um halo and, once the cells are legalized, no cell either, every macro
@@ -318,6 +391,11 @@ read:
 - eight chains from ``scan_in`` to ``scan_out`` that hold every scan flop,
   none ending on a first synchronizer stage;
 - the six clock root cells fixed within 100 um of the ``clk_core`` pin.
+
+Every check passes on ``dc20`` at ``eb3fcc6``, with 42.00% utilization at the floorplan and
+44.80% once placed. The narrowest channel of each bank macro is the 120.1 um
+column gap, except for W4, whose west side faces H across 83.7 um. H has
+83.3 um on its west side.
 
 Scan flush
 ----------
@@ -345,7 +423,8 @@ missing tool or file, on a failed build and on a simulation that times out.
 An optional second argument gives a netlist to simulate in place of the one
 written from the database.
 
-Results for run ``dc20`` (2,882 shift cycles):
+Results for run ``dc20`` on the first floorplan (2,882 shift cycles), which
+have not been repeated at ``eb3fcc6``:
 
 ===== ========== ====== ========== ======
 chain clock      length inversions result

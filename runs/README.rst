@@ -5,8 +5,10 @@ Each row is one flow run. WNS and TNS are setup figures at ``ss_100C_1v60``
 with the ``func`` constraints and 5% derates on placement parasitics, with
 ideal clocks before the clock tree and propagated clocks after it. Hold is
 the worst hold slack at ``ff_n40C_1v95`` after the tree, and is not timed
-before it. A record of each run
-that decided something is linked in the last column.
+before it. In the global route row of ``dc20`` at ``eb3fcc6``, WNS and TNS
+are taken on global-route parasitics, and hold was timed only at
+``ss_100C_1v60`` (see its record). A record of each run that decided
+something is linked in the last column.
 
 ======= =========== ================== ========= ========= ======== ============= ====== ================= ===============================
 run     commit      stage reached      WNS (ns)  TNS (ns)  hold     overflow      DRC    cell area (um2)   record
@@ -21,6 +23,11 @@ cts2    5064c01     global route,      -0.116    -0.144    +0.050   not measured
                     stopped
 cts3    c6faca7     global route, not  -0.064    -0.065    +0.051   86,495        no run 851,935           ``cts3.rst``
                     converged
+dc20    eb3fcc6     detailed placement -0.330    -1.967    not run  2,995         no run 842,085           ``floorplan_routing.rst``
+dc20    eb3fcc6     global route       -0.811    -33.410   not run  0             no run 893,911           ``floorplan_routing.rst``
+                    converged,                             at ff
+                    detailed routing
+                    running
 ======= =========== ================== ========= ========= ======== ============= ====== ================= ===============================
 
 Synthesis runs for the choice of ``DENSE_COLUMNS`` are in ``synthesis.rst``.
