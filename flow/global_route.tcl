@@ -7,14 +7,20 @@ read_sdc $::env(FUNC_SDC)
 # layers
 # Signals stay on met1 to met4, since met5 carries only the grid. The
 # reductions keep room on met1 and met2 for pin access, which the detailed
-# router needs most around the SRAM pins and in the narrow channels. Clock
-# nets may use met2, because about 600 leaf nets with up to 20 flop pins
-# each crowded met3 and met4 above the registers when held to them.
-set_routing_layers -signal met1-$top_signal_layer -clock met2-$top_signal_layer
+# router needs most around the SRAM pins and in the narrow channels.
+set_routing_layers -signal met1-$top_signal_layer -clock met3-$top_signal_layer
 set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
+
+# clock layers
+# Clock nets run on met3 and met4, whose resistance the tree was balanced
+# with. The first routed tree, with clock nets also on met2, put some taps
+# 0.9 ns late at the slow corner, where met2 runs of about a millimetre
+# carried the trunk. Double-width trunks on met3 and met4 did not converge
+# in the column gap below the root, and would also have left the taps
+# balanced on single-width estimates.
 
 # The route is written even with overflow left, so that the congestion
 # report shows where it lies.

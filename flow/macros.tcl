@@ -99,9 +99,9 @@ foreach inst [$block getInsts] {
 }
 
 # hand-over hold registers
-# The 512 accumulator bits are copied into the dense stage's hold registers
-# at hand-over, which then shift one group of channels a cycle toward the
-# requantizer. Fenced east, the hold registers pulled every accumulator
+# At hand-over the dense stage takes the first group of sums straight to
+# the requantizer and copies the other 432 accumulator bits into its hold
+# registers, which then shift one group of channels a cycle toward it. Fenced east, the hold registers pulled every accumulator
 # across the east half of the centre channel, whose horizontal routes then
 # overflowed. Outside the fence they sit by the accumulators, and only the
 # first group of the shift chain crosses into the strip. Their input logic

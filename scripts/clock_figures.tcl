@@ -17,6 +17,7 @@ set band_high [target BAND_HIGH 3.2]
 set gate_max [target GATE_MAX 0.8]
 set hit_insertion_max [target HIT_INSERTION_MAX 3.0]
 set hit_skew_max [target HIT_SKEW_MAX 0.5]
+set gated_min [target GATED_MIN 90.0]
 
 set platform $::env(PLATFORM_DIR)
 set cell_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
@@ -57,12 +58,36 @@ if {$routed} {
   set spef [file join [file dirname $::env(INPUT)] clock_figures_$corner.spef]
   write_spef $spef
   read_spef $spef
-  report_parasitic_annotation > $spef.annotation
+  # Outputs that drive nothing (Q_N, dummy loads) have no wire, so only
+  # drivers of nets with a load count as missing.
+  report_parasitic_annotation -report_unannotated > $spef.annotation
   set report [open $spef.annotation]
-  set annotation [read $report]
+  set missing_drivers 0
+  set found 0
+  while {[gets $report line] >= 0} {
+    if {[regexp {^Found \d+ unannotated} $line]} {
+      set found 1
+      continue
+    }
+    if {![regexp {^\s*(\S+)/(\S+)$} $line -> name pin]} {
+      continue
+    }
+    set inst [$block findInst [string map {\\ {}} $name]]
+    if {$inst eq "NULL" || [set iterm [$inst findITerm $pin]] eq "NULL"} {
+      incr missing_drivers
+      continue
+    }
+    if {[set net [$iterm getNet]] eq "NULL"} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr missing_drivers
+    }
+  }
   close $report
-  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] || $unannotated > 0.01 * [llength [$block getNets]]} {
-    puts "FAIL input: drivers without extracted parasitics: $annotation"
+  puts "figure drivers_without_parasitics $missing_drivers"
+  if {!$found || $missing_drivers > 0} {
+    puts "FAIL input: drivers without extracted parasitics, see $spef.annotation"
     exit 2
   }
   set parasitics extracted
@@ -242,6 +267,24 @@ dict for {region sinks} $regions {
 dict for {region gate} $gates {
   puts [format "figure gate_%s_arrival_ns %.3f" $region [arrival [$gate findITerm CLK] max]]
 }
+
+# flops behind a regional gate
+set gated_flops 0
+set free_flops 0
+dict for {region sinks} $regions {
+  foreach iterm $sinks {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    if {$region eq "always_on"} {
+      incr free_flops
+    } else {
+      incr gated_flops
+    }
+  }
+}
+puts "figure clk_core_gated_flops $gated_flops of [expr {$gated_flops + $free_flops}]"
+check clk_core_gated_pct [expr {100.0 * $gated_flops / ($gated_flops + $free_flops)}] >= $gated_min
 
 set hit_nominal [lsearch -all -inline -not -exact [lmap iterm $hit_sinks {arrival $iterm max}] {}]
 set hit_low [tcl::mathfunc::min {*}$hit_nominal]

@@ -36,6 +36,7 @@ signoff_run() {
 # The checks take the databases as they are. After a failed flow step, make
 # would otherwise start the failed stage again for each of them.
 step flow make synth place cts route final signoff-files RUN="$RUN" NUM_CORES="$CORES"
+step views make views RUN="$RUN" NUM_CORES="$CORES" --assume-old="$final"
 step signoff signoff_run
 step clock-figures make clock-figures RUN="$RUN" CLOCK_DB="$final" --assume-old="$final"
 step scan-flush scripts/scan_flush.sh "$final"

@@ -1,0 +1,260 @@
+set platform $::env(PLATFORM_DIR)
+set sram sky130_sram_2kbyte_1rw1r_32x512_8
+
+# both corners
+# The SRAM has only its typical view, so it serves at both.
+define_corners slow fast
+read_lef $platform/lef/sky130_fd_sc_hd.tlef
+read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
+read_lef $::env(SRAM_LEF)
+read_liberty -corner slow $::env(SLOW_LIB)
+read_liberty -corner slow $::env(SRAM_LIB)
+read_liberty -corner fast $::env(FAST_LIB)
+read_liberty -corner fast $::env(SRAM_LIB)
+read_db $::env(INPUT)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# A net that shares its name with an instance, as each clock tree driver
+# and its output net do, is read back from SPEF as that instance's pin, and
+# its parasitics are lost. Such nets take a suffix.
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+    incr renamed
+  }
+}
+puts "figure nets_renamed $renamed"
+source [file join [file dirname [info script]] settings.tcl]
+
+set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_*}]
+
+# constraints and derates
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */$sram]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */$sram]
+source $platform/setRC.tcl
+
+# extracted parasitics
+# The platform LEF gives no via resistance, so each cut takes the value of
+# the kit's nominal LEF. The slow corner gets the maximum wire rules and the
+# fast corner the minimum.
+foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+foreach {corner extreme} {slow max fast min} {
+  extract_parasitics -ext_model_file $rules.$extreme.calibre
+  write_spef $::env(RUN_DIR)/eco_$corner.spef
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RUN_DIR)/eco_$corner.spef
+}
+
+proc report_corners {label} {
+  foreach corner {slow fast} {
+    foreach {kind check} {setup max hold min} {
+      set scene [sta::find_scene $corner]
+      puts [format "figure %s %s_%s_wns_ns %.3f" $label $kind $corner \
+        [expr {1e9 * [sta::worst_slack_scene $scene $check]}]]
+      puts [format "figure %s %s_%s_tns_ns %.3f" $label $kind $corner \
+        [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene $check]}]]
+    }
+  }
+}
+report_corners routed
+report_checks -path_delay max -group_path_count 5 -digits 3 -fields {fanout cap slew}
+report_checks -path_delay min -group_path_count 5 -digits 3
+
+# cells and nets before the repair
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] {
+    list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+  }]]
+}
+
+# incremental routing from here
+set_routing_layers -signal met1-$top_signal_layer -clock met3-$top_signal_layer
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1
+global_route -start_incremental
+
+# early clock leaves
+# Leaf inverters with one or two sinks land up to 0.35 ns before the latest
+# clk_core sink, which alone takes the derated skew over 0.6 ns once 5% is
+# taken off the early arrivals and added to the late ones. A plain spread of
+# 0.29 ns keeps it near 0.57 ns. Each leaf whose first sink is earlier than
+# that gets the smallest delay cell between it and its sinks that lifts it,
+# or failing that the next smaller inverter.
+set leaf_delays {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s25_1}
+set leaf_spread 0.29
+
+proc sink_pins {net} {
+  return [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"]
+}
+
+proc sink_arrivals {net} {
+  set values {}
+  foreach pin [sink_pins $net] {
+    set value [get_property $pin arrival_max_rise]
+    if {$value ne ""} {
+      lappend values $value
+    }
+  }
+  return $values
+}
+
+set leaves {}
+set latest 0.0
+foreach net [$block getNets] {
+  if {[regexp {^tap_[a-z_]+_\d+(_split)?_(leaf|macro)_\d+(_net)?$} [$net getName]]} {
+    set arrivals [sink_arrivals $net]
+    if {[llength $arrivals] > 0} {
+      lappend leaves $net
+      set latest [expr {max($latest, [tcl::mathfunc::max {*}$arrivals])}]
+    }
+  }
+}
+set floor [expr {$latest - $leaf_spread}]
+puts [format "figure leaf_latest_ns %.3f floor %.3f leaves %d" $latest $floor [llength $leaves]]
+set lifted 0
+foreach net $leaves {
+  set arrivals [sink_arrivals $net]
+  set first [tcl::mathfunc::min {*}$arrivals]
+  if {$first >= $floor} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  set loads [sink_pins $net]
+  set chosen ""
+  if {[llength $loads] <= 2} {
+    set box [$driver getBBox]
+    set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+    set name [$driver getName]_delay
+    insert_buffer -buffer_cell [lindex $leaf_delays 0] -net [$net getName] -load_pins $loads \
+      -location $location -buffer_name $name
+    set delayed [[[$block findInst $name] findITerm X] getNet]
+    foreach cell $leaf_delays {
+      replace_cell $name $cell
+      set arrivals [sink_arrivals $delayed]
+      if {[tcl::mathfunc::max {*}$arrivals] > $latest} {
+        set arrivals [sink_arrivals $delayed]
+        break
+      }
+      set chosen $cell
+      if {[tcl::mathfunc::min {*}$arrivals] >= $floor} {
+        break
+      }
+    }
+    # a cell that overshoots falls back to the one before it
+    if {$chosen eq ""} {
+      set chosen [lindex $leaf_delays 0]
+    }
+    replace_cell $name $chosen
+    set arrivals [sink_arrivals $delayed]
+  } elseif {[regexp {clkinv_(\d+)$} [[$driver getMaster] getName] -> drive] && $drive > 1} {
+    set original [[$driver getMaster] getName]
+    replace_cell [$driver getName] sky130_fd_sc_hd__clkinv_[expr {$drive / 2}]
+    set arrivals [sink_arrivals $net]
+    if {[tcl::mathfunc::max {*}$arrivals] > $latest} {
+      replace_cell [$driver getName] $original
+      set arrivals [sink_arrivals $net]
+    } else {
+      set chosen sky130_fd_sc_hd__clkinv_[expr {$drive / 2}]
+    }
+  }
+  puts [format "figure leaf %s %.3f to %.3f, %s" [$net getName] $first [tcl::mathfunc::min {*}$arrivals] \
+    [expr {$chosen eq "" ? "left" : $chosen}]]
+  if {$chosen ne ""} {
+    incr lifted
+  }
+}
+puts "figure leaves_lifted $lifted"
+report_corners leaves
+
+# repair
+repair_timing -setup -skip_last_gasp -verbose
+repair_timing -hold -hold_margin 0.03 -verbose
+
+# Only new and resized cells move in legalization, so the routes of every
+# other cell stay valid.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+puts "figure eco_changed_cells [llength $changed]"
+
+# The wires of every net that gained, lost or moved a pin are routed again.
+set moved [dict create]
+foreach inst $changed {
+  dict set moved [$inst getName] 1
+}
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set pins [lsort [lmap iterm [$net getITerms] {
+    list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+  }]]
+  set touched [expr {![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne $pins}]
+  foreach iterm [$net getITerms] {
+    if {[dict exists $moved [[$iterm getInst] getName]]} {
+      set touched 1
+    }
+  }
+  if {$touched} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "figure eco_rerouted_nets $rerouted"
+global_route -end_incremental -congestion_report_file $::env(RUN_DIR)/congestion_eco.rpt
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_route -output_drc $::env(RUN_DIR)/eco_route_drc.rpt -verbose 1
+
+# antennas
+# The detailed routes still break the antenna rule on about 150 nets. Each
+# round places diodes against the routes and routes the changed nets again.
+for {set round 0} {$round < 3} {incr round} {
+  if {![repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 10]} {
+    break
+  }
+  detailed_route -output_drc $::env(RUN_DIR)/eco_route_drc.rpt -verbose 1
+}
+check_antennas -report_file $::env(RUN_DIR)/eco_antennas.rpt
+puts [format "figure router_violations %d" [detailed_route_num_drvs]]
+check_placement -verbose
+write_db $::env(OUTPUT)
