@@ -144,6 +144,99 @@ proc add_driver {name master point input} {
   return $output
 }
 
+# channel paths
+# A run between two points on opposite sides of a macro is routed around
+# it. On the first routed tree such runs came out up to 2.5 times their
+# straight length, and some taps arrived 3 ns late. The run inverters are
+# therefore placed along a shortest path through the channels, found by a
+# breadth-first search over cells of 20 um clear of every macro and halo.
+set path_cell 20.0
+set core [$block getCoreArea]
+set path_left [microns [$core xMin]]
+set path_bottom [microns [$core yMin]]
+set path_columns [expr {int(([microns [$core xMax]] - $path_left) / $path_cell)}]
+set path_rows [expr {int(([microns [$core yMax]] - $path_bottom) / $path_cell)}]
+array set path_blocked {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  set first_column [expr {int(([microns [$box xMin]] - $macro_halo - $path_left) / $path_cell)}]
+  set last_column [expr {int(([microns [$box xMax]] + $macro_halo - $path_left) / $path_cell)}]
+  set first_row [expr {int(([microns [$box yMin]] - $macro_halo - $path_bottom) / $path_cell)}]
+  set last_row [expr {int(([microns [$box yMax]] + $macro_halo - $path_bottom) / $path_cell)}]
+  for {set column $first_column} {$column <= $last_column} {incr column} {
+    for {set row $first_row} {$row <= $last_row} {incr row} {
+      set path_blocked($column,$row) 1
+    }
+  }
+}
+
+proc path_cell_of {x y} {
+  global path_left path_bottom path_cell path_columns path_rows
+  set column [expr {min(max(int(($x - $path_left) / $path_cell), 0), $path_columns - 1)}]
+  set row [expr {min(max(int(($y - $path_bottom) / $path_cell), 0), $path_rows - 1)}]
+  return [list $column $row]
+}
+
+# Fills path_parent with the breadth-first tree from the root's cell.
+proc search_paths {root_x root_y} {
+  global path_blocked path_parent path_columns path_rows
+  array unset path_parent
+  lassign [path_cell_of $root_x $root_y] column row
+  set path_parent($column,$row) ""
+  set queue [list [list $column $row]]
+  set head 0
+  while {$head < [llength $queue]} {
+    lassign [lindex $queue $head] column row
+    incr head
+    foreach {step_column step_row} {1 0 -1 0 0 1 0 -1} {
+      set next_column [expr {$column + $step_column}]
+      set next_row [expr {$row + $step_row}]
+      if {$next_column < 0 || $next_row < 0 || $next_column >= $path_columns || $next_row >= $path_rows ||
+          [info exists path_blocked($next_column,$next_row)] || [info exists path_parent($next_column,$next_row)]} {
+        continue
+      }
+      set path_parent($next_column,$next_row) [list $column $row]
+      lappend queue [list $next_column $next_row]
+    }
+  }
+}
+
+# Returns the point at a fraction of the channel path from the root to a
+# point, or of the straight line where the search found no path.
+proc along_path {root_x root_y x y fraction} {
+  global path_parent path_left path_bottom path_cell
+  lassign [clear_of_macros $x $y] x y
+  lassign [path_cell_of $x $y] column row
+  if {![info exists path_parent($column,$row)]} {
+    return [toward $root_x $root_y $x $y $fraction]
+  }
+  set points [list [list $x $y]]
+  set cell [list $column $row]
+  while {[set cell $path_parent([join $cell ,])] ne ""} {
+    lassign $cell column row
+    lappend points [list [expr {$path_left + ($column + 0.5) * $path_cell}] [expr {$path_bottom + ($row + 0.5) * $path_cell}]]
+  }
+  lappend points [list $root_x $root_y]
+  set points [lreverse $points]
+  set length 0.0
+  for {set index 1} {$index < [llength $points]} {incr index} {
+    lassign [lindex $points [expr {$index - 1}]] from_x from_y
+    lassign [lindex $points $index] to_x to_y
+    set length [expr {$length + abs($to_x - $from_x) + abs($to_y - $from_y)}]
+  }
+  set wanted [expr {$fraction * $length}]
+  for {set index 1} {$index < [llength $points]} {incr index} {
+    lassign [lindex $points [expr {$index - 1}]] from_x from_y
+    lassign [lindex $points $index] to_x to_y
+    set step [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+    if {$step >= $wanted && $step > 0} {
+      return [toward $from_x $from_y $to_x $to_y [expr {$wanted / $step}]]
+    }
+    set wanted [expr {$wanted - $step}]
+  }
+  return [list $x $y]
+}
+
 proc toward {x y to_x to_y fraction} {
   return [list [expr {$x + $fraction * ($to_x - $x)}] [expr {$y + $fraction * ($to_y - $y)}]]
 }
@@ -274,7 +367,7 @@ dict for {branch groups} $taps {
 # Every sink sees the same six clkinv_16 and clkinv_4 stages below its gate:
 # a fanout inverter beside the gate, one sector inverter for each group of
 # taps in one direction, two run inverters at a quarter and at 0.6 of the
-# way to the tap, the tap inverter and the leaf inverter. A clkbuf_16 at the
+# channel path to the tap, the tap inverter and the leaf inverter. A clkbuf_16 at the
 # slow corner takes about twice the delay of a clkinv_16 on the same run,
 # and the gate itself is too weak to drive more than one clkinv_16. The
 # always-on branch gets a clkbuf_16 head in place of a gate.
@@ -288,6 +381,7 @@ set tap_table {}
 dict for {branch driver} $branches {
   set groups [dict get $taps $branch]
   lassign [pin_point $driver] root_x root_y
+  search_paths $root_x $root_y
   foreach iterm [dict get $sinks $branch] {
     [lindex $iterm 2] disconnect
   }
@@ -311,9 +405,9 @@ dict for {branch driver} $branches {
       lassign $member tap_x tap_y index
       set group [lindex $groups $index]
       set near_net [add_driver tap_${branch}_${index}_near $inverter_master \
-        [toward $root_x $root_y $tap_x $tap_y 0.25] $sector_net]
+        [along_path $root_x $root_y $tap_x $tap_y 0.25] $sector_net]
       set far_net [add_driver tap_${branch}_${index}_far $inverter_master \
-        [toward $root_x $root_y $tap_x $tap_y 0.6] $near_net]
+        [along_path $root_x $root_y $tap_x $tap_y 0.6] $near_net]
       set tap_net [add_driver tap_${branch}_$index $inverter_master [list $tap_x $tap_y] $far_net]
 
       # An SRAM clock pin often lies away from the registers of its tap, so

@@ -150,9 +150,20 @@ foreach net $leaves {
     set box [$driver getBBox]
     set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
     set name [$driver getName]_delay
+    set first_load ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set first_load $iterm
+      }
+    }
     insert_buffer -buffer_cell [lindex $leaf_delays 0] -net [$net getName] -load_pins $loads \
       -location $location -buffer_name $name
-    set delayed [[[$block findInst $name] findITerm X] getNet]
+    set delayed [$first_load getNet]
+    foreach iterm [$delayed getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set name [[$iterm getInst] getName]
+      }
+    }
     foreach cell $leaf_delays {
       replace_cell $name $cell
       set arrivals [sink_arrivals $delayed]
