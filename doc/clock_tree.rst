@@ -63,9 +63,10 @@ head  ``clkbuf_16`` beside the core mux,   the fanout inverter
 fan   ``clkinv_16`` beside the gate        the sector inverters  0.17
 sect  ``clkinv_16`` beside the gate, one   the near inverters of 0.22, 0.25
       per sector                           its sector
-near  ``clkinv_16``, a quarter of the way  the far inverter      0.33, 0.33
-      from the gate to the tap
-far   ``clkinv_16``, at 0.6 of the way     the tap inverter      0.31, 0.34
+near  ``clkinv_16``, a quarter of the      the far inverter      0.33, 0.33
+      channel path from the gate to the
+      tap
+far   ``clkinv_16``, at 0.6 of the path    the tap inverter      0.31, 0.34
 tap   ``clkinv_16`` at the tap centroid    the leaf inverters    0.26, 0.26
 leaf  ``clkinv_4`` at the centroid of at   the flop clock pins   0.28, 0.26
       most 20 flops within 60 um
@@ -86,10 +87,26 @@ that joined it to them spanned up to 830 um and was 0.5 ns late. A group of
 fewer than six flops joins the nearest leaf only if that leaf is within
 60 um, and otherwise gets a leaf of its own.
 
-The trunk carries no non-default rule. With the platform's met3 values a
-1.5 mm run has about 235 ohm and 0.32 pF, which adds about 40 ps at the
-default width, and the double-width rule stopped global routing near the
-root in ``cts1``.
+The channel path is a shortest path from the gate through the channels,
+found by a breadth-first search over cells of 20 um that are clear of every
+macro and its halo. The near and far inverters were first placed on the
+straight line from the gate to the tap. Wherever that line crossed a macro,
+the router took the run around it, and on the routed database of ``dc20``
+such runs were up to 2.5 times their straight length (0.74 pF on one
+far-to-tap run, with 2.8 ns of slew), so that some taps arrived up to 6.6 ns
+after the clock edge at the slow corner. Along the channel path every run
+is a straight or L-shaped route through free channels, as the placement
+estimates assume.
+
+Clock nets are routed on met3 and met4 only, whose resistance the
+placement estimates use (``set_wire_rc -clock -layer met3``). On met2 a
+1 mm run has about six times the resistance. The trunk carries no
+non-default rule. With the platform's met3 values a 1.5 mm run has about
+235 ohm and 0.32 pF, which adds about 40 ps at the default width. The
+double-width rule stopped global routing near the root in ``cts1``. In a
+trial on ``dc20`` with the rule on met3 and met4, global routing dropped it
+from 31 trunk nets in the column gap below the root and had not converged
+after 99 iterations.
 
 The path to the latest sink in ``cts3``, a flop on the always-on branch,
 shows the stages with a delay cell ahead of the tap inverter:

@@ -93,115 +93,6 @@ set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 global_route -start_incremental
 
-# early clock leaves
-# Leaf inverters with one or two sinks land up to 0.35 ns before the latest
-# clk_core sink, which alone takes the derated skew over 0.6 ns once 5% is
-# taken off the early arrivals and added to the late ones. A plain spread of
-# 0.29 ns keeps it near 0.57 ns. Each leaf whose first sink is earlier than
-# that gets the smallest delay cell between it and its sinks that lifts it,
-# or failing that the next smaller inverter.
-set leaf_delays {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s25_1}
-set leaf_spread 0.29
-
-proc sink_pins {net} {
-  return [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"]
-}
-
-proc sink_arrivals {net} {
-  set values {}
-  foreach pin [sink_pins $net] {
-    set value [get_property $pin arrival_max_rise]
-    if {$value ne ""} {
-      lappend values $value
-    }
-  }
-  return $values
-}
-
-set leaves {}
-set latest 0.0
-foreach net [$block getNets] {
-  if {[regexp {^tap_[a-z_]+_\d+(_split)?_(leaf|macro)_\d+(_net)?$} [$net getName]]} {
-    set arrivals [sink_arrivals $net]
-    if {[llength $arrivals] > 0} {
-      lappend leaves $net
-      set latest [expr {max($latest, [tcl::mathfunc::max {*}$arrivals])}]
-    }
-  }
-}
-set floor [expr {$latest - $leaf_spread}]
-puts [format "figure leaf_latest_ns %.3f floor %.3f leaves %d" $latest $floor [llength $leaves]]
-set lifted 0
-foreach net $leaves {
-  set arrivals [sink_arrivals $net]
-  set first [tcl::mathfunc::min {*}$arrivals]
-  if {$first >= $floor} {
-    continue
-  }
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  set loads [sink_pins $net]
-  set chosen ""
-  if {[llength $loads] <= 2} {
-    set box [$driver getBBox]
-    set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
-    set name [$driver getName]_delay
-    set first_load ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        set first_load $iterm
-      }
-    }
-    insert_buffer -buffer_cell [lindex $leaf_delays 0] -net [$net getName] -load_pins $loads \
-      -location $location -buffer_name $name
-    set delayed [$first_load getNet]
-    foreach iterm [$delayed getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set name [[$iterm getInst] getName]
-      }
-    }
-    foreach cell $leaf_delays {
-      replace_cell $name $cell
-      set arrivals [sink_arrivals $delayed]
-      if {[tcl::mathfunc::max {*}$arrivals] > $latest} {
-        set arrivals [sink_arrivals $delayed]
-        break
-      }
-      set chosen $cell
-      if {[tcl::mathfunc::min {*}$arrivals] >= $floor} {
-        break
-      }
-    }
-    # a cell that overshoots falls back to the one before it
-    if {$chosen eq ""} {
-      set chosen [lindex $leaf_delays 0]
-    }
-    replace_cell $name $chosen
-    set arrivals [sink_arrivals $delayed]
-  } elseif {[regexp {clkinv_(\d+)$} [[$driver getMaster] getName] -> drive] && $drive > 1} {
-    set original [[$driver getMaster] getName]
-    replace_cell [$driver getName] sky130_fd_sc_hd__clkinv_[expr {$drive / 2}]
-    set arrivals [sink_arrivals $net]
-    if {[tcl::mathfunc::max {*}$arrivals] > $latest} {
-      replace_cell [$driver getName] $original
-      set arrivals [sink_arrivals $net]
-    } else {
-      set chosen sky130_fd_sc_hd__clkinv_[expr {$drive / 2}]
-    }
-  }
-  puts [format "figure leaf %s %.3f to %.3f, %s" [$net getName] $first [tcl::mathfunc::min {*}$arrivals] \
-    [expr {$chosen eq "" ? "left" : $chosen}]]
-  if {$chosen ne ""} {
-    incr lifted
-  }
-}
-puts "figure leaves_lifted $lifted"
-report_corners leaves
-
 # repair
 repair_timing -setup -skip_last_gasp -verbose
 repair_timing -hold -hold_margin 0.03 -verbose
@@ -231,6 +122,13 @@ set moved [dict create]
 foreach inst $changed {
   dict set moved [$inst getName] 1
 }
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] ne [$inst getLocation]} {
+    dict set moved $name 1
+  }
+}
+puts "figure eco_moved_cells [dict size $moved]"
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} {
@@ -253,8 +151,19 @@ foreach net [$block getNets] {
 puts "figure eco_rerouted_nets $rerouted"
 global_route -end_incremental -congestion_report_file $::env(RUN_DIR)/congestion_eco.rpt
 
+# The router refuses a net whose kept wire has an off-grid jog
+# (DRT-1010). Such a wire is destroyed and the route started again.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_route -output_drc $::env(RUN_DIR)/eco_route_drc.rpt -verbose 1
+for {set attempt 0} {$attempt < 50} {incr attempt} {
+  if {![catch {detailed_route -output_drc $::env(RUN_DIR)/eco_route_drc.rpt -verbose 1} message]} {
+    break
+  }
+  if {![regexp {DRT-1010.* on net (\S+)} $message -> bad_net] || [set bad [$block findNet $bad_net]] eq "NULL"} {
+    error $message
+  }
+  puts "figure eco_wire_destroyed $bad_net"
+  odb::dbWire_destroy [$bad getWire]
+}
 
 # antennas
 # The detailed routes still break the antenna rule on about 150 nets. Each
