@@ -94,7 +94,10 @@ set_global_routing_layer_adjustment met4 0.1
 global_route -start_incremental
 
 # repair
-repair_timing -setup -skip_last_gasp -verbose
+# Buffering moves build their trees from global routes, which a routed
+# database read back does not hold for every pin (RSZ-0074), so setup is
+# repaired by sizing, pin swaps and cloning alone.
+repair_timing -setup -skip_last_gasp -skip_buffering -verbose
 repair_timing -hold -hold_margin 0.03 -verbose
 
 # Only new and resized cells move in legalization, so the routes of every
