@@ -85,19 +85,8 @@ foreach net [$block getNets] {
   }]]
 }
 
-# incremental routing from here
-set_routing_layers -signal met1-$top_signal_layer -clock met3-$top_signal_layer
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.1
-set_global_routing_layer_adjustment met4 0.1
-global_route -start_incremental
-
 # repair
-# Buffering moves build their trees from global routes, which a routed
-# database read back does not hold for every pin (RSZ-0074), so setup is
-# repaired by sizing, pin swaps and cloning alone.
-repair_timing -setup -skip_last_gasp -skip_buffering -verbose
+repair_timing -setup -skip_last_gasp -verbose
 repair_timing -hold -hold_margin 0.03 -verbose
 
 # Only new and resized cells move in legalization, so the routes of every
@@ -152,7 +141,16 @@ foreach net [$block getNets] {
   }
 }
 puts "figure eco_rerouted_nets $rerouted"
-global_route -end_incremental -congestion_report_file $::env(RUN_DIR)/congestion_eco.rpt
+# guides for the rerouted nets
+# The routes of a database read back cannot serve an incremental global
+# route (RSZ-0074 in the repair), so every net is routed globally again and
+# the detailed router then routes only the nets without wires.
+set_routing_layers -signal met1-$top_signal_layer -clock met3-$top_signal_layer
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1
+global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $::env(RUN_DIR)/congestion_eco.rpt
 
 # The router refuses a net whose kept wire has an off-grid jog
 # (DRT-1010). Such a wire is destroyed and the route started again.
