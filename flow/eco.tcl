@@ -85,6 +85,18 @@ foreach net [$block getNets] {
   }]]
 }
 
+# global routes
+# The repair reports each net that it changes to the global router, which
+# must hold fresh routes of every net. Routes read back from the database
+# stopped the repair (RSZ-0074), so the design is routed globally again.
+set_routing_layers -signal met1-$top_signal_layer -clock met3-$top_signal_layer
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1
+global_route -congestion_iterations 30 -allow_congestion
+global_route -start_incremental
+
 # repair
 repair_timing -setup -skip_last_gasp -verbose
 repair_timing -hold -hold_margin 0.03 -verbose
@@ -141,19 +153,8 @@ foreach net [$block getNets] {
   }
 }
 puts "figure eco_rerouted_nets $rerouted"
-# guides for the rerouted nets
-# The routes of a database read back cannot serve an incremental global
-# route (RSZ-0074 in the repair), so every net is routed globally again and
-# the detailed router then routes only the nets without wires.
-set_routing_layers -signal met1-$top_signal_layer -clock met3-$top_signal_layer
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.1
-set_global_routing_layer_adjustment met4 0.1
-global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $::env(RUN_DIR)/congestion_eco.rpt
+global_route -end_incremental -congestion_report_file $::env(RUN_DIR)/congestion_eco.rpt
 
-# The router refuses a net whose kept wire has an off-grid jog
-# (DRT-1010). Such a wire is destroyed and the route started again.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 for {set attempt 0} {$attempt < 50} {incr attempt} {
   if {![catch {detailed_route -output_drc $::env(RUN_DIR)/eco_route_drc.rpt -verbose 1} message]} {
