@@ -87,18 +87,19 @@ foreach net [$block getNets] {
 
 # global routes
 # The repair reports each net that it changes to the global router, which
-# must hold fresh routes of every net. Routes read back from the database
-# stopped the repair (RSZ-0074), so the design is routed globally again.
+# crashes unless an incremental route is open. Moves that build a buffer
+# tree from the routes read back from the database stopped on some nets
+# (RSZ-0074), even after a fresh global route, so setup is repaired by
+# sizing and pin swaps alone.
 set_routing_layers -signal met1-$top_signal_layer -clock met3-$top_signal_layer
 set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
-global_route -congestion_iterations 30 -allow_congestion
 global_route -start_incremental
 
 # repair
-repair_timing -setup -skip_last_gasp -verbose
+repair_timing -setup -skip_last_gasp -sequence sizeup,swap -verbose
 repair_timing -hold -hold_margin 0.03 -verbose
 
 # Only new and resized cells move in legalization, so the routes of every
