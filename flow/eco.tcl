@@ -156,16 +156,30 @@ foreach net [$block getNets] {
 puts "figure eco_rerouted_nets $rerouted"
 global_route -end_incremental -congestion_report_file $::env(RUN_DIR)/congestion_eco.rpt
 
+# The router refuses every net whose kept wire has an off-grid jog
+# (DRT-1010), as repaired cells leave behind. Those wires are destroyed
+# and the route is started again.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-for {set attempt 0} {$attempt < 50} {incr attempt} {
-  if {![catch {detailed_route -output_drc $::env(RUN_DIR)/eco_route_drc.rpt -verbose 1} message]} {
+set attempt_log $::env(RUN_DIR)/eco_route_attempt.log
+for {set attempt 0} {$attempt < 5} {incr attempt} {
+  if {![catch {tee -file $attempt_log {detailed_route -output_drc $::env(RUN_DIR)/eco_route_drc.rpt -verbose 1}} message]} {
     break
   }
-  if {![regexp {DRT-1010.* on net (\S+)} $message -> bad_net] || [set bad [$block findNet $bad_net]] eq "NULL"} {
+  set report [open $attempt_log]
+  set text [read $report]
+  close $report
+  set destroyed 0
+  foreach {line name} [regexp -all -inline -line {DRT-1010.* on net (\S+)$} $text] {
+    set bad [$block findNet [string map {\\ {}} $name]]
+    if {$bad ne "NULL" && [$bad getWire] ne "NULL"} {
+      odb::dbWire_destroy [$bad getWire]
+      incr destroyed
+    }
+  }
+  puts "figure eco_wires_destroyed $destroyed"
+  if {$destroyed == 0} {
     error $message
   }
-  puts "figure eco_wire_destroyed $bad_net"
-  odb::dbWire_destroy [$bad getWire]
 }
 
 # antennas
