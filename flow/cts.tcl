@@ -149,8 +149,13 @@ proc add_driver {name master point input} {
 # it. On the first routed tree such runs came out up to 2.5 times their
 # straight length, and some taps arrived 3 ns late. The run inverters are
 # therefore placed along a shortest path through the channels, found by a
-# breadth-first search over cells of 20 um clear of every macro and halo.
+# breadth-first search over cells of 20 um at least 35 um from every macro.
+# The margin closes the 83 um channels beside the hit store, whose routes
+# are taken by its own buses, so that the taps below it are fed along the
+# centre channel. Three of them ran beside it and came out 0.2 to 0.6 ns
+# later than any other tap.
 set path_cell 20.0
+set path_margin 35.0
 set core [$block getCoreArea]
 set path_left [microns [$core xMin]]
 set path_bottom [microns [$core yMin]]
@@ -159,10 +164,10 @@ set path_rows [expr {int(([microns [$core yMax]] - $path_bottom) / $path_cell)}]
 array set path_blocked {}
 foreach inst $macros {
   set box [$inst getBBox]
-  set first_column [expr {int(([microns [$box xMin]] - $macro_halo - $path_left) / $path_cell)}]
-  set last_column [expr {int(([microns [$box xMax]] + $macro_halo - $path_left) / $path_cell)}]
-  set first_row [expr {int(([microns [$box yMin]] - $macro_halo - $path_bottom) / $path_cell)}]
-  set last_row [expr {int(([microns [$box yMax]] + $macro_halo - $path_bottom) / $path_cell)}]
+  set first_column [expr {int(([microns [$box xMin]] - $path_margin - $path_left) / $path_cell)}]
+  set last_column [expr {int(([microns [$box xMax]] + $path_margin - $path_left) / $path_cell)}]
+  set first_row [expr {int(([microns [$box yMin]] - $path_margin - $path_bottom) / $path_cell)}]
+  set last_row [expr {int(([microns [$box yMax]] + $path_margin - $path_bottom) / $path_cell)}]
   for {set column $first_column} {$column <= $last_column} {incr column} {
     for {set row $first_row} {$row <= $last_row} {incr row} {
       set path_blocked($column,$row) 1
