@@ -156,12 +156,38 @@ foreach net [$block getNets] {
 puts "figure eco_rerouted_nets $rerouted"
 global_route -end_incremental -congestion_report_file $::env(RUN_DIR)/congestion_eco.rpt
 
-# The router refuses every net whose kept wire has an off-grid jog
-# (DRT-1010), as repaired cells leave behind. Those wires are destroyed
-# and the route is started again.
+# off-grid jogs
+# Repaired cells leave some kept wires with a diagonal jog, which the
+# router refuses (DRT-1010). Such wires are found and destroyed first, and
+# any that the router still names are destroyed before it starts again.
+set jogged 0
+set decoder [odb::dbWireDecoder]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  $decoder begin $wire
+  set last ""
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+      set last ""
+    } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {$last ne "" && [lindex $point 0] != [lindex $last 0] && [lindex $point 1] != [lindex $last 1]} {
+        odb::dbWire_destroy $wire
+        incr jogged
+        break
+      }
+      set last $point
+    }
+  }
+}
+puts "figure eco_jogged_wires $jogged"
+
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set attempt_log $::env(RUN_DIR)/eco_route_attempt.log
-for {set attempt 0} {$attempt < 5} {incr attempt} {
+for {set attempt 0} {$attempt < 10} {incr attempt} {
   if {![catch {tee -file $attempt_log {detailed_route -output_drc $::env(RUN_DIR)/eco_route_drc.rpt -verbose 1}} message]} {
     break
   }
