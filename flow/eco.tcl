@@ -40,17 +40,10 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */$sram]
 source $platform/setRC.tcl
 
 # extracted parasitics
-# The platform LEF gives no via resistance, so each cut takes the value of
-# the kit's nominal LEF. The slow corner gets the maximum wire rules and the
-# fast corner the minimum.
-foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
-foreach {corner extreme} {slow max fast min} {
-  extract_parasitics -ext_model_file $rules.$extreme.calibre
-  write_spef $::env(RUN_DIR)/eco_$corner.spef
-}
+# Extraction drops the router's patches from the wires that it reads, which
+# leaves diagonal jogs that the router then refuses (DRT-1010), so it runs
+# in a session of its own on the same database.
+exec openroad -exit -no_init -threads 4 [file join [file dirname [info script]] extract.tcl] >@ stdout 2>@ stderr
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RUN_DIR)/eco_$corner.spef
 }

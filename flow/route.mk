@@ -11,6 +11,7 @@ SCRIPT_4_2_cts_repair := flow/cts_repair.tcl
 SCRIPT_5_1_global_route := flow/global_route.tcl
 SCRIPT_5_2_detail_route := flow/detail_route.tcl
 SCRIPT_5_3_eco := flow/eco.tcl
+EXTRA_5_3_eco := flow/extract.tcl
 SCRIPT_6_final := flow/finish.tcl
 
 INPUT_4_1_cts := $(PLACED_DB)
@@ -22,7 +23,7 @@ INPUT_6_final := $(RUN_DIR)/5_3_eco.odb
 
 define route_stage_rule
 $(STAMPS)/$(1).stamp: $(INPUT_$(1)) $(FUNC_SDC) FORCE
-	@scripts/stamp.sh $$@ $(SCRIPT_$(1)) $(SHARED_TCL) $(INPUT_$(1)) $(FUNC_SDC) $(PLATFORM_FILES) -- THREADS=$(ROUTE_THREADS)
+	@scripts/stamp.sh $$@ $(SCRIPT_$(1)) $(EXTRA_$(1)) $(SHARED_TCL) $(INPUT_$(1)) $(FUNC_SDC) $(PLATFORM_FILES) -- THREADS=$(ROUTE_THREADS)
 
 $(RUN_DIR)/$(1).odb: $(STAMPS)/$(1).stamp
 	@mkdir -p $(RUN_DIR)/logs

@@ -70,10 +70,12 @@ met on the way and fixed in the script:
 
 - An early-leaf rule took its aim from the late taps and downsized 781
   leaf inverters. It was removed.
-- The router stopped on kept wires with off-grid jogs (``DRT-1010``) on
-  nets of cells that legalization had moved. Every net of a moved cell is
-  now rerouted, and the router is restarted without any wire that it
-  refuses.
+- The router stopped on kept wires with diagonal jogs (``DRT-1010``),
+  up to 90 nets on each start and a different part of them each time.
+  Extraction drops the router's patches from the wires that it reads, so
+  the stage now extracts in a session of its own, then looks for jogged
+  wires and destroys them before routing, and restarts the router without
+  any wire that it still refuses.
 - Moves that build a buffer tree from the global routes read back from
   the database stopped the repair (``RSZ-0074``), also after a fresh
   global route, and without an open incremental route the repair crashed
