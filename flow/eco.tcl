@@ -181,7 +181,7 @@ puts "figure eco_jogged_wires $jogged"
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set attempt_log $::env(RUN_DIR)/eco_route_attempt.log
 for {set attempt 0} {$attempt < 10} {incr attempt} {
-  if {![catch {tee -file $attempt_log {detailed_route -output_drc $::env(RUN_DIR)/eco_route_drc.rpt -verbose 1}} message]} {
+  if {![catch {tee -file $attempt_log [list detailed_route -output_drc $::env(RUN_DIR)/eco_route_drc.rpt -verbose 1]} message]} {
     break
   }
   set report [open $attempt_log]
