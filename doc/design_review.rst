@@ -38,12 +38,12 @@ R6   A dense-weight write waiting only for a gather  serious  Weight, scale and 
 R7   A clk_reg reset clears the core side of a port  serious  A reset blocks its own side at once; the far    bench ``resets_alone``,      passed, 7e97b4d
      0 write inside the macro's setup window                  side clears in its own clock after any started  ``resets_cross``
                                                               SRAM access
-R8   Input clkbuf_8, mux2_4 and a root clkbuf_16     serious  Port buffer into one mux2_8 that drives the     gate arrival at every        met, cts2   
+R8   Input clkbuf_8, mux2_4 and a root clkbuf_16     serious  Port buffer into one mux2_8 that drives the     gate arrival at every        met, dc20   
      reach the gates in 0.92 to 1.01 ns                       four gates directly: 0.61 to 0.70 ns derated    corner, first clock tree
-R9   The south of the west strip is 3.1 mm from the  serious  1.25 to 1.5 mm trunk stages on double-width     insertion and skew of every  met, cts3   
+R9   The south of the west strip is 3.1 mm from the  serious  1.25 to 1.5 mm trunk stages on double-width     insertion and skew of every  missed, dc20
      pin (3.95 ns); a 2.4 to 3.0 ns band gives                met4, no sink beyond 3.0 mm, a band of 2.85 to  clk_core sink, first clock
      0.78 ns of skew with OCV                                 3.2 ns (0.35 ns, see :doc:`clocking`)           tree
-R10  H with pins on both vertical edges needs        minor    West strip about 810 um, east about 610 um,     first floorplan and          r1, see below
+R10  H with pins on both vertical edges needs        minor    West strip about 810 um, east about 610 um,     first floorplan and          met, dc20   
      803 um against a 740 um strip; 40 um halos fill          column gap 80 um, halos 10 um                   ``make check-floorplan``
      the 60 um column gap
 R11  20 columns need ceil(1184/20) = 60 cycles, not  minor    Four lanes of DENSE_COLUMNS/4 multipliers with  schedule table of the model, passed, 7e97b4d
@@ -51,17 +51,23 @@ R11  20 columns need ceil(1184/20) = 60 cycles, not  minor    Four lanes of DENS
                                                               cycles at 20, 24, 28 and 32 columns             ``workload``
 ==== =============================================== ======== =============================================== ============================ ===============
 
-R10 was checked on the placed database of run ``r1`` by
-``scripts/check_floorplan.tcl``: the west strip is 810 um, the column gap is
-80 um in every row, each macro has 80 um or more of channel on its pin edges
-and no cell in its 10 um halo. R8 and R9 were measured by ``scripts/clock_figures.tcl`` on run ``cts3``
-(placement parasitics). The gates are reached in 0.620 ns at the slow
-corner, so R8 holds. Every ``clk_core`` sink lies between 2.885 and 3.209 ns
-and the derated skew is 0.574 ns, so R9 holds too, except that the band's
-upper edge of 3.2 ns is passed by 9 ps. The tree differs from the plan: its
-trunk is built of ``clkinv_16`` stages at default width, because a
-``clkbuf_16`` stage took twice the delay at the slow corner (``runs/cts1.rst``
-to ``runs/cts3.rst``). Neither figure has been measured after routing.
+R10 was checked by ``scripts/check_floorplan.tcl`` on the placed database of
+``dc20`` at ``eb3fcc6``, whose floorplan was widened for routing: the west
+strip is 850 um, the column gap 120 um in every row, each macro has at least
+83 um of channel on its pin edges and no cell lies in a 10 um halo.
+
+R8 and R9 were measured by ``scripts/clock_figures.tcl``. On the clock tree
+of ``dc20`` at ``eb3fcc6`` with placement parasitics the gates are reached
+in 0.624 ns at the slow corner, so R8 holds, and every ``clk_core`` sink lies
+between 2.873 and 3.236 ns with a derated skew of 0.614 ns. With extracted
+parasitics on the routed layout (fourth routed tree, ``6d45e29``) the
+latest sink arrives at 3.785 ns, so R9 is missed: two taps fed through the
+narrow channels beside the hit store and above W4 arrive 0.2 to 0.4 ns after
+the rest (``runs/routing_dc20.rst``). The tree differs from the plan: its
+trunk is built of ``clkinv_16`` stages at default width on met3 and met4,
+because a ``clkbuf_16`` stage took twice the delay at the slow corner and
+double-width trunks did not route in the column gap below the root
+(``runs/cts1.rst`` to ``runs/cts3.rst``, ``doc/clock_tree.rst``).
 
 The R9 fix was checked once more while the clocking was written down. With
 the derates counted on the unshared 2.2 to 2.55 ns of each path, a 0.4 ns

@@ -35,8 +35,11 @@ die                                3,041.06 x 2,537.76 um
 core origin                        (11.04, 10.88) um
 ================================== =============================
 
-The outline follows the synthesized area, so each new synthesis moves it
-until the outline is fixed at RTL freeze.
+The outline followed the synthesized area until RTL freeze, declared at
+``af61b71``. It is now fixed at the figures above, a die area of
+7,717,480 um2. ``flow/floorplan.tcl`` still derives it from the netlist, so
+an ECO netlist with another cell area would move it, and must not be taken
+through that stage.
 
 SRAM pins
 ---------

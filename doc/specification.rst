@@ -19,7 +19,10 @@ behaviour are in :doc:`interface`. Physical and clocking details are in
 Status
 ------
 
-RTL freeze has not been declared. ``DENSE_COLUMNS`` is 20, the allowed
+The RTL is frozen at commit ``af61b71``, and the outline is fixed with it.
+The die is 3,041.06 x 2,537.76 um (7,717,480 um2) and the core
+3,018.98 x 2,516.00 um, at 42% utilization (:doc:`floorplan`). Any later
+change to the RTL is made as an ECO. ``DENSE_COLUMNS`` is 20, the allowed
 value whose synthesized cell count lies nearest the planned 37,000 cells,
 although every value gives 98,000 to 111,000 logic cells with synthesis for
 speed (``runs/synthesis.rst``).

@@ -85,20 +85,27 @@ met on the way and fixed in the script:
 Figures
 -------
 
-======================================= ============ ============ ============
-routed tree                             first        second       third
-======================================= ============ ============ ============
-clock nets                              met2 to met4 met3, met4   met3, met4
-run inverters                           straight     straight     channel path
-detailed route violations               0            0            0
-antenna nets after detailed routing     155          165          153
-latest ``clk_core`` sink, nominal (ns)  4.10         6.57         3.95
-sinks above 3.5 ns                      not counted  1,352        424
-sinks above 3.7 ns                      1,016        not counted  not counted
-slow setup WNS before the ECO (ns)      -1.447       -2.619       -1.501
-slow hold WNS before the ECO (ns)       -0.551       -2.509       -0.240
-fast hold WNS before the ECO (ns)       -0.301       -1.072       -0.166
-======================================= ============ ============ ============
+======================================= ============ ============ ============ ============
+routed tree                             first        second       third        fourth
+======================================= ============ ============ ============ ============
+commit of the flow                      eb3fcc6      f208164      280bf04      6d45e29
+clock nets                              met2 to met4 met3, met4   met3, met4   met3, met4
+run inverters                           straight     straight     channel path channel path,
+                                                                               35 um margin
+detailed route violations               0            0            0            0
+antenna nets after detailed routing     155          165          153          141
+latest ``clk_core`` sink, nominal (ns)  4.10         6.57         3.95         3.785
+taps reaching above 3.5 ns              not counted  not counted  4            2
+sinks above 3.5 ns                      not counted  1,352        424          not counted
+sinks above 3.7 ns                      1,016        not counted  not counted  not counted
+slow setup WNS before the ECO (ns)      -1.447       -2.619       -1.501       -1.578
+slow hold WNS before the ECO (ns)       -0.551       -2.509       -0.240       +0.187
+fast hold WNS before the ECO (ns)       -0.301       -1.072       -0.166       -0.013
+detailed routing time (minutes)         27.5         23.6         32.4         25.8
+======================================= ============ ============ ============ ============
 
-The WNS figures include the 5% derates. Detailed routing took 27.5, 23.6
-and 32.4 minutes on 12 threads.
+The WNS figures include the 5% derates. Detailed routing ran on 12
+threads, with a second run sharing the machine for the third and fourth.
+On the fourth tree the two late taps are ``tap_always_on_2`` (32 sinks,
+3.785 ns) in the channel above W4 and ``tap_ingest_24`` (155 sinks,
+3.598 ns).

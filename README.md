@@ -13,63 +13,67 @@ layers. It is built in sky130hd (`sky130_fd_sc_hd`) at 75 MHz with nine
 ## Targets and results
 
 Figures come from the runs named in the last column, at the commits named
-there. Nothing has been routed yet, so no figure is a sign-off figure and the
-block is **not signed off**.
+there. The full sign-off has not run to its verdict yet, so no figure is a
+sign-off figure and the block is **not signed off**. The RTL is frozen at
+`af61b71`, with a die of 3,041.06 x 2,537.76 um (7,717,480 um2).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| clk_core 75 MHz, setup at ss_100C_1v60 | slack >= 0 after routing | -0.069 ns WNS, -0.088 ns TNS at placement, ideal clocks | dc20, 32909e8 |
+| clk_core 75 MHz, setup at ss_100C_1v60 | slack >= 0 | -0.256 ns WNS (six endpoints of the hit store's `range_start`) after the ECO repair, extracted parasitics on the detailed routes before the repair's own reroute | dc20, 4th routed tree (6d45e29), ECO of 3dbdff9 |
+| hold at ss and ff | slack >= 0 | +0.187 ns at ss, -0.013 ns at ff on the routed tree; +0.030 ns after 17 hold buffers | dc20, 4th routed tree (6d45e29), ECO of 3dbdff9 |
 | track interval, back-to-back 64-hit tracks | <= 64 cycles | 64 cycles | bench `workload`, da85271 |
 | latency, seed to result at 64 hits | <= 150 cycles | 145 cycles | bench `workload`, da85271 |
-| cells | about 37,000 | 98,399 logic cells (629,329 um2) at DENSE_COLUMNS = 20 | r1, 160671a |
-| utilization at the floorplan | 46%, 1.2:1 | 46.0%, 2,884 x 2,404 um core; 48.9% placed | dc20, 32909e8 |
-| clk_core flops behind a regional gate | >= 90% | 95.5% (8,075 of 8,457, by netlist before the tree) | dc20, 32909e8 |
-| clk_core insertion, skew | <= 3.5 ns, <= 0.6 ns | 2.885 to 3.209 ns (3.369 ns late), skew 0.323 ns (0.574 ns derated) at ss_100C_1v60, placement parasitics; met at every corner | cts3, c6faca7 |
-| regional gates from the clk_core port | <= 0.8 ns | 0.620 ns at ss_100C_1v60 | cts3, c6faca7 |
-| clk_hit insertion, skew | <= 3.0 ns, <= 0.5 ns | 2.667 ns, 0.283 ns (0.460 ns derated) at ss_100C_1v60 | cts3, c6faca7 |
-| idle standard-cell power | <= 15% of full load | not measured | |
+| cells | about 37,000 | 98,406 logic cells (629,190 um2) at DENSE_COLUMNS = 20 | dc20, eb3fcc6 |
+| utilization at the floorplan | 46% start, 1.2:1 | 42.0% (started at 46%, widened for routing), 3,018.98 x 2,516.00 um core; 44.8% placed | dc20, eb3fcc6 |
+| global routing | no overflow | 0 overflow after 19 iterations, 28.15% of met1 to met4 used | dc20, 4th routed tree (6d45e29) |
+| detailed routing | no violations | 0 violations on each of four routed trees (25.8 minutes on 12 threads for the last) | dc20, f208164 to 6d45e29 |
+| clk_core flops behind a regional gate | >= 90% | 95.5% (8,075 of 8,454), `scripts/clock_figures.tcl` | dc20, eb3fcc6 tree |
+| clk_core insertion | <= 3.5 ns | 3.785 ns nominal at ss_100C_1v60 with extracted parasitics; two taps (187 sinks) reach above 3.5 ns | dc20, 4th routed tree (6d45e29) |
+| clk_core skew | <= 0.6 ns | not measured on the routed tree; 0.614 ns derated with placement parasitics | dc20, eb3fcc6 |
+| regional gates from the clk_core port | <= 0.8 ns | 0.624 ns late at ss_100C_1v60, placement parasitics | dc20, eb3fcc6 |
+| clk_hit insertion, skew | <= 3.0 ns, <= 0.5 ns | not measured on the routed tree; 0.488 ns derated skew with placement parasitics | dc20, eb3fcc6 |
+| idle standard-cell power | <= 15% of full load | 4.95% (3.35 of 67.68 mW, typical corner) on an older clock-tree database with placement parasitics; not run on the final layout | cts3, `scripts/idle_power.sh` |
 | static IR drop | <= 3% per rail | not measured | |
-| sign-off in both modes | SIGNOFF PASS | not run (routing not done) | |
-| bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 of 12 runs; coverage passed; 28 of 30 and 19 of 20 caught (26 of 30 and 14 of 20 with `--seed 2`) | `signoff run --only lock,design,bench,mutants,coverage`, 50ba059 |
+| sign-off in both modes | SIGNOFF PASS | not run to its verdict | |
+| bench, coverage, mutants | all runs pass; 90% lines and branches | 12 of 12 runs; coverage passed; 28 of 30 and 19 of 20 mutants caught (26 of 30 and 14 of 20 with `--seed 2`) | `signoff run --only lock,design,bench,mutants,coverage`, 50ba059 |
 
 ## Status
 
 Closed:
 
-- specification, interface, clocking, integration notes and the design
-  review table with seventeen findings (`doc/`);
+- specification, interface, clocking, floorplan, clock tree, integration
+  notes and the design review table (`doc/`);
 - bit-exact reference model with 32 tests and 380 golden tracks per column
   count (`model/`, `tests/cases/`);
-- full RTL at DENSE_COLUMNS = 20 and the twelve-run testbench, all passing,
-  with coverage and mutants above their bars;
+- full RTL at DENSE_COLUMNS = 20, frozen at `af61b71`, and the twelve-run
+  testbench, all passing, with coverage and mutants in CI;
 - constraints for the `func` and `shift` modes;
-- the flow through detailed placement (`make place`), with placed WNS within
-  the 0.67 ns allowed at this stage;
-- CI (`.ci/run`, about 12 minutes on this machine);
-- sign-off's `size`, `structure`, `crossings` and `gatesim` pass on the
-  synthesized and placed netlists of `dc20` (`runs/logic_dc20.rst`).
+- the flow to GDS: floorplan, scan, placement, the planned clock trunk,
+  global and detailed routing with no overflow and no violations, an ECO
+  stage on the routed database, fill and GDS (`make final`), hand-off
+  views (`make views`) and `make signoff`, which rebuilds the level and
+  runs `signoff` and the project's own scripts (`scripts/signoff.sh`);
+- own scripts: clock figures with the gated fraction
+  (`scripts/clock_figures.tcl`), idle power (`scripts/idle_power.sh`),
+  scan flush, four-state reset check, floorplan check; each was seen to
+  fail on a bad input.
 
 Open:
 
+- the sign-off verdict: `make signoff` from a clean checkout had not
+  reached `signoff run` when these figures were taken;
+- the clock tree misses the insertion target on the routed layout: taps
+  fed through the narrow channels beside the hit store and above W4 arrive
+  up to 3.785 ns (`runs/routing_dc20.rst`); the derated skew, the clk_hit
+  figures and the clock-pin slews have not been measured on the routed
+  tree;
+- setup at the slow corner: six hit store endpoints (`range_start`) at
+  -0.256 ns after the ECO's sizing repair;
+- idle power, IR drop and the scan flush on the final layout;
 - the cell count is 2.7 times the planned 37,000 (`runs/synthesis.rst`);
   `signoff/pending` lists it;
-- the clock tree of `cts3` (`runs/cts3.rst`, `doc/clock_tree.rst`) meets
-  every clock target with placement parasitics, but is not yet measured
-  after routing, and misses the plan's own band edge of 3.2 ns by 9 ps;
-  slow setup after the tree is -0.064 ns; global routing has not converged
-  (86,495 of overflow on `cts3` after 30 iterations, in the centre channel
-  of the bank, where the placement of `dc20` already overflowed by 32,789,
-  `runs/placement_dc20.rst`);
-- detailed routing, GDS, the hand-off views and the full sign-off have not
-  run, so nothing is signed off;
-- the SEEDS counter path from `seed_valid` failed by 0.069 ns at the
-  placement of `dc20`; `af61b71` counts from a registered accept, and has
-  not been placed yet;
-- the own clock check (`scripts/clock_figures.tcl`) runs on the tree with
-  placement parasitics only; the idle-power script is not written yet; the scan flush
-  (`make scan-flush`) passes on the placed database of `dc20` (eight chains,
-  1,409 flops at most) and has not run after a clock tree;
-- RTL freeze has not been declared, so the outline still follows synthesis.
+- the SRAM read capture registers of port 1 are not held against their
+  macros (`doc/floorplan.rst`).
 
 ## Repository
 
