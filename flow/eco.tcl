@@ -202,12 +202,11 @@ for {set attempt 0} {$attempt < 10} {incr attempt} {
 }
 
 # antennas
-# The detailed routes still break the antenna rule on about 150 nets. Each
+# The detailed routes still break the antenna rule on about 150 nets. One
 # round places diodes against the routes and routes the changed nets again.
-for {set round 0} {$round < 3} {incr round} {
-  if {![repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 10]} {
-    break
-  }
+# A second round left a reset pin without access beside its new diode
+# (DRT-1231) and stopped the router.
+if {[repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 10]} {
   detailed_route -output_drc $::env(RUN_DIR)/eco_route_drc.rpt -verbose 1
 }
 check_antennas -report_file $::env(RUN_DIR)/eco_antennas.rpt
