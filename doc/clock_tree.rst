@@ -251,50 +251,55 @@ sinks behind each gate and on the always-on branch.
 Results
 -------
 
-The figures are from ``build/flow/cts3/4_2_cts_repair.odb`` with placement
-parasitics. The SRAM timing rests on its typical view at every corner, so its
-figures are estimates.
+The figures are from the final database of ``dc20`` (fourth routed tree of
+``6d45e29`` after the ECO stage of ``594bd9f``), with parasitics extracted
+from the detailed routes by the kit's maximum, nominal and minimum rules at
+the slow, typical and fast corner. The SRAM timing rests on its typical
+view at every corner, so its figures are estimates. These are also the
+hand-off latencies of each gate and region.
 
 =============================== ============== ============== ==============
 figure                          ss_100C_1v60   tt_025C_1v80   ff_n40C_1v95
 =============================== ============== ============== ==============
-clk_core insertion, min (ns)    2.885          1.658          1.139
-clk_core insertion, max (ns)    3.209          1.872          1.315
-clk_core insertion, late (ns)   3.369          1.965          1.381
-clk_core skew (ns)              0.323          0.214          0.176
-clk_core skew, derated (ns)     0.574          0.361          0.279
-gate arrival, late (ns)         0.620          0.341          0.232
-ingest region (ns)              2.885 to 3.199 1.669 to 1.854 1.167 to 1.306
-gather region (ns)              2.993 to 3.201 1.683 to 1.859 1.145 to 1.311
-dense region (ns)               2.925 to 3.203 1.658 to 1.872 1.139 to 1.292
-output region (ns)              2.983 to 3.201 1.708 to 1.863 1.198 to 1.299
-always-on branch (ns)           2.975 to 3.209 1.710 to 1.868 1.188 to 1.315
-clk_hit insertion, min (ns)     2.384          1.366          0.940
-clk_hit insertion, max (ns)     2.667          1.506          1.034
-clk_hit skew (ns)               0.283          0.140          0.094
-clk_hit skew, derated (ns)      0.460          0.241          0.161
+clk_core insertion, min (ns)    2.869          1.621          1.098
+clk_core insertion, max (ns)    3.780          2.179          1.477
+clk_core insertion, late (ns)   3.969          2.288          1.551
+clk_core skew (ns)              0.912          0.558          0.379
+clk_core skew, derated (ns)     1.190          0.718          0.487
+gate arrival (ns)               0.578 to 0.579 0.317          0.214
+gate arrival, late (ns)         0.607 to 0.608 0.333          0.224 to 0.225
+ingest region (ns)              2.878 to 3.597 1.621 to 2.061 1.102 to 1.394
+gather region (ns)              2.869 to 3.355 1.632 to 1.885 1.098 to 1.272
+dense region (ns)               2.990 to 3.299 1.660 to 1.871 1.111 to 1.257
+output region (ns)              3.094 to 3.313 1.726 to 1.872 1.156 to 1.258
+always-on branch (ns)           3.084 to 3.780 1.766 to 2.179 1.198 to 1.477
+clk_hit insertion, min (ns)     2.449          1.384          0.926
+clk_hit insertion, max (ns)     2.775          1.535          1.021
+clk_hit skew (ns)               0.326          0.151          0.095
+clk_hit skew, derated (ns)      0.510          0.254          0.163
+flops behind a regional gate    95.5%          95.5%          95.5%
 =============================== ============== ============== ==============
 
-Every target is met at every corner except the upper edge of the band at
-the slow corner. The latest sink reaches 3.209 ns, 9 ps past 3.2 ns, so
-``make clock-figures`` exits with 1. The derated ``clk_core`` skew is 26 ps
-under its target. Its earliest sink (2.885 ns) is the single flop on a
-``clkinv_1`` leaf of ``tap_ingest_31``, a split tap whose far inverter
-cannot be trimmed.
-
-The worst setup path after repair (-0.064 ns) is a data path from the gather
-region (launch clock at 3.321 ns, late) to the dense region (capture at
-2.947 ns, early).
+Every target is met at the fast corner. At the slow corner the ``clk_core``
+insertion (3.780 ns, 3.969 ns late) and skew (0.912 ns, 1.190 ns derated)
+are missed, and the derated ``clk_hit`` skew by 10 ps. At the typical corner
+only the derated ``clk_core`` skew (0.718 ns) is missed. The gates, the
+gated fraction and the ``clk_hit`` insertion are met everywhere. The late
+end comes from two taps, ``tap_always_on_2`` in the channel above W4 and
+``tap_ingest_24`` below the hit store, whose runs still detour on the
+routed layout (``runs/routing_dc20.rst``). Without them the slow-corner
+spread would be about 0.59 ns (3.456 ns on ``tap_always_on_5``), still far
+from the 0.35 ns band of the plan,
+because the taps were balanced on placement estimates and the extracted
+runs differ from those by up to 0.3 ns.
 
 Open items
 ----------
 
-- The band's upper edge (3.2 ns) is missed by 9 ps. The aim is set by the
-  taps left after two split rounds (3.194 ns), and delay cells and trims
-  land within about 15 ps of it.
-- The clock figures are on placement parasitics. They have not been
-  measured after global routing with extracted parasitics, where the
-  derated skew has 26 ps of margin.
-- The slew at the clock pins against the 1.5 ns limit has not been measured
-  on this tree. The ``clkinv_1`` leaves and the ``clkinv_8`` tap inverters
-  are the weakest drivers.
+- The tree misses insertion and skew at the slow corner on the routed
+  layout. The taps must be balanced on routed parasitics: a global route of
+  the clock nets ahead of the balancing, or a second balancing round in
+  the ECO stage on extracted parasitics, with the two late runs given a
+  repeater in the centre channel.
+- The slew at the clock pins against the 1.5 ns limit is judged only by
+  ``signoff``'s own slew check.

@@ -72,7 +72,10 @@ if {$routed} {
     if {![regexp {^\s*(\S+)/(\S+)$} $line -> name pin]} {
       continue
     }
-    set inst [$block findInst [string map {\\ {}} $name]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $name]]
+    }
     if {$inst eq "NULL" || [set iterm [$inst findITerm $pin]] eq "NULL"} {
       incr missing_drivers
       continue

@@ -27,11 +27,11 @@ sign-off figure and the block is **not signed off**. The RTL is frozen at
 | utilization at the floorplan | 46% start, 1.2:1 | 42.0% (started at 46%, widened for routing), 3,018.98 x 2,516.00 um core; 44.8% placed | dc20, eb3fcc6 |
 | global routing | no overflow | 0 overflow after 19 iterations, 28.15% of met1 to met4 used | dc20, 4th routed tree (6d45e29) |
 | detailed routing | no violations | 0 violations on each of four routed trees (25.8 minutes on 12 threads for the last) | dc20, f208164 to 6d45e29 |
-| clk_core flops behind a regional gate | >= 90% | 95.5% (8,075 of 8,454), `scripts/clock_figures.tcl` | dc20, eb3fcc6 tree |
-| clk_core insertion | <= 3.5 ns | 3.785 ns nominal at ss_100C_1v60 with extracted parasitics; two taps (187 sinks) reach above 3.5 ns | dc20, 4th routed tree (6d45e29) |
-| clk_core skew | <= 0.6 ns | not measured on the routed tree; 0.614 ns derated with placement parasitics | dc20, eb3fcc6 |
-| regional gates from the clk_core port | <= 0.8 ns | 0.624 ns late at ss_100C_1v60, placement parasitics | dc20, eb3fcc6 |
-| clk_hit insertion, skew | <= 3.0 ns, <= 0.5 ns | not measured on the routed tree; 0.488 ns derated skew with placement parasitics | dc20, eb3fcc6 |
+| clk_core flops behind a regional gate | >= 90% | 95.5% (8,075 of 8,454), `scripts/clock_figures.tcl` | dc20 final |
+| clk_core insertion | <= 3.5 ns | 3.780 ns (3.969 ns late) at ss_100C_1v60, 2.179 ns at tt, 1.477 ns at ff, extracted parasitics; two taps reach above 3.5 ns | dc20 final (tree 6d45e29, ECO 594bd9f) |
+| clk_core skew | <= 0.6 ns | 0.912 ns (1.190 ns derated) at ss, 0.558 ns (0.718 ns derated) at tt, 0.379 ns (0.487 ns derated) at ff | dc20 final |
+| regional gates from the clk_core port | <= 0.8 ns | 0.608 ns late at ss_100C_1v60 (0.579 ns nominal), 0.333 ns at tt, 0.225 ns at ff | dc20 final |
+| clk_hit insertion, skew | <= 3.0 ns, <= 0.5 ns | 2.775 ns, 0.326 ns (0.510 ns derated) at ss; met at tt and ff | dc20 final |
 | idle standard-cell power | <= 15% of full load | 4.95% (3.35 of 67.68 mW, typical corner) on an older clock-tree database with placement parasitics; not run on the final layout | cts3, `scripts/idle_power.sh` |
 | static IR drop | <= 3% per rail | not measured | |
 | sign-off in both modes | SIGNOFF PASS | not run to its verdict | |
@@ -62,11 +62,11 @@ Open:
 
 - the sign-off verdict: `make signoff` from a clean checkout had not
   reached `signoff run` when these figures were taken;
-- the clock tree misses the insertion target on the routed layout: taps
-  fed through the narrow channels beside the hit store and above W4 arrive
-  up to 3.785 ns (`runs/routing_dc20.rst`); the derated skew, the clk_hit
-  figures and the clock-pin slews have not been measured on the routed
-  tree;
+- the clock tree misses insertion (3.780 ns) and skew (0.912 ns, 1.190 ns
+  derated) at the slow corner on the routed layout, the derated skew at
+  the typical corner and the derated clk_hit skew by 10 ps: two taps
+  detour around the bank and the taps were balanced on placement
+  estimates (`doc/clock_tree.rst`, `runs/routing_dc20.rst`);
 - setup at the slow corner: six hit store endpoints (`range_start`) at
   -0.256 ns after the ECO's sizing repair;
 - idle power, IR drop and the scan flush on the final layout;
