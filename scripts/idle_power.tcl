@@ -36,14 +36,37 @@ if {$routed} {
   write_spef $spef
   read_spef $spef
   puts "parasitics extracted from the detailed routes"
+  # Outputs that drive nothing (Q_N, dummy loads) have no wire, so only
+  # drivers of nets with a load count.
   report_parasitic_annotation -report_unannotated > $output.parasitics
-  set unextracted -1
   set report [open $output.parasitics]
-  regexp {Found (\d+) unannotated drivers} [read $report] -> unextracted
+  set found 0
+  set unextracted 0
+  while {[gets $report line] >= 0} {
+    if {[regexp {^Found \d+ unannotated} $line]} {
+      set found 1
+      continue
+    }
+    if {![regexp {^\s*(\S+)/(\S+)$} $line -> name pin]} {
+      continue
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $name]]
+    }
+    if {$inst eq "NULL" || [set iterm [$inst findITerm $pin]] eq "NULL"} {
+      incr unextracted
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr unextracted
+    }
+  }
   close $report
   set nets [llength [$block getNets]]
   puts "figure unextracted_drivers $unextracted of $nets nets"
-  if {$unextracted < 0 || $unextracted > 0.01 * $nets} {
+  if {!$found || $unextracted > 0.01 * $nets} {
     puts "FAIL unextracted drivers above 1% of nets, see $output.parasitics"
     exit 1
   }
