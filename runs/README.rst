@@ -28,6 +28,21 @@ dc20    eb3fcc6     global route       -0.811    -33.410   not run  0           
                     converged,                             at ff
                     detailed routing
                     running
+dc20    eb3fcc6     detailed route,    -1.447    not       -0.301   0             0      not measured      ``routing_dc20.rst``
+routed              first tree                   measured  at ff
+1                   (met2 trunks)
+dc20    280bf04     detailed route,    -1.501    not       -0.166   0             0      not measured      ``routing_dc20.rst``
+routed                                           measured  at ff
+3
+dc20    594bd9f     final layout       -0.551    -1.849    +0.026   0             0      821,234           ``signoff_dc20.rst``
+final   (tree                                              at ff
+        6d45e29)
 ======= =========== ================== ========= ========= ======== ============= ====== ================= ===============================
+
+On the routed rows the DRC column gives the detailed router's violations,
+and on the final row the markers of ``signoff``'s KLayout deck. The final
+row's WNS, TNS and hold are ``signoff``'s ``func`` figures at
+``ss_100C_1v60`` and ``ff_n40C_1v95``. Its result, SIGNOFF FAIL, is in
+``signoff.csv`` and ``signoff_dc20.rst``.
 
 Synthesis runs for the choice of ``DENSE_COLUMNS`` are in ``synthesis.rst``.
