@@ -119,6 +119,7 @@ Not done
 
 ``make signoff`` from a clean checkout was started, but its flow step
 failed in the ECO stage while the stage was being fixed, and the last
-attempt was stopped for time before ``signoff run``. The views
-(``make views``) were not built from this database. The clock pin slews of
-the own check are judged by ``signoff``'s clocks check only.
+attempt was stopped for time before ``signoff run``. The hand-off views
+were built from this database by ``make views`` (about five minutes with
+two sessions at a time) and were not read back by any check. The clock pin
+slews are judged by ``signoff``'s clocks check only.

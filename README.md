@@ -60,7 +60,11 @@ Closed:
   scan flush, four-state reset check, floorplan check; each was seen to
   fail on a bad input; on the final layout idle power (5.89%), the scan
   flush (eight chains), the gated fraction (95.5%) and the floorplan check
-  pass, and the clock figures fail at the slow corner.
+  pass, and the clock figures fail at the slow corner;
+- hand-off views of the final layout (`make views` into `build/views`):
+  GDS, abstract LEF, netlists with and without supplies, SPEF and Liberty
+  models at each corner, and the SDC of each mode, the models one corner a
+  session.
 
 Open:
 
@@ -68,8 +72,7 @@ Open:
   final layout (`runs/signoff_dc20.rst`, rows in `signoff/pending`); the
   nets were repaired on placement estimates and need a design repair on
   extracted routes; `make signoff` from a clean checkout has not run to its
-  verdict, and the hand-off views have not been built from the final
-  layout;
+  verdict;
 - the clock tree misses insertion (3.780 ns) and skew (0.912 ns, 1.190 ns
   derated) at the slow corner on the routed layout, the derated skew at
   the typical corner and the derated clk_hit skew by 10 ps: two taps
