@@ -11,7 +11,11 @@ at every corner. The run took 33 minutes. Its verdict::
     clocks, electrical, record; not applicable: frozen, rebuilt, levels, faults
 
 ``record`` failed only because the run was made without ``--record``. A
-second, identical run with ``--record`` wrote ``runs/signoff.csv``.
+second run of the same files with ``--record`` (30 minutes on 12 jobs)
+gave the same verdict without it and wrote ``runs/signoff.csv``::
+
+    SIGNOFF FAIL rich_pid (not signed off): 25 passed; failed: antenna, slack,
+    clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
 
 Passed
 ------
