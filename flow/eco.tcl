@@ -91,6 +91,175 @@ set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 global_route -start_incremental
 
+# clock tree on extracted parasitics
+source [file join [file dirname [info script]] eco_clock.tcl]
+
+# constant nets
+# Synthesis left three address bits of the weight bank's second port tied
+# through one buf_4 each to all eight macros. The antenna repair then hung
+# about 170 diodes on each of those 3.7 mm nets, sign-off read 9.8 ns of
+# slew there, and the design repair leaves constant nets alone. Each such
+# buffer goes with the diodes on its net, and every load gets a tie cell of
+# its own beside its pin.
+set tie_master [[ord::get_db] findMaster sky130_fd_sc_hd__conb_1]
+set tie_buffers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal] && [string match sky130_fd_sc_hd__buf_* [[[$load getInst] getMaster] getName]]} {
+        lappend tie_buffers [list [$load getInst] [[$iterm getMTerm] getName] $inst]
+      }
+    }
+  }
+}
+set new_ties 0
+set removed_diodes 0
+set removed_buffers 0
+set used_ties [dict create]
+foreach entry $tie_buffers {
+  lassign $entry buffer port tie
+  set output [[$buffer findITerm X] getNet]
+  if {$output eq "NULL"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[string match *diode* [[[$iterm getInst] getMaster] getName]]} {
+      odb::dbInst_destroy [$iterm getInst]
+      incr removed_diodes
+    } else {
+      lappend loads $iterm
+    }
+  }
+  foreach iterm $loads {
+    set load [$iterm getInst]
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[[$load getMaster] isBlock]} {
+      # outside the macro and its halo, off the nearest edge
+      set outline [$load getBBox]
+      set margin [expr {round(($macro_halo + 2.0) * $dbu)}]
+      set edges [list \
+        [expr {$x - [$outline xMin]}] [list [expr {[$outline xMin] - $margin}] $y] \
+        [expr {[$outline xMax] - $x}] [list [expr {[$outline xMax] + $margin}] $y] \
+        [expr {$y - [$outline yMin]}] [list $x [expr {[$outline yMin] - $margin}]] \
+        [expr {[$outline yMax] - $y}] [list $x [expr {[$outline yMax] + $margin}]]]
+      set nearest Inf
+      foreach {distance point} $edges {
+        if {$distance < $nearest} {
+          set nearest $distance
+          lassign $point x y
+        }
+      }
+    }
+    set name tie_eco_$new_ties
+    set cell [odb::dbInst_create $block $tie_master $name]
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    set net [odb::dbNet_create $block $name]
+    $iterm disconnect
+    $iterm connect $net
+    [$cell findITerm $port] connect $net
+    incr new_ties
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  incr removed_buffers
+  dict set used_ties [$tie getName] 1
+}
+# a tie cell left without loads goes too
+foreach name [dict keys $used_ties] {
+  set tie [$block findInst $name]
+  set idle 1
+  foreach iterm [$tie getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+      set idle 0
+    }
+  }
+  if {$idle} {
+    foreach iterm [$tie getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        odb::dbNet_destroy [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $tie
+  }
+}
+global_connect
+puts "figure eco_tie_buffers $removed_buffers removed, $new_ties tie cells added, $removed_diodes diodes removed"
+
+# reset chains
+# The design repair of the placement stage strung each reset net as a chain
+# of about twenty buf_16 along its Steiner tree, each driving some thirty
+# reset pins and the next stage. The core reset then took 10.4 ns from its
+# synchronizer and 11.1 ns from rst_core_n, against the 10 ns that shift
+# mode allows. Each stage's reset pins move behind a buffer of their own,
+# so that a chain stage drives only the next one and that buffer.
+set split_nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+    continue
+  }
+  set resets {}
+  set chained 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    set master [[$iterm getInst] getMaster]
+    if {$pin in {RESET_B SET_B} && [$master isSequential]} {
+      lappend resets $iterm
+    } elseif {[string match sky130_fd_sc_hd__buf_* [$master getName]]} {
+      set next [[[$iterm getInst] findITerm X] getNet]
+      if {$next eq "NULL"} {
+        continue
+      }
+      foreach other [$next getITerms] {
+        if {[[$other getMTerm] getName] in {RESET_B SET_B}} {
+          set chained 1
+          break
+        }
+      }
+    }
+  }
+  if {!$chained || [llength $resets] < 8} {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $resets {
+    set box [[$iterm getInst] getBBox]
+    set sum_x [expr {$sum_x + [$box xMin]}]
+    set sum_y [expr {$sum_y + [$box yMin]}]
+  }
+  set point [list [expr {$sum_x / [llength $resets] / $dbu}] [expr {$sum_y / [llength $resets] / $dbu}]]
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [$net getName] \
+    -load_pins [get_pins [lmap iterm $resets {eco_pin $iterm}]] -location $point \
+    -buffer_name reset_split_$split_nets
+  incr split_nets
+}
+puts "figure eco_reset_nets_split $split_nets"
+
+# design repair
+# Slew and capacitance are repaired on the extracted routes, with scan_mode
+# and scan_en free, so that nets that are constant in functional mode and
+# live in shift mode are repaired too. The margins leave room for the
+# diodes of the antenna round.
+unset_case_analysis [get_ports {scan_mode scan_en}]
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+set_case_analysis 0 [get_ports {scan_mode scan_en}]
+
 # repair
 repair_timing -setup -skip_last_gasp -sequence sizeup,swap -verbose
 repair_timing -hold -hold_margin 0.03 -verbose
@@ -178,38 +347,17 @@ foreach net [$block getNets] {
 }
 puts "figure eco_jogged_wires $jogged"
 
+source [file join [file dirname [info script]] eco_route.tcl]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-set attempt_log $::env(RUN_DIR)/eco_route_attempt.log
-for {set attempt 0} {$attempt < 10} {incr attempt} {
-  if {![catch {tee -file $attempt_log [list detailed_route -output_drc $::env(RUN_DIR)/eco_route_drc.rpt -verbose 1]} message]} {
-    break
-  }
-  set report [open $attempt_log]
-  set text [read $report]
-  close $report
-  set destroyed 0
-  foreach {line name} [regexp -all -inline -line {DRT-1010.* on net (\S+)$} $text] {
-    set bad [$block findNet [string map {\\ {}} $name]]
-    if {$bad ne "NULL" && [$bad getWire] ne "NULL"} {
-      odb::dbWire_destroy [$bad getWire]
-      incr destroyed
-    }
-  }
-  puts "figure eco_wires_destroyed $destroyed"
-  if {$destroyed == 0} {
-    error $message
-  }
-}
+route_with_retries main
+check_placement -verbose
+write_db $::env(RUN_DIR)/5_3_eco_routed.odb
 
 # antennas
-# The detailed routes still break the antenna rule on about 150 nets. One
-# round places diodes against the routes and routes the changed nets again.
-# A second round left a reset pin without access beside its new diode
-# (DRT-1231) and stopped the router.
-if {[repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 10]} {
-  detailed_route -output_drc $::env(RUN_DIR)/eco_route_drc.rpt -verbose 1
-}
-check_antennas -report_file $::env(RUN_DIR)/eco_antennas.rpt
-puts [format "figure router_violations %d" [detailed_route_num_drvs]]
-check_placement -verbose
-write_db $::env(OUTPUT)
+# The antenna repair crashed in this session (in RepairAntennas::setDiodeLoc)
+# after the tie buffers and their diodes had been deleted here, so it runs
+# in a session of its own on the routed database, which writes the stage's
+# output.
+exec env INPUT=$::env(RUN_DIR)/5_3_eco_routed.odb \
+  openroad -exit -no_init -threads [ord::thread_count] \
+  [file join [file dirname [info script]] eco_antenna.tcl] >@ stdout 2>@ stderr

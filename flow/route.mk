@@ -11,7 +11,7 @@ SCRIPT_4_2_cts_repair := flow/cts_repair.tcl
 SCRIPT_5_1_global_route := flow/global_route.tcl
 SCRIPT_5_2_detail_route := flow/detail_route.tcl
 SCRIPT_5_3_eco := flow/eco.tcl
-EXTRA_5_3_eco := flow/extract.tcl
+EXTRA_5_3_eco := flow/extract.tcl flow/eco_clock.tcl flow/eco_route.tcl flow/eco_antenna.tcl
 SCRIPT_6_final := flow/finish.tcl
 
 INPUT_4_1_cts := $(PLACED_DB)
