@@ -1,5 +1,19 @@
 source [file join [file dirname [info script]] setup.tcl]
 
+# net names
+# A net that shares its name with an instance is read back from SPEF as that
+# instance's pin, and its parasitics are lost. The ECO stage names its own
+# new nets after their cells (tie cells and tap delay cells), so every such
+# net takes a suffix here, as eco.tcl does for the routed ones.
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+    incr renamed
+  }
+}
+puts "figure nets_renamed $renamed"
+
 # fill
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect
