@@ -39,7 +39,7 @@ export SRAM_LEF := $(CURDIR)/$(PLATFORM_COPY)/$(SRAM).lef
 export SRAM_LIB := $(CURDIR)/$(PLATFORM_COPY)/$(SRAM).lib
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 
-.PHONY: all synth floorplan place picture check-floorplan ci-flow timing clean clean-run test scan-flush FORCE
+.PHONY: all synth floorplan place picture final-picture check-floorplan ci-flow timing clean clean-run test scan-flush FORCE
 .PHONY: views signoff
 
 all: synth place check-floorplan picture
@@ -147,6 +147,13 @@ runs/placed.png: $(RUN_DIR)/3_4_detail_place.odb scripts/picture.tcl scripts/pic
 	INPUT=$< SHAPES=$(RUN_DIR)/placed.shapes $(OPENROAD) -exit -no_init scripts/picture.tcl > $(RUN_DIR)/logs/picture.log 2>&1
 	SHAPES=$(RUN_DIR)/placed.shapes OUTPUT=$(RUN_DIR)/placed.png $(KLAYOUT) -zz -r scripts/picture.py >> $(RUN_DIR)/logs/picture.log 2>&1
 	cp $(RUN_DIR)/placed.png $@
+
+final-picture: runs/final.png
+
+runs/final.png: $(RUN_DIR)/6_final.odb scripts/picture.tcl scripts/picture.py
+	INPUT=$< SHAPES=$(RUN_DIR)/final.shapes $(OPENROAD) -exit -no_init scripts/picture.tcl > $(RUN_DIR)/logs/final_picture.log 2>&1
+	SHAPES=$(RUN_DIR)/final.shapes OUTPUT=$(RUN_DIR)/final.png $(KLAYOUT) -zz -r scripts/picture.py >> $(RUN_DIR)/logs/final_picture.log 2>&1
+	cp $(RUN_DIR)/final.png $@
 
 ci-flow: synth $(RUN_DIR)/3_2_scan_chains.odb
 	FLOORPLAN_DB=$(RUN_DIR)/2_1_floorplan.odb PLACED_DB=$(RUN_DIR)/3_2_scan_chains.odb SETTINGS=flow/settings.tcl \

@@ -198,13 +198,40 @@ foreach name [dict keys $used_ties] {
 global_connect
 puts "figure eco_tie_buffers $removed_buffers removed, $new_ties tie cells added, $removed_diodes diodes removed"
 
+# parasitics for the design repair
+# The first design repair on the extracted routes gave its new buffers nets
+# without parasitics (EST-0027), sized them for no wire, and sign-off then
+# read 4.99 ns through a clkbuf_1 into 368 fF on the read data path. The
+# clock and tie changes are closed into the global routes, every net is
+# routed globally once more, and the design repair runs on global-route
+# parasitics, which the router keeps up to date for each net that the
+# repair changes. Setup read 1.1 ns better on those than on the extracted
+# routes (-0.48 against -1.578 ns at the slow corner), so timing repair runs
+# on the extracted parasitics again.
+global_route -end_incremental
+global_route -congestion_iterations 30 -allow_congestion \
+  -congestion_report_file $::env(RUN_DIR)/congestion_eco_full.rpt
+estimate_parasitics -global_routing
+report_corners global_route
+global_route -start_incremental
+
+# design repair
+# Slew and capacitance are repaired with scan_mode and scan_en free, so that
+# nets that are constant in functional mode and live in shift mode are
+# repaired too. The margins leave room for the diodes of the antenna round.
+unset_case_analysis [get_ports {scan_mode scan_en}]
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+set_case_analysis 0 [get_ports {scan_mode scan_en}]
+
 # reset chains
 # The design repair of the placement stage strung each reset net as a chain
 # of about twenty buf_16 along its Steiner tree, each driving some thirty
 # reset pins and the next stage. The core reset then took 10.4 ns from its
 # synchronizer and 11.1 ns from rst_core_n, against the 10 ns that shift
 # mode allows. Each stage's reset pins move behind a buffer of their own,
-# so that a chain stage drives only the next one and that buffer.
+# so that a chain stage drives only the next one and that buffer. This
+# comes after the design repair, which took out 52 of the 54 such buffers
+# when it ran after them.
 set split_nets 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} {
@@ -251,16 +278,12 @@ foreach net [$block getNets] {
 }
 puts "figure eco_reset_nets_split $split_nets"
 
-# design repair
-# Slew and capacitance are repaired on the extracted routes, with scan_mode
-# and scan_en free, so that nets that are constant in functional mode and
-# live in shift mode are repaired too. The margins leave room for the
-# diodes of the antenna round.
-unset_case_analysis [get_ports {scan_mode scan_en}]
-repair_design -slew_margin 20 -cap_margin 20 -verbose
-set_case_analysis 0 [get_ports {scan_mode scan_en}]
-
-# repair
+# timing repair on the extracted parasitics; nets made by the design repair
+# have none and are timed without wire
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RUN_DIR)/eco_$corner.spef
+}
+report_corners repaired_design
 repair_timing -setup -skip_last_gasp -sequence sizeup,swap -verbose
 repair_timing -hold -hold_margin 0.03 -verbose
 

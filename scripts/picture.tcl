@@ -17,7 +17,7 @@ foreach inst [$block getInsts] {
     box_line $out macro macro [$inst getBBox]
     set clock [$inst findITerm clk0]
     box_line $out pin clk0 [$clock getBBox]
-  } elseif {[$master getType] ne "CORE_WELLTAP"} {
+  } elseif {[$master getType] ni {CORE_WELLTAP CORE_SPACER}} {
     set group other
     regexp {^(u_\w+)/} [$inst getName] -> group
     box_line $out cell $group [$inst getBBox]
