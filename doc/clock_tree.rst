@@ -217,6 +217,41 @@ In ``cts3`` the register branch (2.165 to 2.276 ns) gets a ``clkbuf_4``
 ahead of the builder's ``clkbuf_regs_0_``, against 2.576 to 2.684 ns on the
 gate branch.
 
+Second balancing on the routed tree
+-----------------------------------
+
+The taps were balanced on placement estimates, and on the first routed
+layout the extracted runs put two taps 0.3 to 0.5 ns after the rest. The ECO
+stage (``flow/eco.tcl``, clock part in ``flow/eco_clock.tcl``) therefore
+works on the tree again, with the parasitics extracted from the detailed
+routes, before any other repair:
+
+- Leaves. A leaf inverter or buffer whose clock pins see more than 0.23 ns
+  of slew at the slow corner takes the next size, for up to two rounds.
+  ``signoff`` limits the clock pin slew to 150 ps at the typical corner,
+  and the slow corner is about 1.75 times slower there (the tree's mean
+  arrival, 3.21 against 1.82 ns on the first final layout).
+- Taps. For every tap the delay ahead of its tap inverter is tried in
+  place: no cell, or each of twelve ``clkbuf`` and ``clkdlybuf4s`` cells.
+  The target is the latest arrival that any tap reaches at its fastest, and
+  each tap takes the choice that comes nearest to the target without
+  passing it by more than 5 ps. Taps whose delay is an inverter pair keep
+  it and may add a cell.
+- Scan clock. In ``shift`` mode ``scan_clk`` reaches the ``clk_reg`` tree
+  about 2.1 ns and the ``clk_hit`` tree about 0.6 ns before the ``clk_core``
+  tree at the slow corner, which failed the hold of the register port's
+  request registers to their core copies and the port skew of ``scan_clk``.
+  Delay cells on the scan input (``A1``) of the ``clk_reg`` and ``clk_hit``
+  muxes, which only ``shift`` mode uses, bring the mean arrival of the
+  ``clk_reg`` tree to that of ``clk_core`` and the ``clk_hit`` tree to
+  0.5 ns short of it (brought to within 0.05 ns of the mean, the hit
+  inputs' hold failed by up to 0.31 ns at the slow corner). The functional
+  clocks keep their trees.
+
+The ECO's own figures are on its timing (slow corner, 5% derates, before
+the changed nets are routed again); ``scripts/clock_figures.tcl`` measures
+the result on the final layout.
+
 Targets
 -------
 

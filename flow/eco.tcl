@@ -198,30 +198,22 @@ foreach name [dict keys $used_ties] {
 global_connect
 puts "figure eco_tie_buffers $removed_buffers removed, $new_ties tie cells added, $removed_diodes diodes removed"
 
-# parasitics for the design repair
-# The first design repair on the extracted routes gave its new buffers nets
-# without parasitics (EST-0027), sized them for no wire, and sign-off then
-# read 4.99 ns through a clkbuf_1 into 368 fF on the read data path. The
-# clock and tie changes are closed into the global routes, every net is
-# routed globally once more, and the design repair runs on global-route
-# parasitics, which the router keeps up to date for each net that the
-# repair changes. Setup read 1.1 ns better on those than on the extracted
-# routes (-0.48 against -1.578 ns at the slow corner), so timing repair runs
-# on the extracted parasitics again.
-global_route -end_incremental
-global_route -congestion_iterations 30 -allow_congestion \
-  -congestion_report_file $::env(RUN_DIR)/congestion_eco_full.rpt
-estimate_parasitics -global_routing
-report_corners global_route
-global_route -start_incremental
-
 # design repair
 # Slew and capacitance are repaired with scan_mode and scan_en free, so that
 # nets that are constant in functional mode and live in shift mode are
 # repaired too. The margins leave room for the diodes of the antenna round.
+#
+# The nets that the repair makes have no parasitics (EST-0027) and are
+# sized as if they had no wire: the first such repair put a clkbuf_1 into
+# 368 fF on the read data path, where sign-off read 4.99 ns and -2.333 ns
+# of setup. Clock, delay and the smallest buffers are therefore kept out
+# of this repair.
+set weak_cells [get_lib_cells {*/sky130_fd_sc_hd__clkbuf_* */sky130_fd_sc_hd__clkdlybuf4s* */sky130_fd_sc_hd__dlygate* */sky130_fd_sc_hd__dlymetal* */sky130_fd_sc_hd__buf_1 */sky130_fd_sc_hd__buf_2}]
+set_dont_use $weak_cells
 unset_case_analysis [get_ports {scan_mode scan_en}]
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 set_case_analysis 0 [get_ports {scan_mode scan_en}]
+unset_dont_use $weak_cells
 
 # reset chains
 # The design repair of the placement stage strung each reset net as a chain
@@ -278,11 +270,7 @@ foreach net [$block getNets] {
 }
 puts "figure eco_reset_nets_split $split_nets"
 
-# timing repair on the extracted parasitics; nets made by the design repair
-# have none and are timed without wire
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RUN_DIR)/eco_$corner.spef
-}
+# timing repair
 report_corners repaired_design
 repair_timing -setup -skip_last_gasp -sequence sizeup,swap -verbose
 repair_timing -hold -hold_margin 0.03 -verbose

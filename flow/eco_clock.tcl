@@ -245,8 +245,9 @@ puts [format "figure eco_taps_retimed %d, clk_core tap sinks %.3f to %.3f ns" $r
 # scan_clk failed. Delay cells on each mux's scan input, which only shift
 # mode uses, bring the mean arrival of each tree to that of clk_core; the
 # functional clocks keep their trees as they are. The clk_hit tree stops
-# 0.3 ns short of that mean: brought to it, the hold of the hit inputs
-# (input delay 0 at the mean arrival) failed by up to 0.18 ns.
+# 0.5 ns short of that mean: brought to within 0.05 ns of it, the hold of
+# the hit inputs (input delay 0 at the mean arrival) failed by up to
+# 0.31 ns at the slow corner.
 set mux [dict create]
 foreach inst [$block getInsts] {
   if {[regexp {u_clocks[./]u_(core|hit|reg)_mux[./]u_cell$} [$inst getName] -> domain]} {
@@ -268,7 +269,7 @@ set scan_cells {
   sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_2
   sky130_fd_sc_hd__clkdlybuf4s50_1
 }
-set scan_early {hit 0.3 reg 0.0}
+set scan_early {hit 0.5 reg 0.0}
 set core_mean $scan_target
 foreach domain {hit reg} {
   set scan_target [expr {$core_mean - [dict get $scan_early $domain]}]
