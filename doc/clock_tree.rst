@@ -286,8 +286,9 @@ sinks behind each gate and on the always-on branch.
 Results
 -------
 
-The figures are from the final database of ``dc20`` (fourth routed tree of
-``6d45e29`` after the ECO stage of ``594bd9f``), with parasitics extracted
+The figures are from the final database of the clean-checkout run at
+``7759872`` (``runs/signoff_clean.rst``: tree of the checkout's own
+``4_1_cts``, second balancing in its ECO stage), with parasitics extracted
 from the detailed routes by the kit's maximum, nominal and minimum rules at
 the slow, typical and fast corner. The SRAM timing rests on its typical
 view at every corner, so its figures are estimates. These are also the
@@ -296,45 +297,52 @@ hand-off latencies of each gate and region.
 =============================== ============== ============== ==============
 figure                          ss_100C_1v60   tt_025C_1v80   ff_n40C_1v95
 =============================== ============== ============== ==============
-clk_core insertion, min (ns)    2.869          1.621          1.098
-clk_core insertion, max (ns)    3.780          2.179          1.477
-clk_core insertion, late (ns)   3.969          2.288          1.551
-clk_core skew (ns)              0.912          0.558          0.379
-clk_core skew, derated (ns)     1.190          0.718          0.487
-gate arrival (ns)               0.578 to 0.579 0.317          0.214
-gate arrival, late (ns)         0.607 to 0.608 0.333          0.224 to 0.225
-ingest region (ns)              2.878 to 3.597 1.621 to 2.061 1.102 to 1.394
-gather region (ns)              2.869 to 3.355 1.632 to 1.885 1.098 to 1.272
-dense region (ns)               2.990 to 3.299 1.660 to 1.871 1.111 to 1.257
-output region (ns)              3.094 to 3.313 1.726 to 1.872 1.156 to 1.258
-always-on branch (ns)           3.084 to 3.780 1.766 to 2.179 1.198 to 1.477
-clk_hit insertion, min (ns)     2.449          1.384          0.926
-clk_hit insertion, max (ns)     2.775          1.535          1.021
-clk_hit skew (ns)               0.326          0.151          0.095
-clk_hit skew, derated (ns)      0.510          0.254          0.163
+clk_core insertion, min (ns)    3.031          1.715          1.159
+clk_core insertion, max (ns)    3.607          2.066          1.378
+clk_core insertion, late (ns)   3.787          2.169          1.447
+clk_core skew (ns)              0.576          0.351          0.219
+clk_core skew, derated (ns)     0.856          0.511          0.326
+gate arrival (ns)               0.579          0.317          0.214
+gate arrival, late (ns)         0.608          0.333          0.225
+ingest region (ns)              3.126 to 3.607 1.767 to 2.066 1.196 to 1.378
+gather region (ns)              3.179 to 3.469 1.793 to 1.974 1.207 to 1.330
+dense region (ns)               3.031 to 3.432 1.715 to 1.964 1.159 to 1.319
+output region (ns)              3.159 to 3.368 1.777 to 1.895 1.189 to 1.276
+always-on branch (ns)           3.120 to 3.452 1.801 to 2.027 1.220 to 1.368
+clk_hit insertion, min (ns)     2.441          1.380          0.923
+clk_hit insertion, max (ns)     2.775          1.536          1.021
+clk_hit skew (ns)               0.334          0.157          0.098
+clk_hit skew, derated (ns)      0.518          0.260          0.167
 flops behind a regional gate    95.5%          95.5%          95.5%
 =============================== ============== ============== ==============
 
-Every target is met at the fast corner. At the slow corner the ``clk_core``
-insertion (3.780 ns, 3.969 ns late) and skew (0.912 ns, 1.190 ns derated)
-are missed, and the derated ``clk_hit`` skew by 10 ps. At the typical corner
-only the derated ``clk_core`` skew (0.718 ns) is missed. The gates, the
-gated fraction and the ``clk_hit`` insertion are met everywhere. The late
-end comes from two taps, ``tap_always_on_2`` in the channel above W4 and
-``tap_ingest_24`` below the hit store, whose runs still detour on the
-routed layout (``runs/routing_dc20.rst``). Without them the slow-corner
-spread would be about 0.59 ns (3.456 ns on ``tap_always_on_5``), still far
-from the 0.35 ns band of the plan,
-because the taps were balanced on placement estimates and the extracted
-runs differ from those by up to 0.3 ns.
+Every target is met at the typical and fast corners. At the slow corner
+the ``clk_core`` insertion (3.607 ns, 3.787 ns late), the derated skew
+(0.856 ns; 0.576 ns plain, which meets 0.6 ns), the plan's band edge and
+the derated ``clk_hit`` skew (by 18 ps) are missed. The gates, the gated
+fraction and the ``clk_hit`` insertion are met everywhere. Before the second
+balancing, on the final layout of ``dc20`` (tree of ``6d45e29``, ECO stage
+of ``594bd9f``), the slow corner read 2.869 to 3.780 ns (0.912 ns of skew,
+1.190 ns derated) with two detouring taps 0.3 to 0.5 ns late. In the ECO's
+own timing the second balancing put every tap sink between 3.187 and 3.578
+ns (derated); on the final layout the latest sink is 3.607 ns nominal
+(3.787 ns late). The difference was not traced; the tap and pad nets are
+routed again after the balancing, and the antenna rounds add diodes to
+some of them.
+
+``signoff``'s clock checks pass on this layout: port skew 0.195 ns for
+``clk_core`` at the slow corner (at most 0.5), 0.283 ns for ``scan_clk`` in
+``shift`` (at most 1.2), and a clock pin slew of 141.2 ps at the typical
+corner (at most 150).
 
 Open items
 ----------
 
-- The tree misses insertion and skew at the slow corner on the routed
-  layout. The taps must be balanced on routed parasitics: a global route of
-  the clock nets ahead of the balancing, or a second balancing round in
-  the ECO stage on extracted parasitics, with the two late runs given a
-  repeater in the centre channel.
+- The tree misses insertion and the derated skew at the slow corner. The
+  latest taps have no delay cell left to take out; a shorter insertion
+  needs faster runs to them (a repeater in the centre channel, or trunks
+  of lower resistance), and a tighter spread a second cell on taps whose
+  largest cell still leaves them early.
+- The ``clk_hit`` tree was not balanced again on the routed layout.
 - The slew at the clock pins against the 1.5 ns limit is judged only by
   ``signoff``'s own slew check.

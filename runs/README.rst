@@ -37,12 +37,17 @@ routed                                           measured  at ff
 dc20    594bd9f     final layout       -0.551    -1.849    +0.026   0             0      821,234           ``signoff_dc20.rst``
 final   (tree                                              at ff
         6d45e29)
+clean   7759872     final layout,      -1.937    -203.2    +0.029   0             0      829,462           ``signoff_clean.rst``
+        (ECO        ``make signoff``                       at ff
+        51029cc)    verdict
 ======= =========== ================== ========= ========= ======== ============= ====== ================= ===============================
 
 On the routed rows the DRC column gives the detailed router's violations,
-and on the final row the markers of ``signoff``'s KLayout deck. The final
-row's WNS, TNS and hold are ``signoff``'s ``func`` figures at
-``ss_100C_1v60`` and ``ff_n40C_1v95``. Its result, SIGNOFF FAIL, is in
-``signoff.csv`` and ``signoff_dc20.rst``.
+and on the final rows the markers of ``signoff``'s KLayout deck. The final
+rows' WNS, TNS and hold are ``signoff``'s ``func`` figures at
+``ss_100C_1v60`` and ``ff_n40C_1v95``, and their overflow that of the
+run's global route. Both final rows gave SIGNOFF FAIL
+(``signoff_dc20.rst``, ``signoff_clean.rst``); ``signoff.csv`` holds the
+figures of the last run made with ``--record``.
 
 Synthesis runs for the choice of ``DENSE_COLUMNS`` are in ``synthesis.rst``.
