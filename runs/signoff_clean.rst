@@ -25,9 +25,10 @@ Runs
    final stage, the views, ``signoff`` and the project's scripts to their
    verdict (below, "clean 7759872"). Its ECO stage took 35 minutes and
    ``signoff`` 30.
-3. A second clone of ``dd3af19`` (later ECO stage, below), with the stage
-   databases up to ``5_2`` copied from the first clone, whose stamps match,
-   so that ``make signoff`` began at the ECO stage ("clean dd3af19").
+3. A second clone of ``dd3af19`` (a later ECO stage, below), with the
+   stage databases up to ``5_2`` copied from the first clone, whose stamps
+   match, so that ``make signoff`` began at the ECO stage ("clean
+   dd3af19"). Its antenna round ended with router violations.
 
 Clean 7759872
 -------------
@@ -116,4 +117,22 @@ script                                  result                                  
 Clean dd3af19
 -------------
 
-Not finished when this record was written.
+``dd3af19`` changed the ECO stage after the record above: clock, delay and
+the smallest buffers kept out of the design repair (its new nets have no
+parasitics), the reset chain splits after the design repair, and the
+``clk_hit`` scan delay stopped 0.5 ns short of the ``clk_core`` mean. The
+ECO stage's own timing after its repairs read -0.807 ns of setup at the
+slow corner before timing repair (-1.259 ns on the routed input), and every
+change routed with 0 violations. In the first antenna round the router then
+stopped on a diode beside a tap inverter::
+
+    [ERROR DRT-1231] Pin tap_gather_12_split/A does not have access point
+
+The retry in the same session, after that net's wire was destroyed, began
+at 10,331 violations and stayed at 3,411 (3,094 shorts and 317 spacing
+violations, most between x 1,700 and 2,200 um and y 1,100 and 1,300 um);
+the second round ended there too (``figure router_violations 3411``). A
+layout with router violations is no candidate for sign-off, so the ECO
+changes of ``dd3af19`` were taken back, and the flow at ``HEAD`` is that of
+"clean 7759872" again. A retry of a failed detailed route must start from
+a database written before the attempt, in a session of its own.

@@ -18,6 +18,9 @@ there. "clean 7759872" is `make signoff` from a clean checkout
 checkout's own flow, ECO stage of `51029cc`, final stage of `7759872`.
 `signoff` gave it **SIGNOFF FAIL** (antenna, slack, electrical open; clocks
 failed only on a stale pending row), so the block is **not signed off**.
+The flow at this commit is the flow of that run; a later ECO stage
+(`dd3af19`) ended its antenna round with router violations and was taken
+back (`runs/signoff_clean.rst`).
 The RTL is frozen at `af61b71`, with a die of 3,041.06 x 2,537.76 um
 (7,717,480 um2).
 
