@@ -242,13 +242,12 @@ routes, before any other repair:
   tree at the slow corner, which failed the hold of the register port's
   request registers to their core copies and the port skew of ``scan_clk``.
   Delay cells on the scan input (``A1``) of the ``clk_reg`` and ``clk_hit``
-  muxes, which only ``shift`` mode uses, bring the mean arrival of each
-  of those trees to that of ``clk_core``. The functional clocks keep their
-  trees. With the ``clk_hit`` tree at the mean, the hold of the hit inputs
-  in ``shift`` (input delay 0 at the mean arrival) fails by up to 0.31 ns
-  at the slow corner; stopping that tree 0.5 ns short of the mean was
-  tried in the run "clean dd3af19" (``runs/signoff_clean.rst``) and is not
-  in the flow.
+  muxes, which only ``shift`` mode uses, bring the mean arrival of the
+  ``clk_reg`` tree to that of ``clk_core`` and the ``clk_hit`` tree to
+  0.5 ns short of it: brought to within 0.05 ns of the mean, the hit
+  inputs' hold in ``shift`` (input delay 0 at the mean arrival) failed by
+  up to 0.31 ns at the slow corner. The functional clocks keep their
+  trees.
 
 The ECO's own figures are on its timing (slow corner, 5% derates, before
 the changed nets are routed again); ``scripts/clock_figures.tcl`` measures

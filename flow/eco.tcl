@@ -198,13 +198,32 @@ foreach name [dict keys $used_ties] {
 global_connect
 puts "figure eco_tie_buffers $removed_buffers removed, $new_ties tie cells added, $removed_diodes diodes removed"
 
+# design repair
+# Slew and capacitance are repaired with scan_mode and scan_en free, so that
+# nets that are constant in functional mode and live in shift mode are
+# repaired too. The margins leave room for the diodes of the antenna round.
+#
+# The nets that the repair makes have no parasitics (EST-0027) and are
+# sized as if they had no wire: the first such repair put a clkbuf_1 into
+# 368 fF on the read data path, where sign-off read 4.99 ns and -2.333 ns
+# of setup. Clock, delay and the smallest buffers are therefore kept out
+# of this repair.
+set weak_cells [get_lib_cells {*/sky130_fd_sc_hd__clkbuf_* */sky130_fd_sc_hd__clkdlybuf4s* */sky130_fd_sc_hd__dlygate* */sky130_fd_sc_hd__dlymetal* */sky130_fd_sc_hd__buf_1 */sky130_fd_sc_hd__buf_2}]
+set_dont_use $weak_cells
+unset_case_analysis [get_ports {scan_mode scan_en}]
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+set_case_analysis 0 [get_ports {scan_mode scan_en}]
+unset_dont_use $weak_cells
+
 # reset chains
 # The design repair of the placement stage strung each reset net as a chain
 # of about twenty buf_16 along its Steiner tree, each driving some thirty
 # reset pins and the next stage. The core reset then took 10.4 ns from its
 # synchronizer and 11.1 ns from rst_core_n, against the 10 ns that shift
 # mode allows. Each stage's reset pins move behind a buffer of their own,
-# so that a chain stage drives only the next one and that buffer.
+# so that a chain stage drives only the next one and that buffer. This
+# comes after the design repair, which took out 52 of the 54 such buffers
+# when it ran after them.
 set split_nets 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} {
@@ -251,16 +270,8 @@ foreach net [$block getNets] {
 }
 puts "figure eco_reset_nets_split $split_nets"
 
-# design repair
-# Slew and capacitance are repaired on the extracted routes, with scan_mode
-# and scan_en free, so that nets that are constant in functional mode and
-# live in shift mode are repaired too. The margins leave room for the
-# diodes of the antenna round.
-unset_case_analysis [get_ports {scan_mode scan_en}]
-repair_design -slew_margin 20 -cap_margin 20 -verbose
-set_case_analysis 0 [get_ports {scan_mode scan_en}]
-
-# repair
+# timing repair
+report_corners repaired_design
 repair_timing -setup -skip_last_gasp -sequence sizeup,swap -verbose
 repair_timing -hold -hold_margin 0.03 -verbose
 
@@ -355,9 +366,37 @@ write_db $::env(RUN_DIR)/5_3_eco_routed.odb
 
 # antennas
 # The antenna repair crashed in this session (in RepairAntennas::setDiodeLoc)
-# after the tie buffers and their diodes had been deleted here, so it runs
-# in a session of its own on the routed database, which writes the stage's
-# output.
-exec env INPUT=$::env(RUN_DIR)/5_3_eco_routed.odb \
-  openroad -exit -no_init -threads [ord::thread_count] \
-  [file join [file dirname [info script]] eco_antenna.tcl] >@ stdout 2>@ stderr
+# after the tie buffers and their diodes had been deleted here, so each
+# round runs in a session of its own (eco_antenna.tcl), two rounds at most,
+# and a round whose routing stops on a blocked pin starts again from its
+# input with the diodes beside that pin left out. The last round's database
+# is the stage's output.
+set input $::env(RUN_DIR)/5_3_eco_routed.odb
+for {set round 0} {$round < 2} {incr round} {
+  set output $::env(RUN_DIR)/5_3_eco_antenna_$round.odb
+  set blocked_file $::env(RUN_DIR)/eco_antenna_blocked.txt
+  set blocked {}
+  for {set attempt 0} {$attempt < 5} {incr attempt} {
+    file delete -force $blocked_file $output
+    set status [catch {
+      exec env INPUT=$input OUTPUT=$output ROUND=$round BLOCKED_FILE=$blocked_file BLOCKED_PINS=$blocked \
+        openroad -exit -no_init -threads [ord::thread_count] \
+        [file join [file dirname [info script]] eco_antenna.tcl] >@ stdout 2>@ stderr
+    } message]
+    if {!$status} {
+      break
+    }
+    if {![file exists $blocked_file]} {
+      error "antenna round $round: $message"
+    }
+    set file [open $blocked_file]
+    lappend blocked {*}[split [string trim [read $file]] \n]
+    close $file
+    puts "figure eco_antenna_round $round attempt $attempt blocked [llength $blocked]"
+  }
+  if {![file exists $output]} {
+    error "antenna round $round did not finish in five attempts"
+  }
+  set input $output
+}
+file copy -force $input $::env(OUTPUT)

@@ -1,13 +1,21 @@
-# Antenna round of the ECO stage, on the routed database that eco.tcl
-# writes: diodes against the detailed routes, the changed nets routed again,
-# for at most two rounds. Writes the stage's output.
+# One antenna round of the ECO stage, in a session of its own: diodes
+# against the detailed routes of INPUT, the changed nets routed again, the
+# result written to OUTPUT. eco.tcl runs it for each round and attempt.
+#
+# When the router stops on a pin left without an access point (DRT-1231),
+# this session writes the pin to BLOCKED_FILE and exits with status 3. A
+# retry in the same session began at 10,331 violations and ended at 3,411,
+# so eco.tcl starts the round again from INPUT, where the repair places the
+# same diodes, and each named pin's net loses its wire before routing.
+# (Taking out the new diodes within 5 um of the pin's cell and on its net
+# did not give the pin an access point.)
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/sky130_fd_sc_hd.tlef
 read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
 read_lef $::env(SRAM_LEF)
 read_db $::env(INPUT)
 set block [ord::get_db_block]
-source [file join [file dirname [info script]] eco_route.tcl]
+set dbu [$block getDbUnitsPerMicron]
 
 # The repair names its diodes ANTENNA_ and a number that counts on from the
 # diodes already there, and it crashed (in RepairAntennas::setDiodeLoc) on a
@@ -24,14 +32,46 @@ foreach name $diodes {
   [$block findInst ${name}_old] rename ANTENNA_$index
   incr index
 }
+set old_diodes $index
 puts "figure eco_diodes_renumbered $index"
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-for {set round 0} {$round < 2} {incr round} {
-  if {![repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 10]} {
-    break
+set repaired [repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 10]
+puts "figure eco_antenna_round $::env(ROUND) repaired $repaired"
+
+if {$repaired} {
+  # wires of the blocked pins' nets, routed again from their guides
+  set removed 0
+  foreach name $::env(BLOCKED_PINS) {
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL"} {
+      error "blocked pin $name not found"
+    }
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr removed
+    }
   }
-  route_with_retries antenna_$round
+  puts "figure eco_antenna_round $::env(ROUND) wires_destroyed_for_blocked_pins $removed"
+
+  set attempt_log $::env(RUN_DIR)/eco_antenna_attempt.log
+  if {[catch {tee -file $attempt_log [list detailed_route -output_drc $::env(RUN_DIR)/eco_route_drc.rpt -verbose 1]} message]} {
+    set report [open $attempt_log]
+    set text [read $report]
+    close $report
+    set pins [lmap {line name} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text] {
+      string map {\\ {}} $name
+    }]
+    if {[llength $pins] == 0} {
+      error $message
+    }
+    set out [open $::env(BLOCKED_FILE) w]
+    puts $out [join $pins \n]
+    close $out
+    puts "figure eco_antenna_round $::env(ROUND) blocked_pins [llength $pins]"
+    exit 3
+  }
 }
 check_antennas -report_file $::env(RUN_DIR)/eco_antennas.rpt
 puts [format "figure router_violations %d" [detailed_route_num_drvs]]

@@ -244,7 +244,10 @@ puts [format "figure eco_taps_retimed %d, clk_core tap sinks %.3f to %.3f ns" $r
 # the request registers' hold to their core copies and the port skew of
 # scan_clk failed. Delay cells on each mux's scan input, which only shift
 # mode uses, bring the mean arrival of each tree to that of clk_core; the
-# functional clocks keep their trees as they are.
+# functional clocks keep their trees as they are. The clk_hit tree stops
+# 0.5 ns short of that mean: brought to within 0.05 ns of it, the hold of
+# the hit inputs (input delay 0 at the mean arrival) failed by up to
+# 0.31 ns at the slow corner.
 set mux [dict create]
 foreach inst [$block getInsts] {
   if {[regexp {u_clocks[./]u_(core|hit|reg)_mux[./]u_cell$} [$inst getName] -> domain]} {
@@ -266,7 +269,10 @@ set scan_cells {
   sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_2
   sky130_fd_sc_hd__clkdlybuf4s50_1
 }
+set scan_early {hit 0.5 reg 0.0}
+set core_mean $scan_target
 foreach domain {hit reg} {
+  set scan_target [expr {$core_mean - [dict get $scan_early $domain]}]
   set inst [dict get $mux $domain]
   set pin "[$inst getName]/A1"
   set box [$inst getBBox]
@@ -302,8 +308,8 @@ foreach domain {hit reg} {
       break
     }
   }
-  puts [format "figure eco_scan_delay %s %d cells, mean arrival %.3f to %.3f ns against clk_core %.3f ns" \
-    $domain $stage $start [eco_mean [eco_arrivals $sinks]] $scan_target]
+  puts [format "figure eco_scan_delay %s %d cells, mean arrival %.3f to %.3f ns, target %.3f ns, clk_core %.3f ns" \
+    $domain $stage $start [eco_mean [eco_arrivals $sinks]] $scan_target $core_mean]
 }
 delete_clock [get_clocks eco_scan_probe]
 unset_case_analysis [get_ports {scan_mode scan_en}]
