@@ -287,9 +287,9 @@ sinks behind each gate and on the always-on branch.
 Results
 -------
 
-The figures are from the final database of the clean-checkout run at
-``7759872`` (``runs/signoff_clean.rst``: tree of the checkout's own
-``4_1_cts``, second balancing in its ECO stage), with parasitics extracted
+The figures are from the final database of "final 9690eca"
+(``runs/signoff_clean.rst``: tree of a clean checkout's own ``4_1_cts``,
+second balancing in the ECO stage of ``9690eca``), with parasitics extracted
 from the detailed routes by the kit's maximum, nominal and minimum rules at
 the slow, typical and fast corner. The SRAM timing rests on its typical
 view at every corner, so its figures are estimates. These are also the
@@ -298,42 +298,43 @@ hand-off latencies of each gate and region.
 =============================== ============== ============== ==============
 figure                          ss_100C_1v60   tt_025C_1v80   ff_n40C_1v95
 =============================== ============== ============== ==============
-clk_core insertion, min (ns)    3.031          1.715          1.159
-clk_core insertion, max (ns)    3.607          2.066          1.378
-clk_core insertion, late (ns)   3.787          2.169          1.447
-clk_core skew (ns)              0.576          0.351          0.219
-clk_core skew, derated (ns)     0.856          0.511          0.326
+clk_core insertion, min (ns)    3.049          1.725          1.165
+clk_core insertion, max (ns)    3.637          2.070          1.384
+clk_core insertion, late (ns)   3.818          2.174          1.453
+clk_core skew (ns)              0.587          0.345          0.219
+clk_core skew, derated (ns)     0.869          0.506          0.326
 gate arrival (ns)               0.579          0.317          0.214
 gate arrival, late (ns)         0.608          0.333          0.225
-ingest region (ns)              3.126 to 3.607 1.767 to 2.066 1.196 to 1.378
-gather region (ns)              3.179 to 3.469 1.793 to 1.974 1.207 to 1.330
-dense region (ns)               3.031 to 3.432 1.715 to 1.964 1.159 to 1.319
-output region (ns)              3.159 to 3.368 1.777 to 1.895 1.189 to 1.276
-always-on branch (ns)           3.120 to 3.452 1.801 to 2.027 1.220 to 1.368
-clk_hit insertion, min (ns)     2.441          1.380          0.923
-clk_hit insertion, max (ns)     2.775          1.536          1.021
-clk_hit skew (ns)               0.334          0.157          0.098
-clk_hit skew, derated (ns)      0.518          0.260          0.167
+ingest region (ns)              3.130 to 3.637 1.768 to 2.070 1.197 to 1.384
+gather region (ns)              3.179 to 3.466 1.790 to 1.986 1.204 to 1.335
+dense region (ns)               3.049 to 3.430 1.725 to 1.965 1.165 to 1.320
+output region (ns)              3.164 to 3.367 1.778 to 1.898 1.190 to 1.279
+always-on branch (ns)           3.107 to 3.621 1.805 to 2.065 1.221 to 1.373
+clk_hit insertion, min (ns)     2.446          1.383          0.926
+clk_hit insertion, max (ns)     2.776          1.537          1.022
+clk_hit skew (ns)               0.330          0.154          0.096
+clk_hit skew, derated (ns)      0.514          0.257          0.165
 flops behind a regional gate    95.5%          95.5%          95.5%
 =============================== ============== ============== ==============
 
 Every target is met at the typical and fast corners. At the slow corner
-the ``clk_core`` insertion (3.607 ns, 3.787 ns late), the derated skew
-(0.856 ns; 0.576 ns plain, which meets 0.6 ns), the plan's band edge and
-the derated ``clk_hit`` skew (by 18 ps) are missed. The gates, the gated
+the ``clk_core`` insertion (3.637 ns, 3.818 ns late), the derated skew
+(0.869 ns; 0.587 ns plain, which meets 0.6 ns), the plan's band edge and
+the derated ``clk_hit`` skew (by 14 ps) are missed. The gates, the gated
 fraction and the ``clk_hit`` insertion are met everywhere. Before the second
 balancing, on the final layout of ``dc20`` (tree of ``6d45e29``, ECO stage
 of ``594bd9f``), the slow corner read 2.869 to 3.780 ns (0.912 ns of skew,
 1.190 ns derated) with two detouring taps 0.3 to 0.5 ns late. In the ECO's
 own timing the second balancing put every tap sink between 3.187 and 3.578
-ns (derated); on the final layout the latest sink is 3.607 ns nominal
-(3.787 ns late). The difference was not traced; the tap and pad nets are
+ns (derated); on the final layout the latest sink is 3.637 ns nominal
+(3.818 ns late). The difference was not traced; the tap and pad nets are
 routed again after the balancing, and the antenna rounds add diodes to
-some of them.
+some of them. The clean-checkout run at ``7759872``, with the same
+balancing, read 3.031 to 3.607 ns.
 
-``signoff``'s clock checks pass on this layout: port skew 0.195 ns for
-``clk_core`` at the slow corner (at most 0.5), 0.283 ns for ``scan_clk`` in
-``shift`` (at most 1.2), and a clock pin slew of 141.2 ps at the typical
+``signoff``'s clock checks pass on this layout: port skew 0.282 ns for
+``clk_core`` at the slow corner (at most 0.5), 0.424 ns for ``scan_clk`` in
+``shift`` (at most 1.2), and a clock pin slew of 140.7 ps at the typical
 corner (at most 150).
 
 Open items

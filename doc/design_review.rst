@@ -38,9 +38,9 @@ R6   A dense-weight write waiting only for a gather  serious  Weight, scale and 
 R7   A clk_reg reset clears the core side of a port  serious  A reset blocks its own side at once; the far    bench ``resets_alone``,      passed, 7e97b4d
      0 write inside the macro's setup window                  side clears in its own clock after any started  ``resets_cross``
                                                               SRAM access
-R8   Input clkbuf_8, mux2_4 and a root clkbuf_16     serious  Port buffer into one mux2_8 that drives the     gate arrival at every        met, clean  
+R8   Input clkbuf_8, mux2_4 and a root clkbuf_16     serious  Port buffer into one mux2_8 that drives the     gate arrival at every        met, final  
      reach the gates in 0.92 to 1.01 ns                       four gates directly: 0.61 to 0.70 ns derated    corner, first clock tree
-R9   The south of the west strip is 3.1 mm from the  serious  1.25 to 1.5 mm trunk stages on double-width     insertion and skew of every  missed, clean
+R9   The south of the west strip is 3.1 mm from the  serious  1.25 to 1.5 mm trunk stages on double-width     insertion and skew of every  missed, final
      pin (3.95 ns); a 2.4 to 3.0 ns band gives                met4, no sink beyond 3.0 mm, a band of 2.85 to  clk_core sink, first clock
      0.78 ns of skew with OCV                                 3.2 ns (0.35 ns, see :doc:`clocking`)           tree
 R10  H with pins on both vertical edges needs        minor    West strip about 810 um, east about 610 um,     first floorplan and          met, dc20   
@@ -63,13 +63,12 @@ between 2.873 and 3.236 ns with a derated skew of 0.614 ns. With extracted
 parasitics on the routed layout (fourth routed tree, ``6d45e29``) the
 latest sink arrived at 3.785 ns: two taps fed through the narrow channels
 beside the hit store and above W4 came 0.2 to 0.4 ns after the rest
-(``runs/routing_dc20.rst``). On the final layout of the clean-checkout run
-at ``7759872``, whose ECO stage chose every tap's delay cell again on the
-extracted routes, the gates are reached in 0.608 ns (late) at the slow
-corner, so R8 holds, and the ``clk_core`` sinks lie between 3.031 and
-3.607 ns (0.576 ns of skew, 0.856 ns derated), so R9 is still missed: the
-latest taps have no delay cell left to take out
-(``runs/signoff_clean.rst``). The tree differs from the plan: its
+(``runs/routing_dc20.rst``). On the final layout "final 9690eca", whose
+ECO stage chose every tap's delay cell again on the extracted routes, the
+gates are reached in 0.608 ns (late) at the slow corner, so R8 holds, and
+the ``clk_core`` sinks lie between 3.049 and 3.637 ns (0.587 ns of skew,
+0.869 ns derated), so R9 is still missed: the latest taps have no delay
+cell left to take out (``runs/signoff_clean.rst``). The tree differs from the plan: its
 trunk is built of ``clkinv_16`` stages at default width on met3 and met4,
 because a ``clkbuf_16`` stage took twice the delay at the slow corner and
 double-width trunks did not route in the column gap below the root

@@ -40,14 +40,17 @@ final   (tree                                              at ff
 clean   7759872     final layout,      -1.937    -203.2    +0.029   0             0      829,462           ``signoff_clean.rst``
         (ECO        ``make signoff``                       at ff
         51029cc)    verdict
+final   9690eca     final layout,      -0.269    -17.95    +0.010   0             0      833,607           ``signoff_clean.rst``
+                    ``signoff``                            at ff
+                    verdict
 ======= =========== ================== ========= ========= ======== ============= ====== ================= ===============================
 
 On the routed rows the DRC column gives the detailed router's violations,
 and on the final rows the markers of ``signoff``'s KLayout deck. The final
 rows' WNS, TNS and hold are ``signoff``'s ``func`` figures at
 ``ss_100C_1v60`` and ``ff_n40C_1v95``, and their overflow that of the
-run's global route. Both final rows gave SIGNOFF FAIL
+run's global route. The two earlier final rows gave SIGNOFF FAIL and the last SIGNOFF OPEN
 (``signoff_dc20.rst``, ``signoff_clean.rst``); ``signoff.csv`` holds the
-figures of the last run made with ``--record``.
+figures of the last run made with ``--record``, that of the last row.
 
 Synthesis runs for the choice of ``DENSE_COLUMNS`` are in ``synthesis.rst``.

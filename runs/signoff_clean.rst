@@ -29,6 +29,16 @@ Runs
    stage databases up to ``5_2`` copied from the first clone, whose stamps
    match, so that ``make signoff`` began at the ECO stage ("clean
    dd3af19"). Its antenna round ended with router violations.
+4. "final 9690eca": the ECO stage of ``9690eca`` is that of ``dd3af19`` up
+   to its routed database (``5_3_eco_routed.odb``, same scripts), followed
+   by antenna rounds in sessions of their own. Its antenna rounds were run
+   by the loop of ``flow/eco.tcl`` on the routed database of run 3, the
+   result was put in place as ``5_3_eco.odb`` of that clone with the
+   stage's stamp of ``9690eca``, and ``make final signoff-files views``
+   and the project's scripts ran there. ``signoff run --record`` ran on
+   its final files in the working tree, where the lock is compared. This
+   layout is the one that the README's figures come from; ``make signoff``
+   has not run on ``9690eca`` in one piece.
 
 Clean 7759872
 -------------
@@ -133,6 +143,103 @@ at 10,331 violations and stayed at 3,411 (3,094 shorts and 317 spacing
 violations, most between x 1,700 and 2,200 um and y 1,100 and 1,300 um);
 the second round ended there too (``figure router_violations 3411``). A
 layout with router violations is no candidate for sign-off, so the ECO
-changes of ``dd3af19`` were taken back, and the flow at ``HEAD`` is that of
-"clean 7759872" again. A retry of a failed detailed route must start from
-a database written before the attempt, in a session of its own.
+changes of ``dd3af19`` were first taken back. ``9690eca`` brought them
+again with each antenna round in a session of its own, which starts over
+from its input when the router stops on a pin (run 4).
+
+Final 9690eca
+-------------
+
+The antenna rounds on the routed database of run 3::
+
+    figure eco_antenna_round 0 repaired 879
+    [ERROR DRT-1231] Pin tap_gather_12_split/A does not have access point
+    figure eco_antenna_round 0 attempt 0 blocked 1
+    figure eco_antenna_round 0 wires_destroyed_for_blocked_pins 1
+    figure router_violations 0
+    figure eco_antenna_round 1 repaired 187
+    figure router_violations 0
+
+(Two earlier attempts that took out the new diodes within 1 and then 5 um
+of the pin's cell, and on its net, stopped on the same pin.) The verdict of
+``signoff run signoff/rich_pid.toml --record -j 8`` on the final files, in
+the working tree (25 minutes)::
+
+    SIGNOFF OPEN rich_pid (not signed off): 26 passed; open: antenna, slack,
+    electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+The tool's own lines of the open checks::
+
+    OPEN  antenna      0 of 1 items passed
+        fail nets: 4 nets break an antenna rule: u_regs/_0547_ on met4 at
+        u_regs/_1682_/A (ratio 3956.56, at most 3172.40),
+        tap_gather_11_far_net on met4 at tap_gather_11_delay3881/A (ratio
+        7132.69, at most 7016.56), u_hit_store/u_ram/net4273 on met4 at
+        u_hit_store/u_ram/u_macro/din0[18] ...
+    OPEN  electrical   11 of 19 items passed
+        fail slew/func/ss_100C_1v60: 82 pins over; worst u_hit_store/_37067_/A
+        1.994 ns (at most 1.5), u_hit_store/_27742_/A 1.992 ns (at most 1.5)
+        fail capacitance/func/ss_100C_1v60: 12 pins over; worst
+        u_hit_store/range_start[8]$_DFFE_PN0P_/Q 154.3 fF (at most 115.4)
+        fail capacitance/func/tt_025C_1v80: 7 pins over; worst
+        u_gather/u_weight1/u_macro/dout0[27] 35.48 fF (at most 27.56)
+        (ff: 5 pins; the same in shift)
+    OPEN  slack        40 of 45 items passed
+        fail setup/func/ss_100C_1v60: -0.26855 ns (at least 0),
+        u_hit_store/merge_hit[22]$_DFFE_PN0P_/Q to
+        u_hit_store/bucket_start[0][687]$_DFFE_PP_/D; 188 of 20009 endpoints
+        miss, by 17.95 ns in all
+        fail recovery/shift/ss_100C_1v60: -0.70742 ns (at least 0), rst_core_n
+        to u_hit_store/bucket_age[41]$_DFFE_PN0P_/RESET_B; 65 of 2382
+        endpoints miss
+        fail hold/shift/ss_100C_1v60: -0.085223 ns (at least 0), reg_addr[9]
+        to u_regs/held_address[9]$_DFFE_PP_/D; 41 of 19999 endpoints miss
+        (tt: -0.071 ns)
+        fail hold/shift/ff_n40C_1v95: -0.10175 ns (at least 0),
+        u_ingest1/cut_ack_toggle$_SDFFE_PP0P_/Q to
+        u_ingest1/u_hit_to_core/stage1[0]$_DFF_PN0_/D; 83 of 19999 endpoints
+        miss
+
+======================================== ===================================
+figure                                   value
+======================================== ===================================
+setup, func, tt and ff                   +3.251, +4.399 ns
+hold, func, ss, tt and ff                +0.204, +0.029, +0.010 ns
+recovery, func, ss                       +1.285 ns
+clk_core port skew, func, ss             0.282 ns (at most 0.5)
+scan_clk port skew, shift, ss            0.424 ns (at most 1.2)
+clock pin slew, tt                       140.7 ps (at most 150)
+power at full load, tt                   73.27 mW
+static IR drop                           0.05% (0.893 mV)
+standard-cell area                       833,607 um2
+wire length                              6.54 m (as recorded, 6.54284e+06 um)
+DRC markers, LVS, routing                0, passed, 0 opens and shorts
+gate-level runs on the final netlist     12 tests, 4 seeds each, passed
+======================================== ===================================
+
+Against "clean 7759872" the design repair without weak buffers took setup
+at ss from -1.937 to -0.269 ns and the slew misses at ss from 581 to 82
+pins. The shift recovery barely moved (-0.775 to -0.707 ns): the reset
+chain was split after the design repair, but its twenty stages remain in
+series; the path was not read further. Bringing the ``clk_reg`` tree to the
+``clk_core`` mean and the ``clk_hit`` tree 0.5 ns short of it traded the
+hit inputs' hold miss for smaller ones at the register port inputs and on
+a hit-to-core synchronizer input.
+
+The project's own scripts on this layout:
+
+======================================= ======================================= ======
+script                                  result                                  status
+======================================= ======================================= ======
+``scripts/clock_figures.tcl``           ss: clk_core 3.049 to 3.637 ns (3.818   FAIL
+                                        late), skew 0.587 ns (0.869 derated),
+                                        gates 0.608 ns late, clk_hit 2.776 ns,
+                                        skew 0.330 ns (0.514 derated); tt and
+                                        ff: every target met
+``scripts/clock_figures.tcl`` gated     95.5% (8,075 of 8,454)                  PASS
+``scripts/idle_power.sh``               4.77 mW idle, 81.03 mW full load,       PASS
+                                        5.89%, typical corner, extracted
+``scripts/scan_flush.sh``               8 chains flushed in 2,882 cycles        PASS
+``scripts/xcheck.sh``                   four-state reset check                  PASS
+``make check-floorplan``                floorplan and scan checks               PASS
+======================================= ======================================= ======
