@@ -221,9 +221,11 @@ unset_dont_use $weak_cells
 # reset pins and the next stage. The core reset then took 10.4 ns from its
 # synchronizer and 11.1 ns from rst_core_n, against the 10 ns that shift
 # mode allows. Each stage's reset pins move behind a buffer of their own,
-# so that a chain stage drives only the next one and that buffer. This
-# comes after the design repair, which took out 52 of the 54 such buffers
-# when it ran after them.
+# so that a chain stage drives only the next one and that buffer.
+# Open: the stage reports 54 nets split, but the final database holds 2 of
+# these buffers and the chain stages still drive 13 to 38 reset pins each,
+# whether the splits come before or after the design repair; the cause was
+# not found (runs/signoff_clean.rst).
 set split_nets 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} {

@@ -99,9 +99,9 @@ Causes, as read from the reports:
   ``clkbuf_1`` driving 368 fF in 4.99 ns, and its ``wire`` buffers carry the
   capacitance misses. Before that repair, sign-off read 7,070 slew pins and
   764 capacitance pins at the slow corner (``runs/signoff_dc20.rst``).
-- Shift recovery: the ECO stage split each reset chain stage's reset pins
-  behind a buffer of their own, but the design repair, which ran after the
-  splits, removed 52 of the 54 buffers.
+- Shift recovery: the ECO stage reported 54 reset chain stages split, but
+  the final database holds 2 of the split buffers (the cause was not found;
+  see "Final 9690eca").
 - Shift hold at the hit ports: the scan delay brought the ``clk_hit`` tree
   to within 0.05 ns of the ``clk_core`` mean, and the port budget of
   ``shift`` puts the hit inputs at that mean with an input delay of 0.
@@ -219,9 +219,12 @@ gate-level runs on the final netlist     12 tests, 4 seeds each, passed
 
 Against "clean 7759872" the design repair without weak buffers took setup
 at ss from -1.937 to -0.269 ns and the slew misses at ss from 581 to 82
-pins. The shift recovery barely moved (-0.775 to -0.707 ns): the reset
-chain was split after the design repair, but its twenty stages remain in
-series; the path was not read further. Bringing the ``clk_reg`` tree to the
+pins. The shift recovery barely moved (-0.775 to -0.707 ns): the ECO stage
+reports 54 reset nets split, but the final database holds only 2 of the
+split buffers, and the chain stages on the worst path still drive 13 to 38
+reset pins each, as they did when the splits came before the design repair
+(run 2). The cause was not found; the figure comes from the ECO stage's
+count of its calls to ``insert_buffer``, not from the buffers that stayed. Bringing the ``clk_reg`` tree to the
 ``clk_core`` mean and the ``clk_hit`` tree 0.5 ns short of it traded the
 hit inputs' hold miss for smaller ones at the register port inputs and on
 a hit-to-core synchronizer input.

@@ -57,8 +57,8 @@ Closed:
 - the flow to GDS: floorplan, scan, placement, the planned clock trunk,
   global and detailed routing with no overflow and no violations, an ECO
   stage on the routed database (second tap balancing, leaf sizes, scan
-  clock delays, tie cells, reset chain splits, design, setup and hold
-  repair, antenna rounds each in a session of its own), fill and GDS
+  clock delays, tie cells, design, setup and hold repair, antenna rounds
+  each in a session of its own), fill and GDS
   (`make final`), hand-off views (`make views`) and `make signoff`, which
   rebuilds the level and runs `signoff` and the project's own scripts
   (`scripts/signoff.sh`);
@@ -81,7 +81,9 @@ Open:
   capacitance pins at ss, 7 capacitance pins at tt on SRAM outputs) and
   slack open (rows in `signoff/pending`);
 - setup at the slow corner (-0.269 ns, hit store), the shift recovery of
-  the hit store's bucket table (-0.707 ns from `rst_core_n`), and hold in
+  the hit store's bucket table (-0.707 ns from `rst_core_n`; the ECO
+  stage's reset chain splits do not stay in the database, cause not
+  found), and hold in
   `shift` at the register port inputs and on a hit-to-core synchronizer
   (-0.085 to -0.102 ns);
 - the clock tree misses insertion (3.637 ns) and the derated skew (0.869
