@@ -13,9 +13,10 @@ Runs
 ----
 
 1. Clone of ``9d4322d``: synthesis to detailed routing (``5_2``) in 45
-   minutes (detailed routing 22 of them). The ECO stage of that commit then stopped in its final
-   ``check_placement`` (``DPL-0033``: antenna diodes beside two tie cells
-   broke the tie cells' placement padding), so ``signoff`` ran on missing
+   minutes (detailed routing 22 of them). The ECO stage of that commit
+   then stopped in its final ``check_placement`` (``DPL-0033``: antenna
+   diodes beside two tie cells broke the tie cells' placement padding), so
+   ``signoff`` ran on missing
    files. The routed database differs from that of the working tree
    (setup at ``5_2``: -1.259 against -1.578 ns at the slow corner), which
    had been built stage by stage across several commits.
@@ -99,9 +100,8 @@ Causes, as read from the reports:
   ``clkbuf_1`` driving 368 fF in 4.99 ns, and its ``wire`` buffers carry the
   capacitance misses. Before that repair, sign-off read 7,070 slew pins and
   764 capacitance pins at the slow corner (``runs/signoff_dc20.rst``).
-- Shift recovery: the ECO stage reported 54 reset chain stages split, but
-  the final database holds 2 of the split buffers (the cause was not found;
-  see "Final 9690eca").
+- Shift recovery: the ECO stage's reset chain splits missed the nets whose
+  reset pins have bracketed names (see "Final 9690eca").
 - Shift hold at the hit ports: the scan delay brought the ``clk_hit`` tree
   to within 0.05 ns of the ``clk_core`` mean, and the port budget of
   ``shift`` puts the hit inputs at that mean with an input delay of 0.
@@ -220,11 +220,11 @@ gate-level runs on the final netlist     12 tests, 4 seeds each, passed
 Against "clean 7759872" the design repair without weak buffers took setup
 at ss from -1.937 to -0.269 ns and the slew misses at ss from 581 to 82
 pins. The shift recovery barely moved (-0.775 to -0.707 ns): the ECO stage
-reports 54 reset nets split, but the final database holds only 2 of the
-split buffers, and the chain stages on the worst path still drive 13 to 38
-reset pins each, as they did when the splits came before the design repair
-(run 2). The cause was not found; the figure comes from the ECO stage's
-count of its calls to ``insert_buffer``, not from the buffers that stayed. Bringing the ``clk_reg`` tree to the
+counted 54 reset nets split, but the final database holds 19 split
+buffers. The other 35 nets, those on the worst path among them, still
+drive 13 to 38 reset pins each: the step named the pins for
+``get_pins``, which found none of the names with escaped brackets
+(``range_end\[9\]`` and the like), so their buffers were never made. Bringing the ``clk_reg`` tree to the
 ``clk_core`` mean and the ``clk_hit`` tree 0.5 ns short of it traded the
 hit inputs' hold miss for smaller ones at the register port inputs and on
 a hit-to-core synchronizer input.

@@ -82,8 +82,8 @@ Open:
   slack open (rows in `signoff/pending`);
 - setup at the slow corner (-0.269 ns, hit store), the shift recovery of
   the hit store's bucket table (-0.707 ns from `rst_core_n`; the ECO
-  stage's reset chain splits do not stay in the database, cause not
-  found), and hold in
+  stage's reset chain splits missed 35 of 54 nets, whose pin names
+  `get_pins` did not find), and hold in
   `shift` at the register port inputs and on a hit-to-core synchronizer
   (-0.085 to -0.102 ns);
 - the clock tree misses insertion (3.637 ns) and the derated skew (0.869
