@@ -221,12 +221,12 @@ unset_dont_use $weak_cells
 # reset pins and the next stage. The core reset then took 10.4 ns from its
 # synchronizer and 11.1 ns from rst_core_n, against the 10 ns that shift
 # mode allows. Each stage's reset pins move behind a buffer of their own,
-# so that a chain stage drives only the next one and that buffer.
-# Open: the stage reports 54 nets split, but the final database holds 2 of
-# these buffers and the chain stages still drive 13 to 38 reset pins each,
-# whether the splits come before or after the design repair; the cause was
-# not found (runs/signoff_clean.rst).
+# so that a chain stage drives only the next one and that buffer. The pins
+# are taken from the net, not by name: get_pins found none of the names
+# with escaped brackets (range_end\[9\] and the like), and the first
+# version of this step left 35 of the 54 nets that it counted unsplit.
 set split_nets 0
+set split_skipped 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} {
     continue
@@ -265,12 +265,25 @@ foreach net [$block getNets] {
     set sum_y [expr {$sum_y + [$box yMin]}]
   }
   set point [list [expr {$sum_x / [llength $resets] / $dbu}] [expr {$sum_y / [llength $resets] / $dbu}]]
+  set load_pins {}
+  set sta_net [get_nets -quiet [$net getName]]
+  if {$sta_net ne ""} {
+    foreach pin [get_pins -of_objects $sta_net] {
+      if {[sta::sta_to_db_pin $pin] in $resets} {
+        lappend load_pins $pin
+      }
+    }
+  }
+  if {[llength $load_pins] != [llength $resets]} {
+    puts "figure eco_reset_net_not_split [$net getName] [llength $load_pins] of [llength $resets] pins found"
+    incr split_skipped
+    continue
+  }
   insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [$net getName] \
-    -load_pins [get_pins [lmap iterm $resets {eco_pin $iterm}]] -location $point \
-    -buffer_name reset_split_$split_nets
+    -load_pins $load_pins -location $point -buffer_name reset_split_$split_nets
   incr split_nets
 }
-puts "figure eco_reset_nets_split $split_nets"
+puts "figure eco_reset_nets_split $split_nets, not split $split_skipped"
 
 # timing repair
 report_corners repaired_design
