@@ -89,7 +89,9 @@ Open:
 - the clock tree misses insertion (3.637 ns) and the derated skew (0.869
   ns) at the slow corner, and the derated clk_hit skew by 14 ps
   (`doc/clock_tree.rst`);
-- `make signoff` in one piece at the final commit;
+- `make signoff` in one piece at the final commit; `95561f4` changed the
+  ECO stage's reset chain splits after the final run (pins from the net,
+  not by name) and has not been run through sign-off;
 - the cell count is 2.7 times the planned 37,000 (`runs/synthesis.rst`);
   `signoff/pending` lists it;
 - the SRAM read capture registers of port 1 are not held against their
