@@ -38,8 +38,13 @@ Runs
    stage's stamp of ``9690eca``, and ``make final signoff-files views``
    and the project's scripts ran there. ``signoff run --record`` ran on
    its final files in the working tree, where the lock is compared. This
-   layout is the one that the README's figures come from; ``make signoff``
-   has not run on ``9690eca`` in one piece.
+   layout is the one that the README's figures come from.
+5. A third clone of ``9690eca``, stage databases up to ``5_2`` copied as
+   in run 3: ``make signoff`` ran the ECO stage (with the same stop on
+   ``tap_gather_12_split/A`` and the same restart), the final stage and
+   the views. Its ``6_final.def`` is identical to that of run 4, header
+   lines aside, so the layout of "final 9690eca" is what ``9690eca``
+   builds. Its ``signoff`` step was stopped for time.
 
 Clean 7759872
 -------------

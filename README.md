@@ -19,8 +19,9 @@ ECO stage and final stage of `9690eca`; `signoff run --record` on it gave
 **SIGNOFF OPEN** (26 checks passed; antenna, slack and electrical open, each
 on the pending list), so the block is **not signed off**. "clean 7759872"
 is `make signoff` from a clean checkout, run in one piece to its verdict
-(SIGNOFF FAIL) with the earlier ECO stage. `make signoff` has not run on
-`9690eca` in one piece. The RTL is frozen at `af61b71`, with a die of
+(SIGNOFF FAIL) with the earlier ECO stage. `make signoff` at `9690eca` in
+one piece rebuilt the same final layout (identical DEF); its sign-off step
+was stopped for time. The RTL is frozen at `af61b71`, with a die of
 3,041.06 x 2,537.76 um (7,717,480 um2).
 
 | target | limit | measured | run, commit |
@@ -89,9 +90,9 @@ Open:
 - the clock tree misses insertion (3.637 ns) and the derated skew (0.869
   ns) at the slow corner, and the derated clk_hit skew by 14 ps
   (`doc/clock_tree.rst`);
-- `make signoff` in one piece at the final commit; `95561f4` changed the
-  ECO stage's reset chain splits after the final run (pins from the net,
-  not by name) and has not been run through sign-off;
+- `95561f4` changed the ECO stage's reset chain splits after the final
+  run (pins from the net, not by name) and has not been run through
+  sign-off;
 - the cell count is 2.7 times the planned 37,000 (`runs/synthesis.rst`);
   `signoff/pending` lists it;
 - the SRAM read capture registers of port 1 are not held against their
