@@ -287,54 +287,55 @@ sinks behind each gate and on the always-on branch.
 Results
 -------
 
-The figures are from the final database of "final 9690eca"
+The figures are from the final database of "final 95561f4"
 (``runs/signoff_clean.rst``: tree of a clean checkout's own ``4_1_cts``,
-second balancing in the ECO stage of ``9690eca``), with parasitics extracted
-from the detailed routes by the kit's maximum, nominal and minimum rules at
-the slow, typical and fast corner. The SRAM timing rests on its typical
-view at every corner, so its figures are estimates. These are also the
-hand-off latencies of each gate and region.
+second balancing in the ECO stage of ``95561f4``), with parasitics
+extracted from the detailed routes by the kit's maximum, nominal and
+minimum rules at the slow, typical and fast corner. The SRAM timing rests
+on its typical view at every corner, so its figures are estimates. These
+are also the hand-off latencies of each gate and region.
 
 =============================== ============== ============== ==============
 figure                          ss_100C_1v60   tt_025C_1v80   ff_n40C_1v95
 =============================== ============== ============== ==============
-clk_core insertion, min (ns)    3.049          1.725          1.165
-clk_core insertion, max (ns)    3.637          2.070          1.384
-clk_core insertion, late (ns)   3.818          2.174          1.453
-clk_core skew (ns)              0.587          0.345          0.219
-clk_core skew, derated (ns)     0.869          0.506          0.326
+clk_core insertion, min (ns)    3.031          1.715          1.159
+clk_core insertion, max (ns)    3.657          2.086          1.383
+clk_core insertion, late (ns)   3.840          2.191          1.453
+clk_core skew (ns)              0.626          0.371          0.224
+clk_core skew, derated (ns)     0.908          0.532          0.331
 gate arrival (ns)               0.579          0.317          0.214
 gate arrival, late (ns)         0.608          0.333          0.225
-ingest region (ns)              3.130 to 3.637 1.768 to 2.070 1.197 to 1.384
-gather region (ns)              3.179 to 3.466 1.790 to 1.986 1.204 to 1.335
-dense region (ns)               3.049 to 3.430 1.725 to 1.965 1.165 to 1.320
-output region (ns)              3.164 to 3.367 1.778 to 1.898 1.190 to 1.279
-always-on branch (ns)           3.107 to 3.621 1.805 to 2.065 1.221 to 1.373
-clk_hit insertion, min (ns)     2.446          1.383          0.926
-clk_hit insertion, max (ns)     2.776          1.537          1.022
-clk_hit skew (ns)               0.330          0.154          0.096
-clk_hit skew, derated (ns)      0.514          0.257          0.165
+ingest region (ns)              3.133 to 3.612 1.771 to 2.060 1.198 to 1.376
+gather region (ns)              3.176 to 3.433 1.788 to 1.953 1.202 to 1.320
+dense region (ns)               3.031 to 3.419 1.715 to 1.957 1.159 to 1.316
+output region (ns)              3.160 to 3.369 1.776 to 1.902 1.189 to 1.280
+always-on branch (ns)           3.109 to 3.657 1.801 to 2.086 1.220 to 1.383
+clk_hit insertion, min (ns)     2.443          1.381          0.924
+clk_hit insertion, max (ns)     2.776          1.537          1.021
+clk_hit skew (ns)               0.333          0.156          0.097
+clk_hit skew, derated (ns)      0.516          0.259          0.166
 flops behind a regional gate    95.5%          95.5%          95.5%
 =============================== ============== ============== ==============
 
 Every target is met at the typical and fast corners. At the slow corner
-the ``clk_core`` insertion (3.637 ns, 3.818 ns late), the derated skew
-(0.869 ns; 0.587 ns plain, which meets 0.6 ns), the plan's band edge and
-the derated ``clk_hit`` skew (by 14 ps) are missed. The gates, the gated
-fraction and the ``clk_hit`` insertion are met everywhere. Before the second
-balancing, on the final layout of ``dc20`` (tree of ``6d45e29``, ECO stage
-of ``594bd9f``), the slow corner read 2.869 to 3.780 ns (0.912 ns of skew,
-1.190 ns derated) with two detouring taps 0.3 to 0.5 ns late. In the ECO's
-own timing the second balancing put every tap sink between 3.187 and 3.578
-ns (derated); on the final layout the latest sink is 3.637 ns nominal
-(3.818 ns late). The difference was not traced; the tap and pad nets are
-routed again after the balancing, and the antenna rounds add diodes to
-some of them. The clean-checkout run at ``7759872``, with the same
-balancing, read 3.031 to 3.607 ns.
+the ``clk_core`` insertion (3.657 ns, 3.840 ns late), the skew (0.626 ns,
+0.908 ns derated), the plan's band edge and the derated ``clk_hit`` skew
+(by 16 ps) are missed. The gates, the gated fraction and the ``clk_hit``
+insertion are met everywhere. Before the second balancing, on the final
+layout of ``dc20`` (tree of ``6d45e29``, ECO stage of ``594bd9f``), the slow
+corner read 2.869 to 3.780 ns (0.912 ns of skew, 1.190 ns derated) with two
+detouring taps 0.3 to 0.5 ns late. In the ECO's own timing the second
+balancing put every tap sink between 3.187 and 3.578 ns (derated); on the
+final layout the latest sink is 3.657 ns nominal. The difference was not
+traced; the tap and pad nets are routed again after the balancing, and the
+antenna rounds add diodes to some of them. With the same balancing, the
+final layout of ``9690eca`` read 3.049 to 3.637 ns (0.587 ns of skew) and
+that of ``7759872`` 3.031 to 3.607 ns: the routes after the balancing move
+the latest sinks by some 50 ps from run to run.
 
-``signoff``'s clock checks pass on this layout: port skew 0.282 ns for
-``clk_core`` at the slow corner (at most 0.5), 0.424 ns for ``scan_clk`` in
-``shift`` (at most 1.2), and a clock pin slew of 140.7 ps at the typical
+``signoff``'s clock checks pass on this layout: port skew 0.322 ns for
+``clk_core`` at the slow corner (at most 0.5), 0.316 ns for ``scan_clk`` in
+``shift`` (at most 1.2), and a clock pin slew of 141 ps at the typical
 corner (at most 150).
 
 Open items

@@ -63,11 +63,11 @@ between 2.873 and 3.236 ns with a derated skew of 0.614 ns. With extracted
 parasitics on the routed layout (fourth routed tree, ``6d45e29``) the
 latest sink arrived at 3.785 ns: two taps fed through the narrow channels
 beside the hit store and above W4 came 0.2 to 0.4 ns after the rest
-(``runs/routing_dc20.rst``). On the final layout "final 9690eca", whose
+(``runs/routing_dc20.rst``). On the final layout "final 95561f4", whose
 ECO stage chose every tap's delay cell again on the extracted routes, the
 gates are reached in 0.608 ns (late) at the slow corner, so R8 holds, and
-the ``clk_core`` sinks lie between 3.049 and 3.637 ns (0.587 ns of skew,
-0.869 ns derated), so R9 is still missed: the latest taps have no delay
+the ``clk_core`` sinks lie between 3.031 and 3.657 ns (0.626 ns of skew,
+0.908 ns derated), so R9 is still missed: the latest taps have no delay
 cell left to take out (``runs/signoff_clean.rst``). The tree differs from the plan: its
 trunk is built of ``clkinv_16`` stages at default width on met3 and met4,
 because a ``clkbuf_16`` stage took twice the delay at the slow corner and

@@ -43,13 +43,17 @@ clean   7759872     final layout,      -1.937    -203.2    +0.029   0           
 final   9690eca     final layout,      -0.269    -17.95    +0.010   0             0      833,607           ``signoff_clean.rst``
                     ``signoff``                            at ff
                     verdict
+final   95561f4     final layout,      -0.193    -10.53    +0.002   0             0      833,742           ``signoff_clean.rst``
+                    ``make signoff``                       at ff
+                    verdict
 ======= =========== ================== ========= ========= ======== ============= ====== ================= ===============================
 
 On the routed rows the DRC column gives the detailed router's violations,
 and on the final rows the markers of ``signoff``'s KLayout deck. The final
 rows' WNS, TNS and hold are ``signoff``'s ``func`` figures at
 ``ss_100C_1v60`` and ``ff_n40C_1v95``, and their overflow that of the
-run's global route. The two earlier final rows gave SIGNOFF FAIL and the last SIGNOFF OPEN
+run's global route. The first two final rows gave SIGNOFF FAIL and the later ones SIGNOFF
+OPEN
 (``signoff_dc20.rst``, ``signoff_clean.rst``); ``signoff.csv`` holds the
 figures of the last run made with ``--record``, that of the last row.
 

@@ -45,6 +45,10 @@ Runs
    the views. Its ``6_final.def`` is identical to that of run 4, header
    lines aside, so the layout of "final 9690eca" is what ``9690eca``
    builds. Its ``signoff`` step was stopped for time.
+6. "final 95561f4": a fourth clone of ``95561f4`` (reset chain splits
+   that take their pins from the net), stage databases up to ``5_2``
+   copied as in run 3; ``make signoff`` ran from the ECO stage to its
+   verdict. The README's figures come from this run.
 
 Clean 7759872
 -------------
@@ -250,4 +254,88 @@ script                                  result                                  
 ``scripts/scan_flush.sh``               8 chains flushed in 2,882 cycles        PASS
 ``scripts/xcheck.sh``                   four-state reset check                  PASS
 ``make check-floorplan``                floorplan and scan checks               PASS
+======================================= ======================================= ======
+
+Final 95561f4
+-------------
+
+The ECO stage split 34 reset nets (``figure eco_reset_nets_split 34, not
+split 0``); both antenna rounds routed on their first attempt with 0
+violations, and 4 nets stay over the antenna ratio in OpenROAD's own check.
+The verdict of ``make signoff``'s ``signoff run --record -j 8``::
+
+    SIGNOFF OPEN rich_pid (not signed off): 25 passed; open: antenna, slack,
+    electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The tool's own lines of the open checks::
+
+    OPEN  antenna      0 of 1 items passed
+        fail nets: 4 nets break an antenna rule: u_gather/net1291 on met2 at
+        u_gather/_10792_/B1 (ratio 825.45, at most 400.00),
+        u_hit_store/u_ram/net1617 on met4 at
+        u_hit_store/u_ram/u_macro/din0[2] (ratio 6768.93, at most 6713.76), ...
+    OPEN  electrical   9 of 19 items passed
+        fail slew/func/ss_100C_1v60: 119 pins over; worst ANTENNA_9888/DIODE
+        3.074 ns (at most 1.5), ANTENNA_8711/DIODE 3.074 ns (at most 1.5)
+        fail capacitance/func/ss_100C_1v60: 13 pins over; worst
+        u_hit_store/range_start[8]$_DFFE_PN0P_/Q 151.9 fF (at most 115.4)
+        fail slew/func/tt_025C_1v80: 45 pins over; worst ANTENNA_9888/DIODE
+        2.048 ns (at most 1.5)
+        fail capacitance/func/tt_025C_1v80: 7 pins over; worst
+        u_gather/u_weight1/u_macro/dout0[29] 36.19 fF (at most 27.56)
+        (ff: 4 capacitance pins; the same in shift)
+    OPEN  slack        42 of 45 items passed
+        fail setup/func/ss_100C_1v60: -0.19306 ns (at least 0),
+        u_hit_store/merge_hit[22]$_DFFE_PN0P_/Q to
+        u_hit_store/bucket_start[1][558]$_DFFE_PP_/D; 154 of 20009 endpoints
+        miss, by 10.53 ns in all
+        fail hold/shift/tt_025C_1v80: -0.064041 ns (at least 0), scan_in[0]
+        to u_regs/bus_wdata[16]$_DFFE_PN0P_/SCD; 2 of 19999 endpoints miss
+        fail hold/shift/ff_n40C_1v95: -0.051004 ns (at least 0), scan_in[0]
+        to u_regs/bus_wdata[16]$_DFFE_PN0P_/SCD; 37 of 19999 endpoints miss
+
+======================================== ===================================
+figure                                   value
+======================================== ===================================
+setup, func, tt and ff                   +3.258, +4.401 ns
+hold, func, ss, tt and ff                +0.170, +0.010, +0.002 ns
+recovery, func, ss                       +3.269 ns
+recovery, shift, ss                      +1.329 ns
+hold, shift, ss                          +0.048 ns
+clk_core port skew, func, ss             0.322 ns (at most 0.5)
+scan_clk port skew, shift, ss            0.316 ns (at most 1.2)
+clock pin slew, tt                       141 ps (at most 150)
+power at full load, tt                   73.27 mW
+static IR drop                           0.05% (0.893 mV)
+standard-cell area                       833,742 um2
+reset chain split buffers                34 in the final database
+DRC markers, LVS, routing                0, passed, 0 opens and shorts
+gate-level runs on the final netlist     12 tests, 4 seeds each, passed
+======================================== ===================================
+
+Against "final 9690eca": with the reset chains split, the shift recovery
+passes (-0.707 ns before) and so does the shift hold at ss; setup at ss
+went from -0.269 to -0.193 ns. The slew misses at ss rose from 82 to 119
+pins, the worst on a net that carries antenna diodes, and the clock skew at
+ss from 0.587 to 0.626 ns.
+
+The project's own scripts on this layout (run beside ``make signoff``'s own
+steps, on the same database):
+
+======================================= ======================================= ======
+script                                  result                                  status
+======================================= ======================================= ======
+``scripts/clock_figures.tcl``           ss: clk_core 3.031 to 3.657 ns (3.840   FAIL
+                                        late), skew 0.626 ns (0.908 derated),
+                                        gates 0.608 ns late, clk_hit 2.776 ns,
+                                        skew 0.333 ns (0.516 derated); tt and
+                                        ff: every target met
+``scripts/clock_figures.tcl`` gated     95.5% (8,075 of 8,454)                  PASS
+``scripts/idle_power.sh``               4.77 mW idle, 81.04 mW full load,       PASS
+                                        5.88%, typical corner, extracted
+``scripts/scan_flush.sh``               8 chains flushed in 2,882 cycles        PASS
+``scripts/xcheck.sh``                   four-state reset check (RTL; run 4's    PASS
+                                        clone)
+``make check-floorplan``                floorplan and scan checks (same placed  PASS
+                                        database; run 4's clone)
 ======================================= ======================================= ======

@@ -13,36 +13,34 @@ layers. It is built in sky130hd (`sky130_fd_sc_hd`) at 75 MHz with nine
 ## Targets and results
 
 Figures come from the runs named in the last column, at the commits named
-there (records in `runs/signoff_clean.rst`). "final 9690eca" is the final
-layout: placement, clock tree and routing of a clean checkout's own flow,
-ECO stage and final stage of `9690eca`; `signoff run --record` on it gave
-**SIGNOFF OPEN** (26 checks passed; antenna, slack and electrical open, each
-on the pending list), so the block is **not signed off**. "clean 7759872"
-is `make signoff` from a clean checkout, run in one piece to its verdict
-(SIGNOFF FAIL) with the earlier ECO stage. `make signoff` at `9690eca` in
-one piece rebuilt the same final layout (identical DEF); its sign-off step
-was stopped for time. The RTL is frozen at `af61b71`, with a die of
-3,041.06 x 2,537.76 um (7,717,480 um2).
+there (records in `runs/signoff_clean.rst`). "final 95561f4" is the final
+layout: `make signoff` at `95561f4` from the ECO stage on, with the stage
+databases up to detailed routing of a clean checkout of the same flow
+(their stamps match). `signoff` gave it **SIGNOFF OPEN** (25 checks
+passed; antenna, slack and electrical open, each on the pending list; the
+lock is not applicable in a clone), so the block is **not signed off**. "clean 7759872" is `make signoff` from a clean checkout
+in one piece with an earlier ECO stage (SIGNOFF FAIL). The RTL is frozen at
+`af61b71`, with a die of 3,041.06 x 2,537.76 um (7,717,480 um2).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| clk_core 75 MHz, setup at ss_100C_1v60 | slack >= 0 | -0.269 ns in `func` (188 endpoints, hit store merge to bucket table, -17.95 ns in all); -0.707 ns recovery in `shift` (reset chain to the bucket table); +3.251 ns at tt, +4.399 ns at ff | final 9690eca, `signoff` |
-| hold at ss and ff | slack >= 0 | `func`: +0.204 ns at ss, +0.010 ns at ff; `shift`: -0.085 ns at ss (register port inputs), -0.102 ns at ff (41 to 83 endpoints) | final 9690eca, `signoff` |
-| track interval, back-to-back 64-hit tracks | <= 64 cycles | 64 cycles | bench `workload`, final 9690eca |
-| latency, seed to result at 64 hits | <= 150 cycles | 145 cycles | bench `workload`, final 9690eca |
-| cells | about 37,000 | 98,406 logic cells at DENSE_COLUMNS = 20 | final 9690eca, `signoff` |
+| clk_core 75 MHz, setup at ss_100C_1v60 | slack >= 0 | -0.193 ns in `func` (154 endpoints, hit store merge to bucket table, -10.53 ns in all); `shift` recovery met; +3.258 ns at tt, +4.401 ns at ff | final 95561f4, `signoff` |
+| hold at ss and ff | slack >= 0 | `func`: +0.170 ns at ss, +0.010 ns at tt, +0.002 ns at ff; `shift`: met at ss, -0.064 ns at tt (2 endpoints) and -0.051 ns at ff (37 endpoints, `scan_in[0]` to the register port) | final 95561f4, `signoff` |
+| track interval, back-to-back 64-hit tracks | <= 64 cycles | 64 cycles | bench `workload`, final 95561f4 |
+| latency, seed to result at 64 hits | <= 150 cycles | 145 cycles | bench `workload`, final 95561f4 |
+| cells | about 37,000 | 98,406 logic cells at DENSE_COLUMNS = 20 | final 95561f4, `signoff` |
 | utilization at the floorplan | 46% start, 1.2:1 | 42.0% (started at 46%, widened for routing), 3,018.98 x 2,516.00 um core; 44.8% placed | dc20, eb3fcc6; clean checkout |
 | global routing | no overflow | 0 overflow, 28.15% of met1 to met4 used | clean checkout, `5_1` |
-| detailed routing, DRC, LVS | no violations | 0 router violations, 0 DRC markers, LVS passed; 4 nets over the antenna ratio | final 9690eca, `signoff` |
-| clk_core flops behind a regional gate | >= 90% | 95.5% (8,075 of 8,454), `scripts/clock_figures.tcl` | final 9690eca |
-| clk_core insertion | <= 3.5 ns | 3.637 ns (3.818 ns late) at ss_100C_1v60, 2.070 ns at tt, 1.384 ns at ff, extracted parasitics | final 9690eca |
-| clk_core skew | <= 0.6 ns | 0.587 ns (0.869 ns derated) at ss, 0.345 ns (0.506 ns derated) at tt, 0.219 ns (0.326 ns derated) at ff | final 9690eca |
-| regional gates from the clk_core port | <= 0.8 ns | 0.608 ns late at ss_100C_1v60, 0.333 ns at tt, 0.225 ns at ff | final 9690eca |
-| clk_hit insertion, skew | <= 3.0 ns, <= 0.5 ns | 2.776 ns, 0.330 ns (0.514 ns derated) at ss; met at tt and ff | final 9690eca |
-| idle standard-cell power | <= 15% of full load | 5.89% (4.77 of 81.03 mW, typical corner, extracted parasitics) | final 9690eca, `scripts/idle_power.sh` |
-| static IR drop | <= 3% per rail | 0.05% (0.893 mV), estimate on the typical-only SRAM model at 6 mW a macro | final 9690eca, `signoff` |
-| sign-off in both modes | SIGNOFF PASS | SIGNOFF OPEN: 26 checks passed (clocks among them); antenna (4 nets), slack and electrical (82 slew pins over 1.5 ns and 12 capacitance pins at ss) open | final 9690eca, `signoff` 1.6d |
-| bench, coverage, mutants | all runs pass; 90% lines and branches | 17 of 17 bench items, 99.6% lines and 99.1% branches, mutants passed; gate-level runs of all twelve tests on the final netlist pass | final 9690eca, `signoff` |
+| detailed routing, DRC, LVS | no violations | 0 router violations, 0 DRC markers, LVS passed; 4 nets over the antenna ratio | final 95561f4, `signoff` |
+| clk_core flops behind a regional gate | >= 90% | 95.5% (8,075 of 8,454), `scripts/clock_figures.tcl` | final 95561f4 |
+| clk_core insertion | <= 3.5 ns | 3.657 ns (3.840 ns late) at ss_100C_1v60, 2.086 ns at tt, 1.383 ns at ff, extracted parasitics | final 95561f4 |
+| clk_core skew | <= 0.6 ns | 0.626 ns (0.908 ns derated) at ss, 0.371 ns (0.532 ns derated) at tt, 0.224 ns (0.331 ns derated) at ff | final 95561f4 |
+| regional gates from the clk_core port | <= 0.8 ns | 0.608 ns late at ss_100C_1v60, 0.333 ns at tt, 0.225 ns at ff | final 95561f4 |
+| clk_hit insertion, skew | <= 3.0 ns, <= 0.5 ns | 2.776 ns, 0.333 ns (0.516 ns derated) at ss; met at tt and ff | final 95561f4 |
+| idle standard-cell power | <= 15% of full load | 5.88% (4.77 of 81.04 mW, typical corner, extracted parasitics) | final 95561f4, `scripts/idle_power.sh` |
+| static IR drop | <= 3% per rail | 0.05% (0.893 mV), estimate on the typical-only SRAM model at 6 mW a macro | final 95561f4, `signoff` |
+| sign-off in both modes | SIGNOFF PASS | SIGNOFF OPEN: 25 checks passed (clocks, drc, lvs, routing and gatesim among them); antenna (4 nets), slack and electrical (119 slew pins over 1.5 ns at ss) open | final 95561f4, `signoff` 1.6d |
+| bench, coverage, mutants | all runs pass; 90% lines and branches | 17 of 17 bench items, 99.6% lines and 99.1% branches, mutants passed; gate-level runs of all twelve tests on the final netlist pass | final 95561f4, `signoff` |
 
 ## Status
 
@@ -58,13 +56,14 @@ Closed:
 - the flow to GDS: floorplan, scan, placement, the planned clock trunk,
   global and detailed routing with no overflow and no violations, an ECO
   stage on the routed database (second tap balancing, leaf sizes, scan
-  clock delays, tie cells, design, setup and hold repair, antenna rounds
-  each in a session of its own), fill and GDS
+  clock delays, tie cells, design repair, reset chain splits, setup and
+  hold repair, antenna rounds each in a session of its own), fill and GDS
   (`make final`), hand-off views (`make views`) and `make signoff`, which
   rebuilds the level and runs `signoff` and the project's own scripts
   (`scripts/signoff.sh`);
-- `make signoff` from a clean checkout ran to its verdict at `7759872`
-  (`runs/signoff_clean.rst`);
+- `make signoff` from a clean checkout ran to its verdict at `7759872`,
+  and at `95561f4` from the ECO stage on over a clean checkout's routed
+  database (`runs/signoff_clean.rst`);
 - own scripts: clock figures with the gated fraction
   (`scripts/clock_figures.tcl`), idle power (`scripts/idle_power.sh`),
   scan flush, four-state reset check, floorplan check; each was seen to
@@ -78,21 +77,14 @@ Closed:
 
 Open:
 
-- sign-off: `signoff` leaves antenna (4 nets), electrical (82 slew and 12
-  capacitance pins at ss, 7 capacitance pins at tt on SRAM outputs) and
-  slack open (rows in `signoff/pending`);
-- setup at the slow corner (-0.269 ns, hit store), the shift recovery of
-  the hit store's bucket table (-0.707 ns from `rst_core_n`; the ECO
-  stage's reset chain splits missed 35 of 54 nets, whose pin names
-  `get_pins` did not find), and hold in
-  `shift` at the register port inputs and on a hit-to-core synchronizer
-  (-0.085 to -0.102 ns);
-- the clock tree misses insertion (3.637 ns) and the derated skew (0.869
-  ns) at the slow corner, and the derated clk_hit skew by 14 ps
-  (`doc/clock_tree.rst`);
-- `95561f4` changed the ECO stage's reset chain splits after the final
-  run (pins from the net, not by name) and has not been run through
-  sign-off;
+- sign-off: `signoff` leaves antenna (4 nets), electrical (119 slew and 13
+  capacitance pins at ss, 45 slew pins at tt, SRAM output capacitance at
+  tt and ff) and slack open (rows in `signoff/pending`);
+- setup at the slow corner (-0.193 ns, hit store), and hold in `shift` at
+  tt and ff on `scan_in[0]` into the register port (-0.064 and -0.051 ns);
+- the clock tree misses insertion (3.657 ns), skew (0.626 ns, 0.908 ns
+  derated) and the plan's band at the slow corner, and the derated
+  clk_hit skew by 16 ps (`doc/clock_tree.rst`);
 - the cell count is 2.7 times the planned 37,000 (`runs/synthesis.rst`);
   `signoff/pending` lists it;
 - the SRAM read capture registers of port 1 are not held against their
