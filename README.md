@@ -18,7 +18,9 @@ layout: `make signoff` at `95561f4` from the ECO stage on, with the stage
 databases up to detailed routing of a clean checkout of the same flow
 (their stamps match). `signoff` gave it **SIGNOFF OPEN** (25 checks
 passed; antenna, slack and electrical open, each on the pending list; the
-lock is not applicable in a clone), so the block is **not signed off**. "clean 7759872" is `make signoff` from a clean checkout
+lock is not applicable in a clone), so the block is **not signed off**.
+Later commits change only records and documents, so the flow at `HEAD` is
+that of this run. "clean 7759872" is `make signoff` from a clean checkout
 in one piece with an earlier ECO stage (SIGNOFF FAIL). The RTL is frozen at
 `af61b71`, with a die of 3,041.06 x 2,537.76 um (7,717,480 um2).
 
@@ -67,7 +69,7 @@ Closed:
 - own scripts: clock figures with the gated fraction
   (`scripts/clock_figures.tcl`), idle power (`scripts/idle_power.sh`),
   scan flush, four-state reset check, floorplan check; each was seen to
-  fail on a bad input; on the final layout idle power (5.89%), the scan
+  fail on a bad input; on the final layout idle power (5.88%), the scan
   flush (eight chains), the gated fraction (95.5%), the reset check and
   the floorplan check pass, and the clock figures fail at the slow corner;
 - `signoff`'s clock checks (port skew in both modes, clock pin slew) pass;
