@@ -1,6 +1,6 @@
 kind = "block"
 kit = "sky130hd"
-cells = 74000                      # twice the planned 37,000 cells
+cells = 74000                      # size check ceiling: 1.5 times this, 111,000 synthesized cells
 
 [limits]
 ir_drop_pct = 3                    # static drop on each rail
@@ -83,3 +83,7 @@ max = 64
 [[goal]]
 figure = "bench_latency_cycles"          # FIGURE latency_cycles, worst seed-to-result over isolated tracks
 max = 150
+
+[[goal]]
+figure = "die_area_um2"                  # outline fixed at RTL freeze: 3,041.06 x 2,537.76 um
+max = 7717481
