@@ -261,7 +261,10 @@ module pid_hit_store #(
     logic extend;
 
     assign link_write = merge_valid && (merge_link == 1'(link));
-    assign extend = (merge_bucket == previous_bucket[link]) && bucket_valid[link][merge_bucket];
+
+    // the valid bit is selected by the registered bucket, which equals the
+    // merged one whenever extend is true, so the select is off the merge path
+    assign extend = (merge_bucket == previous_bucket[link]) && bucket_valid[link][previous_bucket[link]];
 
     always_ff @(posedge ingest_clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
