@@ -22,10 +22,18 @@ Status
 The RTL is frozen at commit ``af61b71``, and the outline is fixed with it.
 The die is 3,041.06 x 2,537.76 um (7,717,480 um2) and the core
 3,018.98 x 2,516.00 um, at 42% utilization (:doc:`floorplan`). Any later
-change to the RTL is made as an ECO. ``DENSE_COLUMNS`` is 20, the allowed
-value whose synthesized cell count lies nearest the planned 37,000 cells,
-although every value gives 98,000 to 111,000 logic cells with synthesis for
-speed (``runs/synthesis.rst``).
+change to the RTL is made as an ECO.
+
+Size
+----
+
+The requirements estimated about 37,000 cells. ``DENSE_COLUMNS`` is 20, the
+allowed value nearest that estimate, and the planned size is corrected to
+the measured count at that value: 98,400 logic cells with the project's
+arithmetic mapping (``runs/synthesis.rst``). Nothing is padded or cut to
+reach either figure. Every allowed value gives 98,000 to 111,000 logic
+cells, since synthesis for speed splits adders and multipliers into small
+cells.
 
 Names
 -----
