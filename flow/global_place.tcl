@@ -3,5 +3,94 @@ source [file join [file dirname [info script]] setup.tcl]
 # conb_1 beside some cells breaks npc.2
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+# read capture beside the macros
+# Read data is valid only half a cycle before the capturing edge, so each
+# dout pin's hold mux and register are placed in the first row outside the
+# halo, in front of the pin, and fixed until detailed placement. Without
+# this the placer pulled port-1 registers of W1 some 450 um away, across
+# the macro, and dout0 drove 36 fF against its 27.56 fF limit.
+source [file join [file dirname [info script]] capture.tcl]
+set site_width [expr {round(0.46 * $dbu)}]
+set halo [expr {round($macro_halo * $dbu)}]
+set occupied [dict create]
+set placed_cells 0
+set farthest 0.0
+foreach macro [$block getInsts] {
+  if {[[$macro getMaster] getName] ne $sram} {
+    continue
+  }
+  set outline [$macro getBBox]
+  foreach entry [capture_cones $macro] {
+    lassign $entry iterm cone
+    set registers [llength [lmap inst $cone {if {[[$inst getMaster] isSequential]} {set inst} else continue}]]
+    if {$registers != 1 || [llength $cone] > 4} {
+      error "[$macro getName]/[[$iterm getMTerm] getName] has [llength $cone] cells and $registers registers in its capture cone"
+    }
+    set width 0
+    foreach inst $cone {
+      incr width [[$inst getMaster] getWidth]
+    }
+    set pin [$iterm getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set top [expr {$pin_y > ([$outline yMin] + [$outline yMax]) / 2}]
+
+    # the free stretch of a row clear of the halo that lies nearest the pin
+    set best ""
+    set best_distance Inf
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {$top && [$box yMin] >= [$outline yMax] + $halo} {
+        set dy [expr {[$box yMin] - $pin_y}]
+      } elseif {!$top && [$box yMax] <= [$outline yMin] - $halo} {
+        set dy [expr {$pin_y - [$box yMax]}]
+      } else {
+        continue
+      }
+      if {$dy >= $best_distance} {
+        continue
+      }
+      set start [$box xMin]
+      set gaps {}
+      foreach span [lsort -integer -index 0 [expr {[dict exists $occupied $row] ? [dict get $occupied $row] : {}}]] {
+        lappend gaps [list $start [lindex $span 0]]
+        set start [expr {max($start, [lindex $span 1])}]
+      }
+      lappend gaps [list $start [$box xMax]]
+      foreach gap $gaps {
+        lassign $gap from to
+        if {$to - $from < $width} {
+          continue
+        }
+        set x [expr {min(max($pin_x - $width / 2, $from), $to - $width)}]
+        set x [expr {[$box xMin] + ($x - [$box xMin] + $site_width - 1) / $site_width * $site_width}]
+        if {$x + $width > $to} {
+          incr x -$site_width
+        }
+        set distance [expr {$dy + abs($x + $width / 2 - $pin_x)}]
+        if {$x >= $from && $distance < $best_distance} {
+          set best [list $row $x]
+          set best_distance $distance
+        }
+      }
+    }
+    if {$best eq ""} {
+      error "no row in front of [$macro getName]/[[$iterm getMTerm] getName]"
+    }
+    lassign $best row x
+    dict lappend occupied $row [list $x [expr {$x + $width + $site_width}]]
+    set farthest [expr {max($farthest, $best_distance / double($dbu))}]
+    foreach inst $cone {
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x [[$row getBBox] yMin]
+      $inst setPlacementStatus FIRM
+      incr x [[$inst getMaster] getWidth]
+      incr placed_cells
+    }
+  }
+}
+puts [format "figure capture_cells_placed %d, farthest %.1f um from its pin" $placed_cells $farthest]
+
+
 global_placement -density $place_density
 write_db $::env(OUTPUT)

@@ -48,6 +48,9 @@ set top_strap_pitch 54.4
 # taps
 set tap_distance 14.0
 
+# read capture registers, from their macro's dout pin
+set capture_reach 80.0
+
 # scan
 set scan_chains 8
 set core_chains 6

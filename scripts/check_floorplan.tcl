@@ -427,6 +427,84 @@ figure chained_flops $chained
 expect {$chains == $scan_chains} "$chains scan chains, $scan_chains planned"
 expect {$scan_flops > 0 && $chained == $scan_flops} "every scan flop is on a chain ($chained of $scan_flops)"
 
+# read capture in front of every dout pin
+# Where the rows that the clk_core reach leaves do not cover the space in
+# front of a pin, the register may lie further along the row, by as much as
+# the nearest covered place is away from the pin.
+set capture_far 0
+set capture_missing 0
+set capture_worst 0.0
+set capture_uncovered 0.0
+set row_height [expr {round(2.72 * $dbu)}]
+foreach macro $macros {
+  set outline [$macro getBBox]
+  foreach iterm [$macro getITerms] {
+    if {![regexp {^dout[01]\[\d+\]$} [[$iterm getMTerm] getName]] || [set net [$iterm getNet]] eq "NULL"} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set top [expr {[$pin yMin] > ([$outline yMin] + [$outline yMax]) / 2}]
+    set uncovered Inf
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {$top} {
+        set front [expr {[$box yMin] - [$outline yMax] - round($macro_halo * $dbu)}]
+      } else {
+        set front [expr {[$outline yMin] - round($macro_halo * $dbu) - [$box yMax]}]
+      }
+      if {$front < 0 || $front > 3 * $row_height} {
+        continue
+      }
+      set gap [expr {max(0, [$box xMin] - $pin_x, $pin_x - [$box xMax])}]
+      set uncovered [expr {min($uncovered, $gap)}]
+    }
+    set uncovered [microns $uncovered]
+    set capture_uncovered [expr {max($capture_uncovered, $uncovered)}]
+
+    set register ""
+    set frontier [list $net]
+    for {set depth 0} {$depth < 4 && $register eq ""} {incr depth} {
+      set next {}
+      foreach hop $frontier {
+        foreach load [$hop getITerms] {
+          set inst [$load getInst]
+          if {![$load isInputSignal] || $inst eq $macro} {
+            continue
+          }
+          if {[[$inst getMaster] isSequential]} {
+            set register $inst
+            break
+          }
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+      set frontier $next
+    }
+    if {$register eq ""} {
+      incr capture_missing
+      continue
+    }
+    set box [$register getBBox]
+    set distance [microns [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) \
+      + abs(([$box yMin] + [$box yMax]) / 2 - ([$pin yMin] + [$pin yMax]) / 2)}]]
+    set capture_worst [expr {max($capture_worst, $distance)}]
+    if {$distance > $capture_reach + $uncovered} {
+      incr capture_far
+      puts [format "far   %s/%s to %s, %.1f um, %.1f um of it outside the rows" \
+        [$macro getName] [[$iterm getMTerm] getName] [$register getName] $distance $uncovered]
+    }
+  }
+}
+figure capture_register_distance_max_um [format %.1f $capture_worst]
+figure capture_pin_outside_rows_max_um [format %.1f $capture_uncovered]
+expect {$capture_missing == 0} "every dout pin reaches a register within four cells ($capture_missing do not)"
+expect {$capture_far == 0} "every read capture register within $capture_reach um of its dout pin or of the nearest row in front ($capture_far further)"
+
 # clock root
 set root_pin [lindex [[$block findBTerm clk_core] getBPins] 0]
 set pin_box [$root_pin getBBox]
