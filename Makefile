@@ -21,6 +21,7 @@ RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("d
 endif
 
 FUNC_SDC := constraints/rich_pid.func.sdc
+SHIFT_SDC := constraints/rich_pid.shift.sdc
 PLATFORM_COPY := build/platform
 SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
 PLATFORM_FILES := $(PLATFORM_COPY)/$(SRAM).lib $(PLATFORM_COPY)/$(SRAM).lef
@@ -34,7 +35,7 @@ ORFS_RESULTS := $(ORFS_WORK)/results/sky130hd/rich_pid/$(RUN)
 ORFS_REPORTS := $(ORFS_WORK)/reports/sky130hd/rich_pid/$(RUN)
 TIME := /usr/bin/time -f 'elapsed %e s, peak memory %M kB'
 
-export FUNC_SDC SLOW_LIB
+export FUNC_SDC SHIFT_SDC SLOW_LIB
 export SRAM_LEF := $(CURDIR)/$(PLATFORM_COPY)/$(SRAM).lef
 export SRAM_LIB := $(CURDIR)/$(PLATFORM_COPY)/$(SRAM).lib
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
@@ -108,11 +109,11 @@ INPUT_3_1_global_place := $(RUN_DIR)/2_7_scan.odb
 INPUT_3_2_scan_chains := $(RUN_DIR)/3_1_global_place.odb
 INPUT_3_3_repair := $(RUN_DIR)/3_2_scan_chains.odb
 INPUT_3_4_detail_place := $(RUN_DIR)/3_3_repair.odb
-SHARED_TCL := flow/setup.tcl flow/settings.tcl
+SHARED_TCL := flow/setup.tcl flow/settings.tcl flow/wire_rc.tcl
 
 define stage_rule
-$(STAMPS)/$(1).stamp: $(INPUT_$(1)) $(FUNC_SDC) FORCE
-	@scripts/stamp.sh $$@ $(SCRIPT_$(1)) $(SHARED_TCL) $(INPUT_$(1)) $(FUNC_SDC) $(PLATFORM_FILES) -- NUM_CORES=$(NUM_CORES)
+$(STAMPS)/$(1).stamp: $(INPUT_$(1)) $(FUNC_SDC) $(SHIFT_SDC) FORCE
+	@scripts/stamp.sh $$@ $(SCRIPT_$(1)) $(SHARED_TCL) $(INPUT_$(1)) $(FUNC_SDC) $(SHIFT_SDC) $(PLATFORM_FILES) -- NUM_CORES=$(NUM_CORES)
 
 $(RUN_DIR)/$(1).odb: $(STAMPS)/$(1).stamp
 	@echo "stage $(1)"

@@ -31,6 +31,7 @@ foreach inst [$block getInsts] {
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 source $platform/setRC.tcl
+source [file join [file dirname [info script]] wire_rc.tcl]
 estimate_parasitics -placement
 
 proc report_corners {label} {
