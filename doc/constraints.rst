@@ -174,6 +174,23 @@ every reference pin, and the flow's metric reports can then run without end.
 ``SKIP_REPORT_METRICS = 1`` avoids that. ``clk_core_buffer``, which the flow
 adds on the ``clk_core`` input, is not named in the SDC.
 
+``rich_pid.shift.sdc`` is read in sessions of its own, since one session
+holds one set of constraints. Both files are inputs of every stage's stamp.
+Hold is repaired with these margins over the limits that sign-off applies:
+
+============================== ====== ========================= ==========
+stage                          mode   corners                   margin
+============================== ====== ========================= ==========
+``4_2_cts_repair``             func   ss, ff                    0.05 ns
+``4_3_shift_hold``             shift  ss, tt, ff                0.05 ns
+``5_3_eco``                    func   ss, ff                    0.03 ns
+``5_4_eco_final``, first part  shift  ss, tt, ff                0.05 ns
+``5_4_eco_final``, second part func   ss, ff                    0.03 ns
+============================== ====== ========================= ==========
+
+The routed stages time on parasitics extracted from their input, so the
+margin there covers only the routes of the cells that they add.
+
 Checks
 ------
 

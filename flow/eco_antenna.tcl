@@ -45,6 +45,9 @@ if {$repaired} {
   foreach name $::env(BLOCKED_PINS) {
     set iterm [$block findITerm $name]
     if {$iterm eq "NULL"} {
+      set iterm [$block findITerm [string map {\\ {}} $name]]
+    }
+    if {$iterm eq "NULL"} {
       error "blocked pin $name not found"
     }
     set net [$iterm getNet]
@@ -61,7 +64,7 @@ if {$repaired} {
     set text [read $report]
     close $report
     set pins [lmap {line name} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text] {
-      string map {\\ {}} $name
+      set name
     }]
     if {[llength $pins] == 0} {
       error $message

@@ -14,11 +14,21 @@ proc route_with_retries {label} {
     set text [read $report]
     close $report
     set nets {}
+    # names are looked up as printed and without their escapes, since
+    # instance names keep escaped brackets (link0_left\[3\]) and net names
+    # may not
     foreach {line name} [regexp -all -inline -line {DRT-1010.* on net (\S+)$} $text] {
-      lappend nets [$block findNet [string map {\\ {}} $name]]
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      lappend nets $net
     }
     foreach {line name} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text] {
-      set iterm [$block findITerm [string map {\\ {}} $name]]
+      set iterm [$block findITerm $name]
+      if {$iterm eq "NULL"} {
+        set iterm [$block findITerm [string map {\\ {}} $name]]
+      }
       if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
         lappend nets [$iterm getNet]
       }
@@ -38,3 +48,107 @@ proc route_with_retries {label} {
   error "detailed_route did not finish in ten attempts"
 }
 
+
+# cells, masters, locations and net pins ahead of an ECO's edits
+proc eco_snapshot {} {
+  global block eco_cells eco_pins
+  set eco_cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set eco_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  set eco_pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    dict set eco_pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+      list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+    }]]
+  }
+}
+
+# Only new and resized cells move in legalization, so the routes of every
+# other cell stay valid. The wires of every net that gained, lost or moved
+# a pin are then destroyed, and so are wires with an off-grid jog, which
+# the router refuses (DRT-1010).
+proc eco_legalize_and_unroute {label} {
+  global block eco_cells eco_pins
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $eco_cells $name] || [lindex [dict get $eco_cells $name] 0] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  puts "figure eco_changed_cells $label [llength $changed]"
+
+  set moved [dict create]
+  foreach inst $changed {
+    dict set moved [$inst getName] 1
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $eco_cells $name] && [lindex [dict get $eco_cells $name] 1] ne [$inst getLocation]} {
+      dict set moved $name 1
+    }
+  }
+  puts "figure eco_moved_cells $label [dict size $moved]"
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set pins [lsort [lmap iterm [$net getITerms] {
+      list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+    }]]
+    set touched [expr {![dict exists $eco_pins [$net getName]] || [dict get $eco_pins [$net getName]] ne $pins}]
+    foreach iterm [$net getITerms] {
+      if {[dict exists $moved [[$iterm getInst] getName]]} {
+        set touched 1
+      }
+    }
+    if {$touched} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+  puts "figure eco_rerouted_nets $label $rerouted"
+  return [llength $changed]
+}
+
+proc eco_destroy_jogs {label} {
+  global block
+  set jogged 0
+  set decoder [odb::dbWireDecoder]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    $decoder begin $wire
+    set last ""
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+        set last ""
+      } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+        set point [lrange [$decoder getPoint] 0 1]
+        if {$last ne "" && [lindex $point 0] != [lindex $last 0] && [lindex $point 1] != [lindex $last 1]} {
+          odb::dbWire_destroy $wire
+          incr jogged
+          break
+        }
+        set last $point
+      }
+    }
+  }
+  puts "figure eco_jogged_wires $label $jogged"
+}

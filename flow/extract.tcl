@@ -19,7 +19,7 @@ foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
   [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
 set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
-foreach {corner extreme} {slow max fast min} {
+foreach {corner extreme} {slow max typical nom fast min} {
   extract_parasitics -ext_model_file $rules.$extreme.calibre
   write_spef $::env(RUN_DIR)/eco_$corner.spef
 }

@@ -1,0 +1,57 @@
+# The last repair of the routed layout, after the antenna rounds of
+# eco.tcl: shift-mode hold in a session of its own, then the clock taps,
+# slew, capacitance, setup and hold of functional mode, all on parasitics
+# extracted from the routes as they stand.
+set flow [file dirname [info script]]
+set run_dir $::env(RUN_DIR)
+
+# shift mode
+exec env INPUT=$::env(INPUT) openroad -exit -no_init -threads 4 $flow/extract.tcl >@ stdout 2>@ stderr
+exec env INPUT=$::env(INPUT) OUTPUT=$run_dir/5_4_shift.odb PARASITICS=spef \
+  openroad -exit -no_init -threads [ord::thread_count] $flow/shift_hold.tcl >@ stdout 2>@ stderr
+
+# functional mode
+set eco_input $run_dir/5_4_shift.odb
+source $flow/eco_setup.tcl
+report_corners routed
+report_checks -path_delay max -group_path_count 5 -digits 3 -fields {fanout cap slew}
+
+source $flow/eco_route.tcl
+eco_snapshot
+set_routing_layers -signal met1-$top_signal_layer -clock met3-$top_signal_layer
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1
+global_route -start_incremental
+
+# tap delays and leaf sizes on the final routes
+source $flow/eco_clock.tcl
+
+# design repair
+# The diodes of the antenna rounds and the rerouted nets of eco.tcl are
+# in these parasitics, so this repair sees the loads that sign-off sees.
+# The slew margin of 30% covers the wire of the nets that it creates, which
+# have no parasitics here (EST-0027).
+set weak_cells [get_lib_cells {*/sky130_fd_sc_hd__clkbuf_* */sky130_fd_sc_hd__clkdlybuf4s* */sky130_fd_sc_hd__dlygate* */sky130_fd_sc_hd__dlymetal* */sky130_fd_sc_hd__buf_1 */sky130_fd_sc_hd__buf_2}]
+set_dont_use $weak_cells
+unset_case_analysis [get_ports {scan_mode scan_en}]
+repair_design -slew_margin 30 -cap_margin 30 -verbose
+set_case_analysis 0 [get_ports {scan_mode scan_en}]
+unset_dont_use $weak_cells
+
+# timing repair
+report_corners repaired_design
+repair_timing -setup -skip_last_gasp -sequence sizeup,swap -verbose
+repair_timing -hold -hold_margin 0.03 -verbose
+report_corners repaired_timing
+
+eco_legalize_and_unroute final
+global_route -end_incremental -congestion_report_file $run_dir/congestion_eco_final.rpt
+eco_destroy_jogs final
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+route_with_retries final
+check_antennas -report_file $run_dir/eco_final_antennas.rpt
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+check_placement -verbose
+write_db $::env(OUTPUT)
