@@ -8,12 +8,12 @@ kit=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros
 mkdir -p "$output"
 
 # The 0.04 ns limit on the address and mask pins is below what any driver
-# meets at the slow corner and stops repair_design (RSZ-0090). The SDC sets
-# the limit that the flow works to instead.
-sed -E '/max_transition[[:space:]]*:[[:space:]]*0\.04[[:space:]]*;/d' \
+# meets at the slow corner and stops repair_design (RSZ-0090). Those pins
+# take the view's own default for its inputs, 0.5 ns, instead.
+sed -E 's/max_transition([[:space:]]*):([[:space:]]*)0\.04[[:space:]]*;/max_transition\1:\2 0.5 ;/' \
   "$kit/lib/${sram}_TT_1p8V_25C.lib" > "$output/$sram.lib"
-if grep -q 'max_transition *: *0.04' "$output/$sram.lib"; then
-  echo "platform_copies: 0.04 ns limit still in $output/$sram.lib" >&2
+if grep -q 'max_transition *: *0.04' "$output/$sram.lib" || ! grep -q 'default_max_transition *: *0.5 *;' "$output/$sram.lib"; then
+  echo "platform_copies: input limits of $output/$sram.lib are not 0.5 ns" >&2
   exit 1
 fi
 
