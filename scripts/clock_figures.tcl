@@ -1,6 +1,8 @@
-# usage: INPUT=db CORNER=ss_100C_1v60 openroad -exit -no_init scripts/clock_figures.tcl
+# usage: INPUT=db CORNER=ss_100C_1v60 [MODE=func] [SPEF=file] [TABLE=file]
+#   openroad -exit -no_init scripts/clock_figures.tcl
 # Targets can be tightened for a trial through the environment, for example
 # BAND_HIGH=2.0. The exit status is 1 on any miss and 2 on an unreadable input.
+# In shift mode the figures and the latency table are reported, not judged.
 
 proc target {name value} {
   if {[info exists ::env($name)]} {
@@ -10,6 +12,7 @@ proc target {name value} {
 }
 
 set corner [target CORNER ss_100C_1v60]
+set mode [target MODE func]
 set insertion_max [target INSERTION_MAX 3.5]
 set skew_max [target SKEW_MAX 0.6]
 set band_low [target BAND_LOW 2.85]
@@ -18,6 +21,16 @@ set gate_max [target GATE_MAX 0.8]
 set hit_insertion_max [target HIT_INSERTION_MAX 3.0]
 set hit_skew_max [target HIT_SKEW_MAX 0.5]
 set gated_min [target GATED_MIN 90.0]
+
+if {$mode eq "func"} {
+  set sdc [target FUNC_SDC ""]
+} elseif {$mode eq "shift"} {
+  set sdc [target SHIFT_SDC [file normalize [file join [file dirname [info script]] .. constraints rich_pid.shift.sdc]]]
+} else {
+  puts "FAIL input: MODE $mode is neither func nor shift"
+  exit 2
+}
+set table [target TABLE [file join [file dirname [target INPUT .]] clock_latency_${mode}_$corner.rst]]
 
 set platform $::env(PLATFORM_DIR)
 set cell_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
@@ -31,7 +44,7 @@ if {[catch {
   read_liberty $::env(SRAM_LIB)
   read_db $::env(INPUT)
   set ::clock_tree_built 1
-  read_sdc $::env(FUNC_SDC)
+  read_sdc $sdc
   source $platform/setRC.tcl
 } message]} {
   puts "FAIL input: $message"
@@ -47,7 +60,16 @@ foreach net [$block getNets] {
     break
   }
 }
-if {$routed} {
+set spef ""
+if {[info exists ::env(SPEF)]} {
+  set spef $::env(SPEF)
+  set annotation [file rootname $table].annotation
+  if {[catch {read_spef $spef} message]} {
+    puts "FAIL input: $message"
+    exit 2
+  }
+  set parasitics read
+} elseif {$routed} {
   # The platform LEF gives no via resistance, so each cut takes the value of
   # the kit's nominal LEF, and the wire rules follow the corner.
   foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
@@ -58,10 +80,14 @@ if {$routed} {
   set spef [file join [file dirname $::env(INPUT)] clock_figures_$corner.spef]
   write_spef $spef
   read_spef $spef
+  set annotation $spef.annotation
+  set parasitics extracted
+}
+if {$spef ne ""} {
   # Outputs that drive nothing (Q_N, dummy loads) have no wire, so only
   # drivers of nets with a load count as missing.
-  report_parasitic_annotation -report_unannotated > $spef.annotation
-  set report [open $spef.annotation]
+  report_parasitic_annotation -report_unannotated > $annotation
+  set report [open $annotation]
   set missing_drivers 0
   set found 0
   while {[gets $report line] >= 0} {
@@ -90,22 +116,25 @@ if {$routed} {
   close $report
   puts "figure drivers_without_parasitics $missing_drivers"
   if {!$found || $missing_drivers > 0} {
-    puts "FAIL input: drivers without extracted parasitics, see $spef.annotation"
+    puts "FAIL input: drivers without extracted parasitics, see $annotation"
     exit 2
   }
-  set parasitics extracted
 } else {
   estimate_parasitics -placement
   set parasitics placement
 }
 puts "figure corner $corner"
+puts "figure mode $mode"
 puts "figure parasitics $parasitics"
 
 set failures 0
 
 proc check {name value relation limit} {
-  global failures
+  global failures mode
   puts [format "figure %s %.3f" $name $value]
+  if {$mode ne "func"} {
+    return
+  }
   if {[expr "$value $relation $limit"]} {
     puts [format "PASS %s %.3f %s %.3f" $name $value $relation $limit]
   } else {
@@ -296,6 +325,90 @@ puts [format "figure clk_hit_insertion_min_ns %.3f" $hit_low]
 check clk_hit_insertion_max_ns $hit_high <= $hit_insertion_max
 check clk_hit_skew_ns [expr {$hit_high - $hit_low}] <= $hit_skew_max
 
+# latency table
+proc spread {pins} {
+  set values [lsearch -all -inline -not -exact [lmap iterm $pins {arrival $iterm max}] {}]
+  set missing [expr {[llength $pins] - [llength $values]}]
+  if {[llength $values] == 0} {
+    return [list [llength $pins] $missing - - -]
+  }
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  return [list [llength $pins] $missing [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $mean]
+}
+
+proc clock_names {iterm} {
+  set names [lmap clock [get_property [get_pins [pin_name $iterm]] clocks] {get_name $clock}]
+  if {[llength $names] == 0} {
+    return -
+  }
+  return [join [lsort $names] ,]
+}
+
+set rows {}
+dict for {region gate} $gates {
+  set clock_pin [$gate findITerm CLK]
+  lappend rows [list "gate $region (CLK)" [clock_names $clock_pin] {*}[spread [list $clock_pin]]]
+}
+dict for {region gate} $gates {
+  lappend rows [list "region $region" [clock_names [$gate findITerm GCLK]] {*}[spread [dict get $regions $region]]]
+}
+lappend rows [list "always-on branch" [clock_names $mux_output] {*}[spread [dict get $regions always_on]]]
+lappend rows [list "clk_core tree" [clock_names $mux_output] {*}[spread $core_sinks]]
+lappend rows [list "clk_hit tree" [clock_names $hit_output] {*}[spread $hit_sinks]]
+set reg_output [$reg_mux findITerm X]
+set reg_sinks [clock_sinks [$reg_output getNet]]
+lappend rows [list "clk_reg tree" [clock_names $reg_output] {*}[spread $reg_sinks]]
+
+# In func scan_clk is not a clock, so its row stays empty.
+if {[llength [get_clocks -quiet scan_clk]] > 0} {
+  lappend rows [list "scan_clk, every tree" scan_clk {*}[spread [concat $core_sinks $hit_sinks $reg_sinks]]]
+} else {
+  lappend rows [list "scan_clk, every tree" - [expr {[llength $core_sinks] + [llength $hit_sinks] + [llength $reg_sinks]}] 0 - - -]
+}
+
+set table_missing 0
+set lines {}
+set rule [format "%-26s %-9s %6s %8s %8s %8s" [string repeat = 26] [string repeat = 9] ====== ======== ======== ========]
+lappend lines "Clock latency at $corner in $mode mode" [string repeat = [string length "Clock latency at $corner in $mode mode"]] ""
+set source [dict get [dict create read "read from [file tail $spef]" extracted "extracted from the routes" placement "estimated from placement"] $parasitics]
+lappend lines "Nominal propagated rise arrivals (ns) on [file tail $::env(INPUT)], parasitics $source." ""
+lappend lines $rule [format "%-26s %-9s %6s %8s %8s %8s" point clock pins earliest latest mean] $rule
+foreach row $rows {
+  lassign $row point clock pins missing low high mean
+  incr table_missing $missing
+  set values {}
+  foreach value [list $low $high $mean] {
+    if {$value ne "-"} {
+      set value [format %.3f $value]
+    }
+    lappend values $value
+  }
+  lappend lines [format "%-26s %-9s %6d %8s %8s %8s" $point $clock $pins {*}$values]
+  set key [string map {" " _ "," "" "(" "" ")" "" "-" _} $point]
+  puts "figure latency_$key $clock $pins [join $values { }]"
+}
+lappend lines $rule
+if {[catch {
+  set file [open $table w]
+  puts $file [join $lines \n]
+  close $file
+} message]} {
+  puts "FAIL input: table not written: $message"
+  exit 2
+}
+puts "figure table_file $table"
+
+if {$mode eq "func"} {
+  check table_pins_without_arrival $table_missing <= 0
+} elseif {$table_missing > 0} {
+  puts "FAIL input: $table_missing clock pins without arrival in $mode, see $table"
+  exit 2
+}
+
+if {$mode ne "func"} {
+  puts "clock figures at $corner in $mode: reported, not judged"
+  exit 0
+}
 if {$failures > 0} {
   puts "clock figures at $corner: $failures targets missed"
   exit 1
