@@ -1,73 +1,345 @@
 Integration notes
 =================
 
-The chip carries four copies of ``rich_pid``, one per detector quadrant. Each
-copy is a hard block with its own clocks, resets and register port. This page
-lists what the chip top must provide and what it gets back.
+The trigger chip carries four copies of ``rich_pid``, one per detector
+quadrant. Each copy is a hard block of one flat level in sky130hd, with its
+own clocks, resets, register port and scan chains, and one supply pair. This
+manual gives what the chip top must provide and what it gets back. Figures
+come from the run named beside them. "final 95561f4" is the final layout, on
+which sign-off gave SIGNOFF OPEN, so the block is not signed off (see
+`Open items`_).
 
-Views
+Outline and layers
+------------------
+
+The block is a rectangle of 3,041.06 x 2,537.76 um (7,717,480 um2) with its
+origin at the lower left corner. The core is 3,018.98 x 2,516.00 um. Signals
+are routed on met1 to met4, and met5 carries only the supply straps.
+
+The abstract LEF obstructs nwell, pwell, li1 and met1 to met4 over the whole
+outline, so nothing of the chip may cross the block below met5. It has no met5
+obstruction, because the layout holds nothing on met5 but the supply pins.
+
+Pins
+----
+
+Every signal pin sits on the die edge, on met2 on the north and south edges
+and on met3 on the west and east edges. Positions are along the edge from
+the lower left corner of the block, as pin centres (final 95561f4).
+
+======= ================================================ ====== ============== =====
+edge    ports                                            layer  position (um)  pins
+======= ================================================ ====== ============== =====
+west    ``hit0_valid``, ``hit0_data``, ``hit1_valid``,   met3   1,180 to 1,356 67
+        ``hit1_data``, ``clk_hit`` (at 1,237.3)
+north   ``seed_valid``, ``seed_data``, ``seed_ready``    met2   1,187 to 1,277 50
+north   ``clk_core``                                     met2   1,520.5        1
+east    ``result_valid``, ``result_data``,               met3   1,397 to 1,530 50
+        ``result_ready``
+south   ``clk_reg``, ``reg_*``                           met2   1,280 to 1,428 81
+south   ``scan_*``, ``rst_*``                            met2   1,613 to 1,652 22
+======= ================================================ ====== ============== =====
+
+Port functions and protocols are in :doc:`interface`.
+
+Power
 -----
 
-``make views`` writes the hand-off views under ``build/views/``:
+The supply nets are ``VDD`` and ``VSS``. The SRAM supplies ``vccd1`` and
+``vssd1`` are tied to them inside the block. Both nets come out as
+horizontal met5 straps, which are the block's supply pins:
 
-================================== ================================================
-view                               contents
-================================== ================================================
-``rich_pid.gds``                   layout, with the SRAM macros' layout merged in
-``rich_pid.lef``                   abstract with pins on met1 to met4 and supply
-                                   pins on met5
-``rich_pid.func.<corner>.lib``     timing model in functional mode, one per corner,
-                                   each written in a session with that corner alone
-``rich_pid.shift.<corner>.lib``    timing model in shift mode
-``rich_pid.v``                     final netlist
-``rich_pid.<corner>.spef``         extracted parasitics
-``rich_pid.func.sdc``,             constraints by mode
-``rich_pid.shift.sdc``
-================================== ================================================
+========= ============ ======== ========= ============================= =====
+net       layer        width    pitch     first strap (lower edge, y)   count
+========= ============ ======== ========= ============================= =====
+``VSS``   met5         3.2 um   54.4 um   36.48 um                      46
+``VDD``   met5         3.2 um   54.4 um   63.68 um                      46
+========= ============ ======== ========= ============================= =====
 
-The views are not built yet. ``README.md`` says which stages have run.
+Every strap runs from x = 11.04 um to x = 3,030.02 um, so the straps of the
+two nets alternate 27.2 um apart. The straps end 11 um inside the outline,
+so the chip's met5 must run over the block exactly on the block's straps,
+with the same net, y position and width, to tie in. Any other met5 of the
+chip over the block must keep clear of these straps, so no chip met5 may cross
+the block from north to south.
 
-Supplies
---------
+Power at full load was 73.27 mW at the typical corner, in functional mode
+with the activity of the testbench's workload run (final 95561f4, sign-off).
+It counts 6 mW for each SRAM at full rate, since the SRAM has no
+characterized power. Static IR drop was 0.05% (0.893 mV) on each rail, with
+the grid fed at its 46 met5 pins of each net (final 95561f4, sign-off). Both
+rest on the SRAM's typical-only model and are estimates. The chip's own drop
+to the straps adds to the block's, and the two together must stay within the
+specification's 3% per rail.
 
-The block has one supply pair, ``vccd1`` and ``vssd1``. The grid uses met4 and
-met5, and the block's supply pins are met5 straps for the chip's met5. The
-chip's grid must reach each block strap. The static IR-drop limit of 3% per
-rail applies to the block alone, so the chip's own drop to the block pins
-comes on top and must be budgeted at the chip level.
+Standard-cell power with clocks running and no hits or seeds was 4.77 mW,
+5.88% of the standard-cell power at full load that the same script measured
+(81.04 mW), at the typical corner on extracted parasitics (final 95561f4,
+``scripts/idle_power.sh``).
 
 Clocks
 ------
 
-``clk_core`` (75 MHz) enters at the centre of the north edge and must be
-routed to that pin from the chip's PLL. ``clk_hit`` (50 MHz) comes with the
-hit links on the west edge, and ``clk_reg`` (20 MHz) and ``scan_clk``
-(25 MHz) on the south edge. The insertion delay of ``clk_core`` inside the
-block is at most 3.5 ns, to match the quadrant neighbours.
+========== ====== ========= ============================== ===================
+clock      edge   period    uncertainty (setup, hold)      use
+========== ====== ========= ============================== ===================
+clk_core   north  13.333 ns 0.4 ns, 0.05 ns                core logic, SRAMs
+clk_hit    west   20.0 ns   0.6 ns, 0.05 ns                hit FIFO write sides
+clk_reg    south  50.0 ns   1.5 ns, 0.05 ns                register port
+scan_clk   south  40.0 ns   0.5 ns, 0.05 ns                shift mode only
+========== ====== ========= ============================== ===================
+
+The three functional clocks are asynchronous to each other. Each enters
+through a scan clock mux, and ``clk_core`` then reaches its registers through
+four regional clock gates and an always-on branch.
+
+The chip must bring ``clk_core`` to every copy with the same arrival, and its
+own registers that talk to the block must be clocked at the block's mean
+clock arrival below. The insertion delay of ``clk_core`` inside the block has
+a target of 3.5 ns, to match the quadrant neighbours. The layout misses it at
+the slow corner:
+
+=================== ============= ============= =============
+figure              ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
+=================== ============= ============= =============
+clk_core insertion  3.657 ns      2.086 ns      1.383 ns
+clk_core skew       0.626 ns      0.371 ns      0.224 ns
+gates from the port 0.608 ns      0.333 ns      0.225 ns
+clk_hit insertion   2.776 ns      met           met
+=================== ============= ============= =============
+
+These come from ``scripts/clock_figures.tcl`` on extracted parasitics (final
+95561f4). With the derates, the late insertion at the slow corner is
+3.840 ns and the skew 0.908 ns.
+
+Clock latency by gate and region
+--------------------------------
+
+.. placeholder: table of clock latency at each regional gate and in each
+   region, per corner and mode, to be supplied.
+
+Gate enable slack
+-----------------
+
+.. placeholder: table of the regional gate enable slacks, to be supplied.
 
 Port timing
 -----------
 
-Port budgets count from the mean clock arrival at the block's port registers,
-so the chip top times its side against the block's clock pin plus that
-insertion. The budgets are in :doc:`interface`. Every input is driven through
-a buffer inside the block and every output comes from a register.
+Every port budget counts from the mean clock arrival at the block's
+registers of that clock, and every minimum delay is 0 ns. The chip side of
+a port is therefore timed against a clock that arrives that much after the
+block's clock pin. The models carry the mean arrival in a comment at their
+head, since a Liberty arc cannot:
 
-Start-up
---------
+=========== ========= ============= ============= =============
+mode        clock     ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
+=========== ========= ============= ============= =============
+func        clk_core  3.258 ns      1.848 ns      1.252 ns
+func        clk_hit   2.548 ns      1.411 ns      0.940 ns
+func        clk_reg   0.925 ns      0.523 ns      0.355 ns
+shift       scan_clk  4.454 ns      2.533 ns      1.692 ns
+=========== ========= ============= ============= =============
 
-1. Run all three clocks.
-2. Hold ``rst_core_n``, ``rst_hit_n`` and ``rst_reg_n`` low for at least
-   400 ns, then release them in any order.
-3. Load the weight SRAMs, the bounds, WINDOW, CUT0, CUT1 and the three SCALE
-   registers through the register port. SRAM contents are undefined after
-   power-up and after scan shift.
+These are the views of final 95561f4 (``make views``). They leave out the
+delay of a driver at the clock port.
+
+Budgets on the chip side, as input or output delay at the block's pins:
+
+====== ================================================ ========= =========
+mode   ports                                            clock     delay
+====== ================================================ ========= =========
+func   ``hit0_*``, ``hit1_*`` (in)                      clk_hit   8.0 ns
+func   ``seed_valid``, ``seed_data`` (in),              clk_core  6.0 ns
+       ``seed_ready`` (out)
+func   ``result_ready`` (in), ``result_valid``,         clk_core  6.7 ns
+       ``result_data`` (out)
+func   ``reg_*`` (in and out)                           clk_reg   20.0 ns
+func   ``scan_in[5:0]``, ``scan_out[5:0]``              clk_core  6.667 ns
+func   ``scan_in[6]``, ``scan_out[6]``                  clk_hit   10.0 ns
+func   ``scan_in[7]``, ``scan_out[7]``                  clk_reg   25.0 ns
+shift  every data and scan port                         scan_clk  20.0 ns
+====== ================================================ ========= =========
+
+The scan ports carry nothing in functional mode but are stitched to the
+chains, and the data ports still reach registers in shift mode, so both
+groups are timed with the block's own budgets (:doc:`constraints`). The
+resets are asynchronous and the mode pins are static, so none of them has a
+budget.
+
+The block's models are made with each clock propagated and its arcs start at
+the clock pin. A top must propagate the clocks that reach the block, too. With
+an ideal clock the timer takes the model's clock tree path out of every arc,
+and port slack moves by about the insertion delay.
+
+``make top-check`` reads the committed LEF and models in a small top, one mode
+and corner a session, with the budgets above against the mean arrival, and
+fails on a port with negative slack, with no timed path, or missing from the
+model. Its worst port slacks, beside the block's own at its ports (final
+95561f4):
+
+====== ============== ===================== ===================== ====================
+mode   corner         top setup             top hold              block hold
+====== ============== ===================== ===================== ====================
+func   ss_100C_1v60   0.732 (result_ready)  0.545 (scan_in[0])    0.170 (scan_in[0])
+func   ff_n40C_1v95   4.598 (result_ready)  0.130 (reg_wdata[11]) 0.002 (scan_in[0])
+shift  ss_100C_1v60   13.993 (result_ready) 0.533 (reg_addr[9])   0.048 (reg_addr[9])
+shift  ff_n40C_1v95   17.871 (result_ready) 0.137 (scan_in[0])    -0.051 (scan_in[0])
+====== ============== ===================== ===================== ====================
+
+The block's own worst setup at a port is 0.152 ns at ss and 4.401 ns at ff in
+func (``result_ready``). Output setup from the models agrees with the block's
+within 0.05 ns at the functional outputs and within 0.11 ns at the scan
+outputs. The models read more slack than the block in two places:
+
+- At inputs, setup and hold read 0.05 to 0.71 ns more, most at the slow corner
+  and in shift mode. The block counts an input from the late arrival of its
+  reference register for setup and the early one for hold, where a top uses
+  the mean. The model's arcs also lose the spread between the early and late
+  arrival of the capturing clock, about a tenth of the insertion delay. For
+  ``seed_valid`` at the slow corner the model's setup arc is 1.546 ns. The
+  block's path gives 1.85 ns with the capturing clock's early arrival, which
+  its check uses, and 1.53 ns with the late one.
+- At outputs, hold reads 0.04 to 0.23 ns more, since the block counts the
+  output's minimum budget from the late arrival of its reference register.
+
+A top that reads the models therefore passes the hold at ``scan_in[0]`` in
+shift mode at the fast corner, which the block misses by 0.051 ns. Leave at
+least 0.75 ns of setup and hold margin at the block's inputs and 0.25 ns of
+hold margin at its outputs when timing against the models.
+
+Resets
+------
+
+Each clock domain has its own active-low reset pin: ``rst_core_n``,
+``rst_hit_n`` and ``rst_reg_n``. Every reset must be held low for at least
+400 ns with every clock running. The resets may be released in any order,
+and all three together clear the whole block. SRAM contents are kept through
+every reset.
+
+============== ================================================================
+pin            after release
+============== ================================================================
+``rst_core_n`` enters reset on the fourth ``clk_core`` edge after the pin falls
+               at the latest, and ``seed_ready`` rises within 32 ``clk_core``
+               cycles of the release
+``rst_hit_n``  each link takes hits again within 1 us of the release (327 ns
+               at most from the pin, after both resets)
+``rst_reg_n``  the port takes a new request once ``reg_req`` has been seen low,
+               within eight ``clk_reg`` cycles
+============== ================================================================
+
+Start-up:
+
+1. Run all three functional clocks, with ``scan_mode`` and ``scan_en`` low.
+   SRAM contents are undefined after power-up.
+2. Hold all three resets low for at least 400 ns, then release them.
+3. Load the weight SRAMs, the radius and time bounds, WINDOW, CUT0, CUT1 and
+   SCALE0 to SCALE2 through the register port (:doc:`interface`). Every
+   bound is 0 after a reset, so every hit is dropped until they are loaded.
 4. Send seeds and hits.
 
 Scan
 ----
 
-Scan shift mode holds ``scan_mode`` and ``scan_en`` high and clocks every flop
-from ``scan_clk`` through eight chains. Chains 0 to 5 hold ``clk_core`` flops,
-chain 6 ``clk_hit`` and chain 7 ``clk_reg``. After shift mode the block must be
-reset and loaded again.
+Shift mode holds ``scan_mode`` and ``scan_en`` high, and ``scan_clk``
+(25 MHz) then clocks every flop through the three clock muxes with every
+clock gate open. The reset pins reach every flop of their domain through the
+synchronizer bypass, so they must be held high while shifting. The
+functional clocks may stay low.
+
+===== ========== ======== ============
+chain clock      length   inversions
+===== ========== ======== ============
+0     clk_core   1,409    0
+1     clk_core   1,409    0
+2     clk_core   1,409    0
+3     clk_core   1,409    0
+4     clk_core   1,409    0
+5     clk_core   1,409    0
+6     clk_hit    1,214    0
+7     clk_reg    91       0
+===== ========== ======== ============
+
+These lengths were traced and flushed by ``scripts/scan_flush.sh`` on
+final 95561f4 (9,758 flops in 2,882 shift cycles). Chain n runs from
+``scan_in[n]`` to ``scan_out[n]``, and a bit shifted in before edge k of
+``scan_clk`` appears on ``scan_out[n]`` after edge k + L - 1, for a chain of
+length L. ``flow/scan_chains.tcl`` orders each domain's flops in bands 40 um
+tall from the south edge up, in alternating directions, and cuts the
+``clk_core`` order into six equal chains, so chain 0 starts in the south.
+``scripts/scan_netlist.tcl`` lists the flops of each chain in order from the
+netlist view. No chain ends on a synchronizer's first stage.
+
+Every register and SRAM word is lost in shift mode. Afterwards the block
+must be reset in all three domains and loaded again.
+
+SRAM views
+----------
+
+The kit gives ``sky130_sram_2kbyte_1rw1r_32x512_8`` a typical Liberty view
+only (1.8 V, 25 C). The block reads it at every corner with a 10% derate each
+way, so every figure that rests on an SRAM arc or on SRAM power is an
+estimate. This covers the read and write paths at the slow and fast corners,
+the IR drop and the power above. The views pass this on, since the SRAMs sit
+inside the models.
+
+Views
+-----
+
+``make views`` writes the hand-off views from the final layout into
+``build/views/``. Each model is made in a session of its own, with only its
+own corner loaded and the parasitics of that corner.
+
+====================================== ===============================================
+view                                   contents
+====================================== ===============================================
+``rich_pid.gds``                       layout, with the SRAM layouts
+``rich_pid.lef``                       abstract: signal pins, met5 supply pins,
+                                       obstructions on nwell to met4
+``rich_pid.v``, ``rich_pid.pg.v``      final netlist, without and with supply pins
+``rich_pid.<corner>.spef``             extracted parasitics, one file per corner
+``rich_pid.func.sdc``,                 the block's constraints per mode, as read on
+``rich_pid.shift.sdc``                 the final layout
+``rich_pid.<mode>.<corner>.lib``       timing model per mode (func, shift) and corner
+                                       (ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95)
+====================================== ===============================================
+
+The netlist and the SPEF files name the clock tree cells made under a kept
+module with plain slashes, so that the SPEF annotates every net of the
+netlist. The models give ``VDD`` and ``VSS`` as supply pins and the outline's
+area.
+
+``views/`` holds the LEF and the six models of the release, copied by
+``make release-views`` and marked as generated. Sign-off compares them with
+the ones that ``make views`` builds, the LEF word for word and the models to
+within 1% or 0.5 ps.
+
+Rebuilding
+----------
+
+=================================== ===========================================
+command                             result
+=================================== ===========================================
+``make final``                      the final layout, stage by stage
+``make views``                      every view in ``build/views/``
+``make release-views``              the committed copies in ``views/``
+``make top-check``                  the committed views read at a top
+``make signoff``                    the layout, the views, sign-off and the
+                                    project's own checks
+=================================== ===========================================
+
+Open items
+----------
+
+- Sign-off is open on final 95561f4: setup at ss in func (-0.193 ns, hit store
+  merge to bucket table), hold in shift at tt and ff (-0.064 and -0.051 ns,
+  ``scan_in[0]`` to the register port), 4 nets over the antenna ratio, and
+  slew and capacitance limits (119 slew pins over 1.5 ns at ss).
+- The ``clk_core`` insertion (3.657 ns) and skew (0.626 ns) miss their targets
+  at the slow corner, and the derated ``clk_hit`` skew is 0.516 ns against
+  0.5 ns.
+- The models read more slack than the block at the inputs and in output
+  hold, so a top that reads them can pass a port that the block misses (see
+  `Port timing`_).
+- SRAM figures are estimates on a typical-only view.

@@ -43,10 +43,19 @@ modes = ["func"]
 input_pct = [0, 50]
 output_pct = [0, 50]
 
+# hand-off views, committed by make release-views
+[[rebuilt]]
+committed = "views/rich_pid.lef"
+built = "build/views/rich_pid.lef"
+
+[[rebuilt]]
+committed = "views/rich_pid.*.lib"
+built = "build/views/rich_pid.*.lib"
+
 [[timing.macro_pin]]
 name = ["u_gather*u_weight*u_macro/addr0", "u_gather*u_weight*u_macro/addr1", "u_gather*u_weight*u_macro/wmask0",
         "u_hit_store*u_ram*u_macro/addr0", "u_hit_store*u_ram*u_macro/addr1", "u_hit_store*u_ram*u_macro/wmask0"]
-reason = "the SRAM Liberty limits these inputs to 0.04 ns, which no kit cell can drive; the flow reads a copy without that limit and the pins are held to the SDC's 1.5 ns"
+reason = "the SRAM Liberty limits these inputs to 0.04 ns, which no kit cell can drive; the flow holds them to 0.5 ns, the view's default for its inputs, through a run-time copy of the view, and scripts/sram_estimate.tcl reports them against it"
 
 # crossings, found in the placed netlist of dc20
 [[crossing]]
