@@ -111,9 +111,15 @@ INPUT_3_3_repair := $(RUN_DIR)/3_2_scan_chains.odb
 INPUT_3_4_detail_place := $(RUN_DIR)/3_3_repair.odb
 SHARED_TCL := flow/setup.tcl flow/settings.tcl flow/wire_rc.tcl
 
+# the kit, the SDC helper and the tool version are stage inputs as well
+KIT_FILES = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+  $(PLATFORM_DIR)/setRC.tcl $(SLOW_LIB) $(FAST_LIB) /opt/signoff/sdc.tcl
+OPENROAD_VERSION := $(shell $(OPENROAD) -version 2>/dev/null)
+
 define stage_rule
 $(STAMPS)/$(1).stamp: $(INPUT_$(1)) $(FUNC_SDC) $(SHIFT_SDC) FORCE
-	@scripts/stamp.sh $$@ $(SCRIPT_$(1)) $(SHARED_TCL) $(INPUT_$(1)) $(FUNC_SDC) $(SHIFT_SDC) $(PLATFORM_FILES) -- NUM_CORES=$(NUM_CORES)
+	@scripts/stamp.sh $$@ $(SCRIPT_$(1)) $(SHARED_TCL) $(INPUT_$(1)) $(FUNC_SDC) $(SHIFT_SDC) $(PLATFORM_FILES) $(KIT_FILES) \
+	  -- NUM_CORES=$(NUM_CORES) OPENROAD=$(OPENROAD_VERSION)
 
 $(RUN_DIR)/$(1).odb: $(STAMPS)/$(1).stamp
 	@echo "stage $(1)"

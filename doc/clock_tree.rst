@@ -330,8 +330,10 @@ final layout the latest sink is 3.657 ns nominal. The difference was not
 traced; the tap and pad nets are routed again after the balancing, and the
 antenna rounds add diodes to some of them. With the same balancing, the
 final layout of ``9690eca`` read 3.049 to 3.637 ns (0.587 ns of skew) and
-that of ``7759872`` 3.031 to 3.607 ns: the routes after the balancing move
-the latest sinks by some 50 ps from run to run.
+that of ``7759872`` 3.031 to 3.607 ns. These layouts come from different
+ECO scripts, which route 405 of the 1,430 clock nets differently. Run again
+with the same scripts, each stage gives the same database
+(``runs/determinism.rst``).
 
 ``signoff``'s clock checks pass on this layout: port skew 0.322 ns for
 ``clk_core`` at the slow corner (at most 0.5), 0.316 ns for ``scan_clk`` in

@@ -29,7 +29,8 @@ INPUT_6_final := $(RUN_DIR)/5_4_eco_final.odb
 
 define route_stage_rule
 $(STAMPS)/$(1).stamp: $(INPUT_$(1)) $(FUNC_SDC) $(SHIFT_SDC) FORCE
-	@scripts/stamp.sh $$@ $(SCRIPT_$(1)) $(EXTRA_$(1)) $(SHARED_TCL) $(INPUT_$(1)) $(FUNC_SDC) $(SHIFT_SDC) $(PLATFORM_FILES) -- THREADS=$(ROUTE_THREADS) $(ENV_$(1))
+	@scripts/stamp.sh $$@ $(SCRIPT_$(1)) $(EXTRA_$(1)) $(SHARED_TCL) $(INPUT_$(1)) $(FUNC_SDC) $(SHIFT_SDC) $(PLATFORM_FILES) $(KIT_FILES) \
+	  -- THREADS=$(ROUTE_THREADS) $(ENV_$(1)) OPENROAD=$(OPENROAD_VERSION)
 
 $(RUN_DIR)/$(1).odb: $(STAMPS)/$(1).stamp
 	@mkdir -p $(RUN_DIR)/logs
