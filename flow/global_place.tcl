@@ -13,6 +13,12 @@ source [file join [file dirname [info script]] capture.tcl]
 set site_width [expr {round(0.46 * $dbu)}]
 set halo [expr {round($macro_halo * $dbu)}]
 set occupied [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst isPlaced] && ![[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
 set placed_cells 0
 set farthest 0.0
 foreach macro [$block getInsts] {
@@ -52,7 +58,11 @@ foreach macro [$block getInsts] {
       }
       set start [$box xMin]
       set gaps {}
-      foreach span [lsort -integer -index 0 [expr {[dict exists $occupied $row] ? [dict get $occupied $row] : {}}]] {
+      set spans [expr {[dict exists $occupied [$box yMin]] ? [dict get $occupied [$box yMin]] : {}}]
+      foreach span [lsort -integer -index 0 $spans] {
+        if {[lindex $span 1] <= $start || [lindex $span 0] >= [$box xMax]} {
+          continue
+        }
         lappend gaps [list $start [lindex $span 0]]
         set start [expr {max($start, [lindex $span 1])}]
       }
@@ -78,7 +88,7 @@ foreach macro [$block getInsts] {
       error "no row in front of [$macro getName]/[[$iterm getMTerm] getName]"
     }
     lassign $best row x
-    dict lappend occupied $row [list $x [expr {$x + $width + $site_width}]]
+    dict lappend occupied [[$row getBBox] yMin] [list $x [expr {$x + $width + $site_width}]]
     set farthest [expr {max($farthest, $best_distance / double($dbu))}]
     foreach inst $cone {
       $inst setOrient [$row getOrient]
