@@ -43,7 +43,7 @@ $(RUN_DIR)/$(1).odb: $(STAMPS)/$(1).stamp
 endef
 $(foreach stage,$(ROUTE_STAGES),$(eval $(call route_stage_rule,$(stage))))
 
-.PHONY: cts route final clock-figures gate-enables
+.PHONY: cts route final clock-figures gate-enables sram-estimate
 
 cts: $(RUN_DIR)/4_3_shift_hold.odb
 route: $(RUN_DIR)/5_2_detail_route.odb
@@ -78,3 +78,16 @@ gate-enables: $(GATE_DB) scripts/gate_enables.tcl
 	    > $(RUN_DIR)/logs/gate_enables_$${mode}_$$corner.log 2>&1 || status=1; \
 	  grep -h '^\(PASS\|FAIL\)' $(RUN_DIR)/logs/gate_enables_$${mode}_$$corner.log; \
 	done; done; exit $$status
+
+# SRAM read capture, input setup and hold, and input transitions, with the
+# typical-only macro view scaled to the corner (estimates)
+SRAM_CORNERS := ss_100C_1v60 ff_n40C_1v95
+
+sram-estimate: $(GATE_DB) scripts/sram_estimate.tcl
+	@mkdir -p $(RUN_DIR)/logs
+	@status=0; for corner in $(SRAM_CORNERS); do \
+	  INPUT=$(GATE_DB) CORNER=$$corner SDC=$(FUNC_SDC) SPEF=$(GATE_SPEF_DIR)/$$corner.spef \
+	    $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) scripts/sram_estimate.tcl \
+	    > $(RUN_DIR)/logs/sram_estimate_$$corner.log 2>&1 || status=1; \
+	  grep -h '^\(estimate\|transition .*:\|sram_estimate\)' $(RUN_DIR)/logs/sram_estimate_$$corner.log; \
+	done; exit $$status

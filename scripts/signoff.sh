@@ -41,6 +41,7 @@ step top-check make top-check TOP_VIEWS=build/views
 step signoff signoff_run
 step clock-figures make clock-figures RUN="$RUN" CLOCK_DB="$final" CLOCK_SPEF_DIR=build/signoff/rich_pid/parasitics --assume-old="$final"
 step gate-enables make gate-enables RUN="$RUN" GATE_DB="$final" --assume-old="$final"
+step sram-estimate make sram-estimate RUN="$RUN" GATE_DB="$final" --assume-old="$final"
 step scan-flush scripts/scan_flush.sh "$final"
 step xcheck scripts/xcheck.sh
 step check-floorplan make check-floorplan RUN="$RUN" --assume-old="$run_dir/3_4_detail_place.odb"
