@@ -2,9 +2,11 @@ source [file join [file dirname [info script]] setup.tcl]
 
 # The read capture cells, fixed since global placement, are legalized with
 # the rest: some overlap a tap cell or a neighbour that repair has resized.
-source [file join [file dirname [info script]] capture.tcl]
-foreach inst [capture_cells $block $sram] {
-  if {[$inst getPlacementStatus] eq "FIRM"} {
+# They are found as the fixed cells that are not part of the clock root,
+# since repair may have put buffers between a pin and its register.
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]
+      && ![regexp {^clk_core_buffer$|^u_clocks[./]u_(core_mux|gate_\w+)[./]u_cell$} [$inst getName]]} {
     $inst setPlacementStatus PLACED
   }
 }
