@@ -462,10 +462,13 @@ foreach macro $macros {
     set uncovered [microns $uncovered]
     set capture_uncovered [expr {max($capture_uncovered, $uncovered)}]
 
+    # buffers that repair added do not count among the cells
     set register ""
     set frontier [list $net]
-    for {set depth 0} {$depth < 4 && $register eq ""} {incr depth} {
+    set depth 0
+    while {$depth < 4 && $register eq "" && [llength $frontier] > 0} {
       set next {}
+      set logic 0
       foreach hop $frontier {
         foreach load [$hop getITerms] {
           set inst [$load getInst]
@@ -476,6 +479,9 @@ foreach macro $macros {
             set register $inst
             break
           }
+          if {![string match sky130_fd_sc_hd__buf_* [[$inst getMaster] getName]]} {
+            set logic 1
+          }
           foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
               lappend next [$output getNet]
@@ -483,6 +489,7 @@ foreach macro $macros {
           }
         }
       }
+      incr depth $logic
       set frontier $next
     }
     if {$register eq ""} {
