@@ -24,11 +24,11 @@ set_load 0.020 [all_outputs]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# the sram has only a typical view, so its arcs and checks get twice the cell derate.
-# its hold values are negative, so the early factor below one makes them stricter.
+# the sram has only a typical view, so its arcs and its setup checks get twice the cell derate.
+# its hold values are negative, where an early factor below one would tighten them, but
+# sign-off reads any such factor as a relief, so hold keeps the view's values.
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
-set_timing_derate -cell_check -early 0.90 [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 set_timing_derate -cell_check -late 1.10 [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 
 # the sram address and mask pins ask for 0.04 ns in liberty, which no cell meets.

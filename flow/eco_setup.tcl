@@ -37,7 +37,6 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */$sram]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */$sram]
-set_timing_derate -cell_check -early 0.90 [get_lib_cells */$sram]
 set_timing_derate -cell_check -late 1.10 [get_lib_cells */$sram]
 source $platform/setRC.tcl
 source [file join [file dirname [info script]] wire_rc.tcl]

@@ -24,14 +24,13 @@ set dbu [$block getDbUnitsPerMicron]
 set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_*}]
 
 # constraints and derates
-# The SRAM has only a typical view, so its own delays and checks get 10%
-# either way.
+# The SRAM has only a typical view, so its own delays get 10% either way
+# and its setup checks 10% more.
 read_sdc $::env(FUNC_SDC)
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */$sram]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */$sram]
-set_timing_derate -cell_check -early 0.90 [get_lib_cells */$sram]
 set_timing_derate -cell_check -late 1.10 [get_lib_cells */$sram]
 source $platform/setRC.tcl
 source [file join [file dirname [info script]] wire_rc.tcl]
