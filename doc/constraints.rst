@@ -182,14 +182,18 @@ Hold is repaired with these margins over the limits that sign-off applies:
 stage                          mode   corners                   margin
 ============================== ====== ========================= ==========
 ``4_2_cts_repair``             func   ss, ff                    0.05 ns
-``4_3_shift_hold``             shift  ss, tt, ff                0.05 ns
 ``5_3_eco``                    func   ss, ff                    0.03 ns
 ``5_4_eco_final``, first part  shift  ss, tt, ff                0.05 ns
 ``5_4_eco_final``, second part func   ss, ff                    0.03 ns
 ============================== ====== ========================= ==========
 
 The routed stages time on parasitics extracted from their input, so the
-margin there covers only the routes of the cells that they add.
+margin there covers only the routes of the cells that they add. Shift hold
+is repaired only on the routed layout, after the ECO has brought the scan
+clock of the ``clk_reg`` and ``clk_hit`` trees to that of ``clk_core``.
+Before that the trees reach their flops up to 2.1 ns apart in shift, and a
+repair there put 8.4 ns of delay cells on a FIFO crossing whose ``D`` path
+shift mode also times.
 
 Checks
 ------

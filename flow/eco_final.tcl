@@ -7,7 +7,7 @@ set run_dir $::env(RUN_DIR)
 
 # shift mode
 exec env INPUT=$::env(INPUT) openroad -exit -no_init -threads 4 $flow/extract.tcl >@ stdout 2>@ stderr
-exec env INPUT=$::env(INPUT) OUTPUT=$run_dir/5_4_shift.odb PARASITICS=spef \
+exec env INPUT=$::env(INPUT) OUTPUT=$run_dir/5_4_shift.odb \
   openroad -exit -no_init -threads [ord::thread_count] $flow/shift_hold.tcl >@ stdout 2>@ stderr
 
 # functional mode

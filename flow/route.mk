@@ -5,11 +5,9 @@ PLACED_DB ?= $(RUN_DIR)/3_4_detail_place.odb
 FAST_LIB ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 export FAST_LIB
 
-ROUTE_STAGES := 4_1_cts 4_2_cts_repair 4_3_shift_hold 5_1_global_route 5_2_detail_route 5_3_eco 5_4_eco_final 6_final
+ROUTE_STAGES := 4_1_cts 4_2_cts_repair 5_1_global_route 5_2_detail_route 5_3_eco 5_4_eco_final 6_final
 SCRIPT_4_1_cts := flow/cts.tcl
 SCRIPT_4_2_cts_repair := flow/cts_repair.tcl
-SCRIPT_4_3_shift_hold := flow/shift_hold.tcl
-ENV_4_3_shift_hold := PARASITICS=placement
 SCRIPT_5_1_global_route := flow/global_route.tcl
 SCRIPT_5_2_detail_route := flow/detail_route.tcl
 SCRIPT_5_3_eco := flow/eco.tcl
@@ -20,8 +18,7 @@ SCRIPT_6_final := flow/finish.tcl
 
 INPUT_4_1_cts := $(PLACED_DB)
 INPUT_4_2_cts_repair := $(RUN_DIR)/4_1_cts.odb
-INPUT_4_3_shift_hold := $(RUN_DIR)/4_2_cts_repair.odb
-INPUT_5_1_global_route := $(RUN_DIR)/4_3_shift_hold.odb
+INPUT_5_1_global_route := $(RUN_DIR)/4_2_cts_repair.odb
 INPUT_5_2_detail_route := $(RUN_DIR)/5_1_global_route.odb
 INPUT_5_3_eco := $(RUN_DIR)/5_2_detail_route.odb
 INPUT_5_4_eco_final := $(RUN_DIR)/5_3_eco.odb
@@ -45,7 +42,7 @@ $(foreach stage,$(ROUTE_STAGES),$(eval $(call route_stage_rule,$(stage))))
 
 .PHONY: cts route final clock-figures gate-enables sram-estimate
 
-cts: $(RUN_DIR)/4_3_shift_hold.odb
+cts: $(RUN_DIR)/4_2_cts_repair.odb
 route: $(RUN_DIR)/5_2_detail_route.odb
 final: $(RUN_DIR)/6_final.odb
 

@@ -19,15 +19,8 @@ set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow
 # shift mode with the tree built
 set ::clock_tree_built 1
 read_sdc $::env(SHIFT_SDC)
-set routed [expr {$::env(PARASITICS) eq "spef"}]
-if {$routed} {
-  foreach {corner file} {slow slow typical typical fast fast} {
-    read_spef -corner $corner $::env(RUN_DIR)/eco_$file.spef
-  }
-} else {
-  source $platform/setRC.tcl
-  source [file join [file dirname [info script]] wire_rc.tcl]
-  estimate_parasitics -placement
+foreach {corner file} {slow slow typical typical fast fast} {
+  read_spef -corner $corner $::env(RUN_DIR)/eco_$file.spef
 }
 
 proc report_shift {label} {
@@ -45,6 +38,11 @@ report_checks -path_delay min -group_path_count 3 -digits 3
 # hold repair
 # The flow's other repairs time functional mode only, so shift paths (scan
 # hops, ports timed against scan_clk) get their hold here, at every corner.
+# It runs only on the routed layout, once the ECO has brought the scan clock
+# of the clk_reg and clk_hit trees to that of clk_core: before that, the
+# repair put seven dlygate4sd3_1 cells (8.4 ns) on a clk_hit to clk_core
+# FIFO crossing, whose D path shift mode also times, and broke its 10 ns
+# bound in func by 1.86 ns.
 set hold_margin 0.05
 set worst [expr {1e9 * [sta::worst_slack -min]}]
 if {$worst >= $hold_margin} {
@@ -53,30 +51,22 @@ if {$worst >= $hold_margin} {
   exit
 }
 
-if {$routed} {
-  source [file join [file dirname [info script]] eco_route.tcl]
-  set_routing_layers -signal met1-$top_signal_layer -clock met3-$top_signal_layer
-  set_global_routing_layer_adjustment met1 0.45
-  set_global_routing_layer_adjustment met2 0.35
-  set_global_routing_layer_adjustment met3 0.1
-  set_global_routing_layer_adjustment met4 0.1
-  global_route -start_incremental
-  eco_snapshot
-}
+source [file join [file dirname [info script]] eco_route.tcl]
+set_routing_layers -signal met1-$top_signal_layer -clock met3-$top_signal_layer
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1
+global_route -start_incremental
+eco_snapshot
 
 repair_timing -hold -hold_margin $hold_margin -verbose
 
-if {$routed} {
-  eco_legalize_and_unroute shift
-  global_route -end_incremental
-  eco_destroy_jogs shift
-  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-  route_with_retries shift
-} else {
-  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-  detailed_placement
-  estimate_parasitics -placement
-}
+eco_legalize_and_unroute shift
+global_route -end_incremental
+eco_destroy_jogs shift
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+route_with_retries shift
 check_placement -verbose
 
 report_shift after
