@@ -421,15 +421,15 @@ before the region's first needed edge, and dropped only after its last.
 ============ ==================== =============================================== ================================================
 region       gate                 contents                                        enable raised by
 ============ ==================== =============================================== ================================================
-ingest       ``u_gate_ingest``    FIFO read sides, merge, H and its read capture,  FIFO not empty, a seed in the seed register or
-                                  bucket tables, scheduler and reader, binner     in flight to the binner's end, a pending
-                                  with its bound registers, WINDOW and CUT         access to H or to a register of the region,
-                                  registers                                        the age tick
-gather       ``u_gate_gather``    W0 to W7 (both ports), their capture registers,  a slot issued by the reader or in flight, dense
+ingest       ``u_gate_ingest``    FIFO read sides, merge, H and its read capture, FIFO not empty, a seed in the seed register or
+                                  bucket tables, scheduler and reader, binner     in flight to the binner's end, a pending access
+                                  with its bound registers, WINDOW and CUT        to H or to a register of the region, the age
+                                  registers                                       tick
+gather       ``u_gate_gather``    W0 to W7 (both ports), their capture registers, a slot issued by the reader or in flight, dense
                                   accumulators                                    weight reads in flight, a pending weight access
 dense        ``u_gate_dense``     requantizer, activation and hidden registers,   a track's end marker issued by the reader, until
                                   MAC array, dense sequencer, SCALE0 and SCALE1   its layer 2 completes, a pending SCALE access
-output       ``u_gate_output``    score requantization, argmax, result FIFO,       the last layer-2 issue of a track, until the
+output       ``u_gate_output``    score requantization, argmax, result FIFO,      the last layer-2 issue of a track, until the
                                   SCALE2                                          FIFO is empty, a pending SCALE2 access
 always-on    none                 enable registers, synchronizers, reset
                                   sequencing, seed register and admission,
