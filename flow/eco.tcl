@@ -236,32 +236,4 @@ write_db $::env(RUN_DIR)/5_3_eco_routed.odb
 # and a round whose routing stops on a blocked pin starts again from its
 # input with the diodes beside that pin left out. The last round's database
 # is the stage's output.
-set input $::env(RUN_DIR)/5_3_eco_routed.odb
-for {set round 0} {$round < 2} {incr round} {
-  set output $::env(RUN_DIR)/5_3_eco_antenna_$round.odb
-  set blocked_file $::env(RUN_DIR)/eco_antenna_blocked.txt
-  set blocked {}
-  for {set attempt 0} {$attempt < 5} {incr attempt} {
-    file delete -force $blocked_file $output
-    set status [catch {
-      exec env INPUT=$input OUTPUT=$output ROUND=$round BLOCKED_FILE=$blocked_file BLOCKED_PINS=$blocked \
-        openroad -exit -no_init -threads [ord::thread_count] \
-        [file join [file dirname [info script]] eco_antenna.tcl] >@ stdout 2>@ stderr
-    } message]
-    if {!$status} {
-      break
-    }
-    if {![file exists $blocked_file]} {
-      error "antenna round $round: $message"
-    }
-    set file [open $blocked_file]
-    lappend blocked {*}[split [string trim [read $file]] \n]
-    close $file
-    puts "figure eco_antenna_round $round attempt $attempt blocked [llength $blocked]"
-  }
-  if {![file exists $output]} {
-    error "antenna round $round did not finish in five attempts"
-  }
-  set input $output
-}
-file copy -force $input $::env(OUTPUT)
+eco_antenna_rounds $::env(RUN_DIR)/5_3_eco_routed.odb $::env(OUTPUT) 5_3_eco_antenna 2

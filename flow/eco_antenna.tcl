@@ -36,7 +36,9 @@ set old_diodes $index
 puts "figure eco_diodes_renumbered $index"
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-set repaired [repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 10]
+# Several iterations, since one diode left nets at up to eleven times the
+# ratio (tap_gather_17_far_net at 4,582 against 400).
+set repaired [repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 10]
 puts "figure eco_antenna_round $::env(ROUND) repaired $repaired"
 
 if {$repaired} {

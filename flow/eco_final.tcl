@@ -51,7 +51,11 @@ global_route -end_incremental -congestion_report_file $run_dir/congestion_eco_fi
 eco_destroy_jogs final
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 route_with_retries final
-check_antennas -report_file $run_dir/eco_final_antennas.rpt
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 check_placement -verbose
-write_db $::env(OUTPUT)
+write_db $run_dir/5_4_eco_routed.odb
+
+# antennas of the rerouted nets
+# A round changes nothing where no net breaks the rule. Its diodes come
+# after this repair, so the few that it adds are not repaired again.
+eco_antenna_rounds $run_dir/5_4_eco_routed.odb $::env(OUTPUT) 5_4_eco_antenna 1

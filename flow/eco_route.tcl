@@ -1,5 +1,5 @@
-# Detailed routing of the ECO stage, with retries. Sourced by eco.tcl and
-# eco_antenna.tcl.
+# Routing steps of the ECO stages, sourced by eco.tcl, eco_final.tcl and
+# shift_hold.tcl.
 # The router stops on an off-grid jog (DRT-1010) or on a pin left without
 # an access point beside a new cell (DRT-1231). The nets that it names lose
 # their wires and it starts again, at most ten times.
@@ -151,4 +151,40 @@ proc eco_destroy_jogs {label} {
     }
   }
   puts "figure eco_jogged_wires $label $jogged"
+}
+
+# antenna rounds, each in a session of its own (eco_antenna.tcl), from
+# INPUT to OUTPUT; a round whose routing stops on a blocked pin starts again
+# from its input with that pin's net routed again from scratch
+set eco_flow_dir [file dirname [info script]]
+
+proc eco_antenna_rounds {input output prefix rounds} {
+  set script [file join $::eco_flow_dir eco_antenna.tcl]
+  for {set round 0} {$round < $rounds} {incr round} {
+    set round_output $::env(RUN_DIR)/${prefix}_$round.odb
+    set blocked_file $::env(RUN_DIR)/eco_antenna_blocked.txt
+    set blocked {}
+    for {set attempt 0} {$attempt < 5} {incr attempt} {
+      file delete -force $blocked_file $round_output
+      set status [catch {
+        exec env INPUT=$input OUTPUT=$round_output ROUND=$round BLOCKED_FILE=$blocked_file BLOCKED_PINS=$blocked \
+          openroad -exit -no_init -threads [ord::thread_count] $script >@ stdout 2>@ stderr
+      } message]
+      if {!$status} {
+        break
+      }
+      if {![file exists $blocked_file]} {
+        error "antenna round $round: $message"
+      }
+      set file [open $blocked_file]
+      lappend blocked {*}[split [string trim [read $file]] \n]
+      close $file
+      puts "figure eco_antenna_round $prefix $round attempt $attempt blocked [llength $blocked]"
+    }
+    if {![file exists $round_output]} {
+      error "antenna round $round did not finish in five attempts"
+    }
+    set input $round_output
+  }
+  file copy -force $input $output
 }
