@@ -30,11 +30,16 @@ global_route -verbose -congestion_iterations 30 -allow_congestion \
 # setup repair on the global routes
 # Setup reads worse on global routes than on placement estimates, so the
 # slow corner is repaired once more and the changed nets are routed again.
+# Where global routing is left with overflow, some nets take detours of
+# many millimetres (u_binner/r2[9], 470 um between its pins, had 13.9 mm
+# of guides and read 2 pF), which detailed routing does not follow. A full
+# repair then buffered those detours and had not ended its first pass
+# after 40 minutes, so this one only sizes cells and swaps pins.
 estimate_parasitics -global_routing
 puts [format "figure routed_wns_before_repair_ns %.3f" [sta::worst_slack -max]]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_route -start_incremental
-repair_timing -setup -skip_last_gasp -verbose
+repair_timing -setup -skip_last_gasp -sequence sizeup,swap -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(RUN_DIR)/congestion_repair.rpt
 
