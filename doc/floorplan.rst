@@ -365,14 +365,21 @@ Capture registers
 -----------------
 
 The read data of a weight SRAM is valid only half a cycle before the
-capturing edge, and the specification captures it at each macro. No region or
-guide holds the read capture registers (``u_gather/u_weightN/rdata0`` and
-``rdata1``) beside their macro, so the floorplan does not yet keep this rule.
-In ``dc20`` at ``eb3fcc6`` the port-0 capture registers lie within 160 um of
-their macros, and the port-1 capture registers of W1, W3, W5 and W7 within
-60 um. Those of W0, W2, W4 and W6 lie a median of 715 to 862 um east of their
-macros (905 um at most), drawn toward the MAC array. Their worst setup slack is +2.31 ns at
-placement, an estimate because the SRAM has only a typical model.
+capturing edge, and the specification captures it at each macro. Before
+global placement, ``flow/global_place.tcl`` places each ``dout`` pin's
+capture cells (the hold mux, two ``nand2`` cells, and the register
+``rdata0`` or ``rdata1``) in the free stretch of a row clear of the halo
+that lies nearest the pin, and keeps them fixed until detailed placement
+legalizes them with the rest. This covers both ports of all nine macros,
+1,728 cells. The rows that the clk_core reach leaves end at x = 2,005 um in
+front of W1's port 0, so the registers of its pins to the east of that
+point lie along the row, up to 252 um from their pins (189 um of it beyond
+the rows) on the trial placement of ``runs/closure.rst``.
+
+Before this, in ``dc20`` at ``eb3fcc6``, nothing held the capture registers:
+those of port 1 of W0, W2, W4 and W6 lay a median of 715 to 862 um east of
+their macros, drawn toward the MAC array, and on "final 95561f4" W1's
+``dout0`` drove 36 fF against its 27.56 fF limit.
 
 Checks
 ------
@@ -386,6 +393,8 @@ read:
   and at most 52% once placed;
 - the orientation of each SRAM, every ``clk0`` on the column gap, the 120 um
   gap and the row order of the bank;
+- every read capture register within 80 um of its ``dout`` pin, or of the
+  nearest row in front of it where the rows do not reach the pin;
 - at least 60 um of channel on every edge of every SRAM, no row inside a
   10 um halo and, once the cells are legalized, no cell either, every macro
   on the site and row grid, no row under 14 um;

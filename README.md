@@ -19,8 +19,10 @@ databases up to detailed routing of a clean checkout of the same flow
 (their stamps match). `signoff` gave it **SIGNOFF OPEN** (25 checks
 passed; antenna, slack and electrical open, each on the pending list; the
 lock is not applicable in a clone), so the block is **not signed off**.
-Later commits change only records and documents, so the flow at `HEAD` is
-that of this run. "clean 7759872" is `make signoff` from a clean checkout
+Since then the flow, the hit store RTL (one select moved off the merge
+path), the SRAM timing basis and the estimates have changed for closure
+(`runs/closure.rst`); no layout of `HEAD` has been through sign-off yet,
+so the figures below describe the layout of `95561f4`. "clean 7759872" is `make signoff` from a clean checkout
 in one piece with an earlier ECO stage (SIGNOFF FAIL). The RTL is frozen at
 `af61b71`, with a die of 3,041.06 x 2,537.76 um (7,717,480 um2).
 
