@@ -27,21 +27,14 @@ set_global_routing_layer_adjustment met4 0.1
 global_route -verbose -congestion_iterations 30 -allow_congestion \
   -congestion_report_file $::env(RUN_DIR)/congestion.rpt
 
-# setup repair on the global routes
-# Setup reads worse on global routes than on placement estimates, so the
-# slow corner is repaired once more and the changed nets are routed again.
+# no setup repair here
 # Where global routing is left with overflow, some nets take detours of
-# many millimetres (u_binner/r2[9], 470 um between its pins, had 13.9 mm
-# of guides and read 2 pF), which detailed routing does not follow. A full
-# repair then buffered those detours and had not ended its first pass
-# after 40 minutes, so this one only sizes cells and swaps pins.
-estimate_parasitics -global_routing
-puts [format "figure routed_wns_before_repair_ns %.3f" [sta::worst_slack -max]]
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-global_route -start_incremental
-repair_timing -setup -skip_last_gasp -sequence sizeup,swap -verbose
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(RUN_DIR)/congestion_repair.rpt
+# many millimetres (u_binner/r2[9], 470 um between its pins, had 13.9 mm of
+# guides and read 2 pF), which detailed routing does not follow, and setup
+# read -18.97 ns. A full repair on those estimates had not ended its first
+# pass after 40 minutes, nor a repair by sizing alone after ten. The tree
+# stage repairs setup on placement estimates fitted to extraction, and the
+# ECO stages on extracted parasitics.
 
 # antennas
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
