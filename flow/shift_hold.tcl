@@ -44,7 +44,12 @@ report_checks -path_delay min -group_path_count 3 -digits 3
 # FIFO crossing, whose D path shift mode also times, and broke its 10 ns
 # bound in func by 1.86 ns.
 set hold_margin 0.05
-set worst [expr {1e9 * [sta::worst_slack -min]}]
+# the worst over the corners, since sta::worst_slack without a scene gave
+# no usable figure in this session (4,957,368 ns)
+set worst Inf
+foreach corner {slow typical fast} {
+  set worst [expr {min($worst, 1e9 * [sta::worst_slack_scene [sta::find_scene $corner] min])}]
+}
 if {$worst >= $hold_margin} {
   puts "figure shift_hold_repair skipped, worst hold $worst ns"
   write_db $::env(OUTPUT)
