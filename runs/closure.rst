@@ -61,3 +61,41 @@ clean run would otherwise have met.
   and brought its own setup at ss from -0.193 to +0.002 ns. Its routing
   stopped on a pin whose escaped name the retry could not find (DRT-1231);
   the lookup was fixed and not run again before the clean run.
+
+Clean run of the closure flow
+-----------------------------
+
+``make signoff`` was started from a clean checkout at ``faa0829``. The
+checkout was moved to ``c0263d8`` before stage ``5_1`` began, a commit that
+changes only ``flow/global_route.tcl`` (no setup repair on global-route
+estimates) and documents, so every stage ran on the inputs of ``c0263d8``.
+The run was stopped in ``5_1`` for time and has no final layout.
+
+============================ ===================================== =====================================
+figure                       final 95561f4 (clean checkout         closure run (``c0263d8``)
+                             ``7759872`` up to ``5_2``)
+============================ ===================================== =====================================
+logic cells                  98,406                                98,443
+setup at placement, ss       -0.330 ns, -1.967 ns TNS (platform    -0.486 ns, -1.608 ns TNS (fitted
+                             estimates, ideal clocks)              estimates, ideal clocks)
+HPWL after legalization      5,030,236 um                          5,130,496 um
+tree balance, ss             3.037 to 3.374 ns                     3.111 to 3.477 ns (fitted clock RC)
+setup after the tree, ss     -0.128 ns, -0.142 ns TNS              -0.314 ns, -0.577 ns TNS
+global route overflow        0                                     842 (met3 281, met4 458)
+global route wirelength      8,282,325 um                          8,767,008 um
+``5_1`` run time             344 s                                 stopped after 75 min, in the
+                                                                   incremental route that follows the
+                                                                   first antenna iteration (6,206
+                                                                   diodes)
+============================ ===================================== =====================================
+
+The overflow lies in the centre channel and the column gap, on the nets of
+the binner, the gather and the hand-over sums. Compared with the first full
+pass, the closure placement adds the fixed capture cells in front of the
+port-0 pins, which face the centre channel, buffers on the SRAM inputs for
+the 0.5 ns limit, and the repairs on the fitted estimates. Which of these
+fills the channel was not separated. With overflow left, every incremental
+route of the antenna iterations runs the congestion iterations again, and
+the first one had not ended after an hour. The next run must start from a
+routable placement: the capture cells and the SRAM input buffers need room
+that the centre channel keeps free for through routes.
