@@ -40,9 +40,9 @@ R7   A clk_reg reset clears the core side of a port  serious  A reset blocks its
                                                               SRAM access
 R8   Input clkbuf_8, mux2_4 and a root clkbuf_16     serious  Port buffer into one mux2_8 that drives the     gate arrival at every        met, final  
      reach the gates in 0.92 to 1.01 ns                       four gates directly: 0.61 to 0.70 ns derated    corner, first clock tree
-R9   The south of the west strip is 3.1 mm from the  serious  1.25 to 1.5 mm trunk stages on double-width     insertion and skew of every  missed, final
+R9   The south of the west strip is 3.1 mm from the  serious  1.25 to 1.5 mm trunk stages on double-width     insertion and skew of every  missed, trial
      pin (3.95 ns); a 2.4 to 3.0 ns band gives                met4, no sink beyond 3.0 mm, a band of 2.85 to  clk_core sink, first clock
-     0.78 ns of skew with OCV                                 3.2 ns (0.35 ns, see :doc:`clocking`)           tree
+     0.78 ns of skew with OCV                                 3.2 ns (0.35 ns, see :doc:`clocking`)           tree                         c0263d8
 R10  H with pins on both vertical edges needs        minor    West strip about 810 um, east about 610 um,     first floorplan and          met, dc20   
      803 um against a 740 um strip; 40 um halos fill          column gap 80 um, halos 10 um                   ``make check-floorplan``
      the 60 um column gap
@@ -68,7 +68,13 @@ ECO stage chose every tap's delay cell again on the extracted routes, the
 gates are reached in 0.608 ns (late) at the slow corner, so R8 holds, and
 the ``clk_core`` sinks lie between 3.031 and 3.657 ns (0.626 ns of skew,
 0.908 ns derated), so R9 is still missed: the latest taps have no delay
-cell left to take out (``runs/signoff_clean.rst``). The tree differs from the plan: its
+cell left to take out (``runs/signoff_clean.rst``). On "trial c0263d8", whose
+last ECO round chose the tap delays again on parasitics extracted after the
+antenna rounds, the sinks lie between 3.034 and 3.412 ns (0.378 ns of skew),
+so the nominal insertion and skew are met, but with the derates the
+insertion is 3.583 ns and the skew 0.648 ns, and R9 is still missed. Its
+latest taps are fed by trunk runs that global routing put partly on met1
+and met2 (``runs/clock_layers.rst``). The tree differs from the plan: its
 trunk is built of ``clkinv_16`` stages at default width on met3 and met4,
 because a ``clkbuf_16`` stage took twice the delay at the slow corner and
 double-width trunks did not route in the column gap below the root
@@ -91,7 +97,7 @@ R12  After a quiet gap of a full 4,096-tick turn on  serious  An always-on age t
      one link, a seed of the same time reads that             bucket entry is invalid 2,048 to 3,072 cycles
      link's old hits as current, since ring pointer           after its last hit
      and hit time advance only with hits
-R13  An asynchronous clk_core reset clears SRAM      serious  clk_core reset synchronized on both edges;      bench ``resets_alone``       passed, 7e97b4d
+R13  An asynchronous clk_core reset clears SRAM      serious  clk_core reset synchronized on both edges;      bench ``resets_alone``       met, trial c0263d8
      address flops while chip select and write                ``core_quiesce`` stops SRAM accesses a cycle    (read-back); recovery and
      enable are still active: a second word is                before the rest clears; gate enables reset      removal timing of the
      written                                                  synchronously                                   reset flops
@@ -115,4 +121,56 @@ so the bench alone cannot show R13 and R14. Their structure is held by the
 crossings check of the sign-off (no asynchronous reset reaches a register of
 another domain), which passed with ten entries on the placed netlist of run
 ``dc20`` (``runs/logic_dc20.rst``). Their timing rests on the recovery and
-removal checks, which need the final layout and have not run yet.
+removal checks. On "trial c0263d8" sign-off reads, as the worst of its
+reports, recovery +3.608 ns at ss and removal +0.226 ns at ff in ``func``,
+and recovery +1.351 ns at ss in ``shift``, where the reset pins reach every
+flop through the bypass under the 10 ns bound and removal is not timed
+(``set_false_path -hold`` from the reset pins, :doc:`constraints`).
+
+Review of the first full pass
+-----------------------------
+
+The first full pass ("final 95561f4", ``runs/signoff_clean.rst``) was read
+as a whole, from the committed files and records, before the closure work.
+Each finding below names the run or record that answers it
+(``runs/closure.rst``). "trial c0263d8" is the layout of that record: the
+routed database of the first full pass, then both ECO stages of the closure
+flow.
+
+==== ======================================== ======== ======================================== =========================== ==============================
+id   failing case                             severity fix                                      covered by                  status
+==== ======================================== ======== ======================================== =========================== ==============================
+F1   Shift mode is never timed or repaired by serious  The first part of 5_4_eco_final repairs  signoff slack in shift at   open: -0.031 ns at ff on trial
+     the flow: shift hold fails at tt and ff           hold under the shift SDC at ss, tt and   ss, tt and ff               c0263d8, whose repair was
+     on scan_in[0] into u_regs/bus_wdata[16],          ff with 0.05 ns of margin, once the scan                             skipped; fixed in f1a827f, not
+     a clk_core register, and the pending row          clock delays are in (a stage after the                               run
+     blamed the clk_reg tree                           tree put 8.4 ns on a FIFO crossing and
+                                                       was removed); both SDCs are in every
+                                                       stage stamp
+F2   Antenna diodes go in after the last      serious  5_4_eco_final repairs slew, capacitance, signoff electrical and      open: 6 slew, 7 cap pins (from
+     design and timing repair: the worst slew          setup and hold on parasitics extracted   antenna                     119 and 13), 3 antenna nets,
+     at ss (3.074 ns) is on a scan net with            after the antenna rounds, and chooses                                trial c0263d8
+     44 diodes behind a buffer 1.8 mm away,            the tap delays on the same parasitics;
+     and clock nets got diodes                         clock nets are not yet kept free of
+                                                       diodes
+F3   The SRAM timing basis is kind: inputs    serious  Inputs held to 0.5 ns through the        scripts/sram_estimate.tcl,  open: estimates positive;
+     held to 1.5 ns against the view's 0.5             run-time view; setup checks derated by   make check-floorplan        capture placement not yet
+     ns, no derate on the macro's checks,              10%; the capture cells of both ports                                 routed (runs/closure.rst)
+     port-1 capture registers far from their           placed in front of their pins by script
+     macros (W1 dout0 36 fF)
+F4   The routed layout loses about 1.3 ns of  serious  Wire and layer RC fitted to extraction   runs/estimates.rst,         open: fitted; the run with it
+     setup against placement, which the ECO            for every estimate (flow/wire_rc.tcl);   runs/clock_layers.rst       stopped in global routing
+     wins back with moves that damage slew             clock trunk runs on met1 and met2 found
+     and antennas                                      and recorded
+F5   Pending rows and README claims do not    minor    One row per failing key of the own       signoff/pending, README     met, this commit
+     match the records: nominal against                scripts, with the script's figure and a
+     derated clock figures, row keys unlike            cause that a record shows; README
+     the script's, a capacitance figure in no          figures name their run
+     record, a cause that was not traced
+F6   Hold at ff is +0.002 ns and clock        minor    Stages shown to repeat byte for byte at  runs/determinism.rst        met, 2d34d10
+     arrivals move by about 50 ps between              12 and 1 threads; the kit, the SDC
+     runs                                              helper and the tool version joined the
+                                                       stamps; the 50 ps came from ECO script
+                                                       changes
+==== ======================================== ======== ======================================== =========================== ==============================
+

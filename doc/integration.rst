@@ -5,9 +5,10 @@ The trigger chip carries four copies of ``rich_pid``, one per detector
 quadrant. Each copy is a hard block of one flat level in sky130hd, with its
 own clocks, resets, register port and scan chains, and one supply pair. This
 manual gives what the chip top must provide and what it gets back. Figures
-come from the run named beside them. "final 95561f4" is the final layout, on
-which sign-off gave SIGNOFF OPEN, so the block is not signed off (see
-`Open items`_).
+come from the run named beside them. "trial c0263d8" is the best routed
+layout so far (``runs/closure.rst``) and the one that the committed views
+come from. Sign-off gave it SIGNOFF OPEN, so the block is not signed off
+(see `Open items`_). "final 95561f4" is the layout before it.
 
 Outline and layers
 ------------------
@@ -63,11 +64,11 @@ with the same net, y position and width, to tie in. Any other met5 of the
 chip over the block must keep clear of these straps, so no chip met5 may cross
 the block from north to south.
 
-Power at full load was 73.27 mW at the typical corner, in functional mode
-with the activity of the testbench's workload run (final 95561f4, sign-off).
+Power at full load was 73.29 mW at the typical corner, in functional mode
+with the activity of the testbench's workload run (trial c0263d8, sign-off).
 It counts 6 mW for each SRAM at full rate, since the SRAM has no
 characterized power. Static IR drop was 0.05% (0.893 mV) on each rail, with
-the grid fed at its 46 met5 pins of each net (final 95561f4, sign-off). Both
+the grid fed at its 46 met5 pins of each net (trial c0263d8, sign-off). Both
 rest on the SRAM's typical-only model and are estimates. The chip's own drop
 to the straps adds to the block's, and the two together must stay within the
 specification's 3% per rail.
@@ -96,32 +97,91 @@ four regional clock gates and an always-on branch.
 The chip must bring ``clk_core`` to every copy with the same arrival, and its
 own registers that talk to the block must be clocked at the block's mean
 clock arrival below. The insertion delay of ``clk_core`` inside the block has
-a target of 3.5 ns, to match the quadrant neighbours. The layout misses it at
-the slow corner:
+a target of 3.5 ns, to match the quadrant neighbours. With the derates the
+layout misses it at the slow corner:
 
 =================== ============= ============= =============
 figure              ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 =================== ============= ============= =============
-clk_core insertion  3.657 ns      2.086 ns      1.383 ns
-clk_core skew       0.626 ns      0.371 ns      0.224 ns
+clk_core insertion  3.412 ns      1.967 ns      1.332 ns
+clk_core skew       0.378 ns      0.250 ns      0.172 ns
 gates from the port 0.608 ns      0.333 ns      0.225 ns
-clk_hit insertion   2.776 ns      met           met
+clk_hit insertion   2.773 ns      1.534 ns      1.019 ns
 =================== ============= ============= =============
 
-These come from ``scripts/clock_figures.tcl`` on extracted parasitics (final
-95561f4). With the derates, the late insertion at the slow corner is
-3.840 ns and the skew 0.908 ns.
+These come from ``scripts/clock_figures.tcl`` on the parasitics that
+``signoff`` extracted (trial c0263d8); the gate row is the late arrival.
+With the derates, the late insertion at the slow corner is 3.583 ns and the
+skew 0.648 ns, against 3.5 and 0.6 ns.
 
 Clock latency by gate and region
 --------------------------------
 
-.. placeholder: table of clock latency at each regional gate and in each
-   region, per corner and mode, to be supplied.
+Nominal propagated rise arrivals in ns from the clock port, without the 5%
+derates, on the layout "trial c0263d8" with the parasitics that ``signoff``
+extracted from it for each corner (``make clock-figures``, one session per
+corner and mode, ``scripts/clock_figures.tcl``). A region gives its
+earliest to latest sink, with the mean in parentheses. In ``func``:
+
+====================== ========= ===== ====================== ====================== ======================
+point                  clock     pins  ss_100C_1v60           tt_025C_1v80           ff_n40C_1v95
+====================== ========= ===== ====================== ====================== ======================
+gate dense (CLK)       clk_core  1     0.579                  0.317                  0.214
+gate gather (CLK)      clk_core  1     0.579                  0.317                  0.214
+gate ingest (CLK)      clk_core  1     0.579                  0.317                  0.214
+gate output (CLK)      clk_core  1     0.579                  0.317                  0.214
+region dense           clk_core  1653  3.034 to 3.383 (3.271) 1.717 to 1.940 (1.847) 1.160 to 1.300 (1.245)
+region gather          clk_core  1127  3.132 to 3.384 (3.291) 1.760 to 1.925 (1.861) 1.188 to 1.295 (1.258)
+region ingest          clk_core  4954  3.101 to 3.412 (3.287) 1.764 to 1.957 (1.868) 1.199 to 1.318 (1.267)
+region output          clk_core  359   3.202 to 3.373 (3.326) 1.780 to 1.899 (1.865) 1.191 to 1.279 (1.254)
+always-on branch       clk_core  379   3.121 to 3.359 (3.263) 1.801 to 1.967 (1.875) 1.220 to 1.332 (1.272)
+clk_core tree          clk_core  8472  3.034 to 3.412 (3.285) 1.717 to 1.967 (1.863) 1.160 to 1.332 (1.261)
+clk_hit tree           clk_hit   1214  2.442 to 2.773 (2.655) 1.379 to 1.534 (1.469) 0.923 to 1.019 (0.979)
+clk_reg tree           clk_reg   91    1.169 to 1.201 (1.188) 0.653 to 0.674 (0.666) 0.438 to 0.452 (0.446)
+====================== ========= ===== ====================== ====================== ======================
+
+In ``shift``, where ``scan_clk`` drives every tree through the clock muxes:
+
+====================== ========= ===== ====================== ====================== ======================
+point                  clock     pins  ss_100C_1v60           tt_025C_1v80           ff_n40C_1v95
+====================== ========= ===== ====================== ====================== ======================
+gate dense (CLK)       scan_clk  1     1.819                  1.033                  0.677
+gate gather (CLK)      scan_clk  1     1.819                  1.033                  0.677
+gate ingest (CLK)      scan_clk  1     1.819                  1.032                  0.677
+gate output (CLK)      scan_clk  1     1.819                  1.032                  0.677
+region dense           scan_clk  1653  4.274 to 4.623 (4.511) 2.432 to 2.655 (2.562) 1.623 to 1.763 (1.708)
+region gather          scan_clk  1127  4.372 to 4.624 (4.531) 2.476 to 2.641 (2.577) 1.651 to 1.758 (1.721)
+region ingest          scan_clk  4954  4.341 to 4.652 (4.527) 2.479 to 2.672 (2.583) 1.663 to 1.781 (1.730)
+region output          scan_clk  359   4.442 to 4.613 (4.566) 2.495 to 2.615 (2.581) 1.654 to 1.742 (1.717)
+always-on branch       scan_clk  379   4.361 to 4.599 (4.503) 2.517 to 2.682 (2.590) 1.683 to 1.795 (1.735)
+clk_core tree          scan_clk  8472  4.274 to 4.652 (4.525) 2.432 to 2.682 (2.578) 1.623 to 1.795 (1.724)
+clk_hit tree           scan_clk  1214  4.300 to 4.631 (4.514) 2.433 to 2.588 (2.523) 1.605 to 1.701 (1.661)
+clk_reg tree           scan_clk  91    4.543 to 4.575 (4.562) 2.533 to 2.554 (2.546) 1.685 to 1.700 (1.694)
+scan_clk, every tree   scan_clk  9777  4.274 to 4.652 (4.524) 2.432 to 2.682 (2.571) 1.605 to 1.795 (1.716)
+====================== ========= ===== ====================== ====================== ======================
 
 Gate enable slack
 -----------------
 
-.. placeholder: table of the regional gate enable slacks, to be supplied.
+Each regional gate (``sdlclkp_4``) takes its enable from a register of
+``pid_clocks`` on the always-on branch. The slack is that of the clock
+gating check at the gate's ``GATE`` pin in ``func``, with the 5% derates,
+on "trial c0263d8" (``make gate-enables``, ``scripts/gate_enables.tcl``).
+In ``shift`` the gate's ``SCE`` is 1 through ``scan_en`` and ``GCLK``
+carries both edges of ``scan_clk`` on every gate.
+
+======= =============================== ===== ========== ========= ========== =========
+gate    launch register                 cells setup ss   hold ss   setup ff   hold ff
+======= =============================== ===== ========== ========= ========== =========
+ingest  ``u_clocks/ingest_enable``      3     6.698 ns   5.468 ns  10.580 ns  1.970 ns
+gather  ``u_clocks/gather_enable``      0     8.459 ns   3.709 ns  11.333 ns  1.343 ns
+dense   ``u_clocks/dense_enable``       0     8.873 ns   3.259 ns  11.463 ns  1.190 ns
+output  ``u_clocks/output_enable``      2     8.077 ns   4.127 ns  11.188 ns  1.471 ns
+======= =============================== ===== ========== ========= ========== =========
+
+The cells between register and gate are buffers only; no enable has a logic
+gate after its register. The ingest enable crosses the die from the root
+area through three ``buf_12`` repeaters.
 
 Port timing
 -----------
@@ -135,13 +195,13 @@ head, since a Liberty arc cannot:
 =========== ========= ============= ============= =============
 mode        clock     ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 =========== ========= ============= ============= =============
-func        clk_core  3.258 ns      1.848 ns      1.252 ns
-func        clk_hit   2.548 ns      1.411 ns      0.940 ns
-func        clk_reg   0.925 ns      0.523 ns      0.355 ns
-shift       scan_clk  4.454 ns      2.533 ns      1.692 ns
+func        clk_core  3.208 ns      1.822 ns      1.235 ns
+func        clk_hit   2.545 ns      1.409 ns      0.939 ns
+func        clk_reg   0.926 ns      0.524 ns      0.356 ns
+shift       scan_clk  4.396 ns      2.500 ns      1.671 ns
 =========== ========= ============= ============= =============
 
-These are the views of final 95561f4 (``make views``). They leave out the
+These are the views of trial c0263d8 (``make views``). They leave out the
 delay of a driver at the clock port.
 
 Budgets on the chip side, as input or output delay at the block's pins:
@@ -175,8 +235,10 @@ and port slack moves by about the insertion delay.
 ``make top-check`` reads the committed LEF and models in a small top, one mode
 and corner a session, with the budgets above against the mean arrival, and
 fails on a port with negative slack, with no timed path, or missing from the
-model. Its worst port slacks, beside the block's own at its ports (final
-95561f4):
+model. On the views of trial c0263d8 it passes in both modes at ss and ff,
+with worst slacks of 0.757 ns setup and 0.575 ns hold at ss and 4.625 ns
+setup and 0.131 ns hold at ff in func. The comparison with the block's own
+timing at its ports below was made on the views of final 95561f4:
 
 ====== ============== ===================== ===================== ====================
 mode   corner         top setup             top hold              block hold
@@ -332,13 +394,16 @@ command                             result
 Open items
 ----------
 
-- Sign-off is open on final 95561f4: setup at ss in func (-0.193 ns, hit store
-  merge to bucket table), hold in shift at tt and ff (-0.064 and -0.051 ns,
-  ``scan_in[0]`` to the register port), 4 nets over the antenna ratio, and
-  slew and capacitance limits (119 slew pins over 1.5 ns at ss).
-- The ``clk_core`` insertion (3.657 ns) and skew (0.626 ns) miss their targets
-  at the slow corner, and the derated ``clk_hit`` skew is 0.516 ns against
-  0.5 ns.
+- Sign-off is open on trial c0263d8: hold in shift at ff (-0.031 ns, 42
+  endpoints, a FIFO crossing of ``u_ingest1``), 3 nets over the antenna
+  ratio, W1's ``dout0`` load (53.24 fF against 27.56 fF), and 6 pins over
+  1.5 ns of slew at ss, on data inputs of W6. Setup is met (+0.137 ns at ss).
+- The derated ``clk_core`` insertion (3.583 ns) and skew (0.648 ns) miss
+  their targets at the slow corner, and the derated ``clk_hit`` skew is
+  0.513 ns against 0.5 ns.
+- The flow at the current commit places the SRAM capture cells by script
+  and has not yet produced a routed layout (``runs/closure.rst``); the views
+  are those of trial c0263d8 until it does.
 - The models read more slack than the block at the inputs and in output
   hold, so a top that reads them can pass a port that the block misses (see
   `Port timing`_).
