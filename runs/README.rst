@@ -46,6 +46,10 @@ final   9690eca     final layout,      -0.269    -17.95    +0.010   0           
 final   95561f4     final layout,      -0.193    -10.53    +0.002   0             0      833,742           ``signoff_clean.rst``
                     ``make signoff``                       at ff
                     verdict
+closure c0263d8     global route,      -0.486    -1.608    +0.051   842           no run 869,384           ``closure.rst``
+run                 stopped                                at ff
+trial   c0263d8     final layout,      +0.137    0         +0.030   0             0      844,700           ``closure.rst``
+                    sign-off verdict                       at ff
 ======= =========== ================== ========= ========= ======== ============= ====== ================= ===============================
 
 On the routed rows the DRC column gives the detailed router's violations,
@@ -55,6 +59,10 @@ rows' WNS, TNS and hold are ``signoff``'s ``func`` figures at
 run's global route. The first two final rows gave SIGNOFF FAIL and the later ones SIGNOFF
 OPEN
 (``signoff_dc20.rst``, ``signoff_clean.rst``); ``signoff.csv`` holds the
-figures of the last run made with ``--record``, that of the last row.
+figures of the last run made with ``--record``, that of the last row. The
+closure run's WNS and TNS are those of its placement, and its hold that of
+its tree stage. The trial row reuses the routed database of the clean
+checkout at ``7759872`` and adds the closure ECO stages; its overflow is
+that of that global route.
 
 Synthesis runs for the choice of ``DENSE_COLUMNS`` are in ``synthesis.rst``.

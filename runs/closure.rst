@@ -99,3 +99,64 @@ route of the antenna iterations runs the congestion iterations again, and
 the first one had not ended after an hour. The next run must start from a
 routable placement: the capture cells and the SRAM input buffers need room
 that the centre channel keeps free for through routes.
+
+Trial layout
+------------
+
+Since the clean run could not finish, the closure ECO stages were run on
+the routed database of the first full pass (``5_2_detail_route.odb`` of the
+clean checkout at ``7759872``, the one that "final 95561f4" also used):
+``5_3_eco`` by the scripts of ``8e9ef6b`` (one repair iteration per antenna
+round), ``5_4_eco_final`` by those of ``c0263d8``, then fill, GDS, views
+and ``signoff`` in a clean clone of ``c0263d8``. This is "trial c0263d8".
+It keeps the placement of the first full pass, so it has neither the
+capture placement nor the hit store change (its netlist is that of
+``7759872``, which sign-off's equivalence check finds equal to the RTL at
+``c0263d8``), and its estimates before routing were not the fitted ones.
+
+The last ECO round, from its log::
+
+    figure routed setup_slow_wns_ns -1.058
+    figure eco_taps 93, latest before 3.757 ns, target 3.541 ns (slow corner, derated)
+    [INFO RSZ-0034] Found 1478 slew violations.
+    figure repaired_timing setup_slow_wns_ns 0.024
+    figure eco_antenna_round 0 repaired 119
+    [INFO ANT-0002] Found 3 net violations.
+
+Its shift session reported hold at ff of +0.005 ns and skipped the repair,
+because its test read a scene-less worst slack (4,957,368 ns) instead of
+the three corners; ``f1a827f`` fixes that and has not run since.
+
+``signoff`` on the trial, against "final 95561f4":
+
+=================================== ====================== ======================
+figure                              final 95561f4          trial c0263d8
+=================================== ====================== ======================
+verdict                             OPEN, 25 passed        OPEN, 25 passed
+setup, func, ss                     -0.193 ns (154 ends)   +0.137 ns
+hold, func, ff                      +0.002 ns              +0.030 ns
+hold, shift, tt                     -0.064 ns              +0.009 ns
+hold, shift, ff                     -0.051 ns              -0.031 ns (42 ends)
+slew pins over the limit, ss        119                    6
+capacitance pins over, ss           13                     7
+nets over the antenna ratio         4                      3
+power, tt                           73.27 mW               73.29 mW
+clk_core sinks, ss (nominal)        3.031 to 3.657 ns      3.034 to 3.412 ns
+clk_core insertion, late, ss        3.840 ns               3.583 ns
+clk_core skew, derated, ss          0.908 ns               0.648 ns
+clk_hit skew, derated, ss           0.516 ns               0.513 ns
+=================================== ====================== ======================
+
+The remaining slew pins are data inputs of W6 (``din0[6]`` at 1.711 ns),
+which this placement drives across the bank, and the capacitance pins are
+W1's ``dout0``, whose capture registers this placement does not hold near
+the macro (on its placed database the floorplan check finds capture
+registers up to 1,400 um from their pins). Both are what the capture placement and the 0.5 ns SRAM input limit
+of the closure placement address; ``scripts/sram_estimate.tcl`` counts 113
+of 531 SRAM inputs over 0.5 ns at ss on the trial, and every read capture
+and input estimate is positive (tightest W4 port-1 read capture, +1.270 ns
+at ss). Of the clock targets, the nominal insertion and skew now pass at
+ss; with the derates the latest sink is 83 ps over and the skew 48 ps over.
+
+Not run on the trial: the floorplan check (its placement predates the
+capture placement and fails that check).
