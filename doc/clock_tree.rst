@@ -340,6 +340,20 @@ with the same scripts, each stage gives the same database
 ``shift`` (at most 1.2), and a clock pin slew of 141 ps at the typical
 corner (at most 150).
 
+Third balancing on the final routes
+-----------------------------------
+
+``5_4_eco_final`` chooses every tap's delay cell once more, on parasitics
+extracted after the antenna rounds of ``5_3_eco``, with the same rule as
+the second balancing. On "trial c0263d8" (``runs/closure.rst``) it found
+the latest tap at 3.757 ns and aimed at 3.541 ns (slow corner, derated).
+On the final layout the ``clk_core`` sinks then lie between 3.034 and
+3.412 ns at the slow corner (0.378 ns of skew), so the nominal insertion
+and skew are met, while the late insertion (3.583 ns) and the derated skew
+(0.648 ns) still miss. The antenna round that ends the stage reroutes some
+tap nets after the choice. The latest taps are fed by trunk runs that
+global routing put partly on met1 and met2 (``runs/clock_layers.rst``).
+
 Open items
 ----------
 
