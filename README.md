@@ -46,6 +46,8 @@ equivalent and rests on a setup report. The die is 3,041.06 x 2,537.76 um
 | regional gates from the clk_core port | <= 0.8 ns | 0.608 ns late at ss, 0.333 ns at tt, 0.225 ns at ff | trial c0263d8 |
 | gate enables | slack >= 0 at ss and ff | every gate met, worst +6.698 ns setup at ss and +1.190 ns hold at ff (`runs/gate_enables.rst` method, `doc/integration.rst` figures) | trial c0263d8, `make gate-enables` |
 | clk_hit insertion, skew | <= 3.0 ns, <= 0.5 ns | 2.773 ns, 0.332 ns (0.513 ns derated) at ss; met at tt and ff | trial c0263d8 |
+| idle standard-cell power | <= 15% of full load | 5.86% (4.77 of 81.27 mW, typical corner, extracted parasitics) | trial c0263d8, `scripts/idle_power.sh` |
+| scan shift | every chain flushes | eight chains flush in simulation of the final netlist | trial c0263d8, `scripts/scan_flush.sh` |
 | static IR drop | <= 3% per rail | 0.05% (0.893 mV), estimate on the typical-only SRAM model at 6 mW a macro | trial c0263d8, `signoff` |
 | full-load power | | 73.29 mW at tt, estimate (SRAMs at 6 mW each) | trial c0263d8, `signoff` |
 | sign-off in both modes | SIGNOFF PASS | SIGNOFF OPEN, 25 passed; antenna, slack (shift hold at ff), electrical open | trial c0263d8, `signoff` 1.6d |
