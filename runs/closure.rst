@@ -93,8 +93,23 @@ The overflow lies in the centre channel and the column gap, on the nets of
 the binner, the gather and the hand-over sums. Compared with the first full
 pass, the closure placement adds the fixed capture cells in front of the
 port-0 pins, which face the centre channel, buffers on the SRAM inputs for
-the 0.5 ns limit, and the repairs on the fitted estimates. Which of these
-fills the channel was not separated. With overflow left, every incremental
+the 0.5 ns limit, and the repairs on the fitted estimates. Three probes, each the closure flow with one of
+these undone and run to the tree stage and a plain global route at four
+threads (the clean run placed at eight), still overflowed:
+
+=========================================== ======== ================
+probe                                       overflow wirelength (um)
+=========================================== ======== ================
+closure flow (the clean run, eight threads) 842      8,767,008
+without the capture placement               866      8,397,279
+without the fitted wire and layer RC        828      8,768,119
+with the SRAM input limit removed again     888      8,810,513
+=========================================== ======== ================
+
+None of the three alone explains the overflow. Not yet probed: the hit
+store change, the SRAM setup check derate, and the thread count of the
+placement stages, against the first full pass's placement, whose global
+route had no overflow. With overflow left, every incremental
 route of the antenna iterations runs the congestion iterations again, and
 the first one had not ended after an hour. The next run must start from a
 routable placement: the capture cells and the SRAM input buffers need room

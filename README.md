@@ -83,7 +83,9 @@ Open:
 
 - no layout of the flow at `HEAD` yet: its placement overflows global
   routing in the centre channel (842), and the antenna iterations of the
-  global route stage then took over an hour (`runs/closure.rst`);
+  global route stage then took over an hour; probes that undo the capture
+  placement, the fitted RC or the SRAM input limit one at a time still
+  overflow (`runs/closure.rst`);
 - on trial c0263d8: shift hold at ff (-0.031 ns, its shift repair was
   skipped by a faulty test, fixed in `f1a827f`), 3 antenna nets, 6 slew
   pins on W6 data inputs, W1 `dout0` load, and 113 SRAM inputs over 0.5 ns
