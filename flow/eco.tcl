@@ -14,11 +14,7 @@ eco_snapshot
 # tree from the routes read back from the database stopped on some nets
 # (RSZ-0074), even after a fresh global route, so setup is repaired by
 # sizing and pin swaps alone.
-set_routing_layers -signal met1-$top_signal_layer -clock met3-$top_signal_layer
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.1
-set_global_routing_layer_adjustment met4 0.1
+source [file join [file dirname [info script]] route_layers.tcl]
 global_route -start_incremental
 
 # clock tree on extracted parasitics

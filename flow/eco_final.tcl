@@ -18,11 +18,7 @@ report_checks -path_delay max -group_path_count 5 -digits 3 -fields {fanout cap 
 
 source $flow/eco_route.tcl
 eco_snapshot
-set_routing_layers -signal met1-$top_signal_layer -clock met3-$top_signal_layer
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.1
-set_global_routing_layer_adjustment met4 0.1
+source $flow/route_layers.tcl
 global_route -start_incremental
 
 # tap delays and leaf sizes on the final routes

@@ -5,14 +5,7 @@ set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 
 # layers
-# Signals stay on met1 to met4, since met5 carries only the grid. The
-# reductions keep room on met1 and met2 for pin access, which the detailed
-# router needs most around the SRAM pins and in the narrow channels.
-set_routing_layers -signal met1-$top_signal_layer -clock met3-$top_signal_layer
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.1
-set_global_routing_layer_adjustment met4 0.1
+source [file join [file dirname [info script]] route_layers.tcl]
 
 # clock layers
 # Clock nets run on met3 and met4, whose resistance the tree was balanced
