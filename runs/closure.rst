@@ -115,6 +115,35 @@ the first one had not ended after an hour. The next run must start from a
 routable placement: the capture cells and the SRAM input buffers need room
 that the centre channel keeps free for through routes.
 
+Global-route capacity probes
+----------------------------
+
+The overflow report of the clean run places it in the crossings of the
+channels: where the port-1 channel between rows 2 and 3 meets the channel
+beside H (x 777 to 900 um, y 1,800 to 2,050 um) and the column gap
+(x 1,400 to 1,680 um), and along the port-0 edge of W2 and W3
+(y 1,090 um). Clock nets (``tap_gather_2_far``, ``tap_always_on_0_near``),
+which may use only met3 and met4, are among the nets of the first two,
+next to the hit store, binner and ``weight_data`` buses, and the overflow
+lies on exactly those two layers (met3 281, met4 458), while met1 and met2
+were at 32% and 37% use. The cell density in these windows differs little
+from the first full pass's (0.25 against 0.23 at the first crossing, 0.31
+against 0.24 along the W2 and W3 edge, from the placed databases of both
+runs). The layer reductions were the cause to test: two global routes of
+the clean run's ``4_2_cts_repair.odb``, four threads each, with only the
+reductions changed::
+
+    reductions met1/met2/met3/met4   overflow            wirelength
+    0.45 / 0.35 / 0.10 / 0.10        842 (clean run)     8,767,008 um
+    0.45 / 0.35 / 0.00 / 0.00        430 (met3 125, met4 304)  8,454,149 um
+    0.30 / 0.25 / 0.00 / 0.00        0                   8,191,052 um
+
+With the second set, met1 to met4 are at 27%, 31%, 17% and 15% use, and the
+wirelength is 1% below that of the first full pass's route. The flow takes
+these reductions for every routing stage (``flow/route_layers.tcl``,
+``f87151d``), and the clean run was started again from a clean checkout
+at that commit.
+
 Trial layout
 ------------
 
