@@ -57,6 +57,12 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
   lappend core_list $chain
 }
 set domain_chains [list clk_core $core_list clk_hit $core_chains clk_reg [expr {$core_chains + 1}]]
+# The flops are walked in the database's order, kept in a list: the names
+# of a Tcl array come back in the order of its hash table, and the keys
+# here are object handles, whose text follows the run's memory addresses.
+# Walking the array's names made the stage stitch units that tie on
+# location in another order from run to run.
+set flops {}
 foreach inst [$block getInsts] {
   if {[$inst findITerm SCD] eq "NULL"} {
     continue
@@ -67,12 +73,13 @@ foreach inst [$block getInsts] {
     error "[$inst getName] is clocked from '$sources'"
   }
   set domain($inst) [lindex $sources 0]
+  lappend flops $inst
 }
 
 # A flop whose output feeds only the D pin of another flop of its domain
 # is kept directly ahead of it, so that no chain ends on the first stage of
 # a synchronizer and the pair keeps its single load.
-foreach inst [array names domain] {
+foreach inst $flops {
   set net [[$inst findITerm Q] getNet]
   if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
     continue
@@ -99,12 +106,12 @@ foreach inst [array names domain] {
 # it, and a closed loop of pairs is opened at the flop met first.
 set band [expr {40 * $dbu}]
 set starts {}
-foreach inst [array names domain] {
+foreach inst $flops {
   if {![info exists previous($inst)]} {
     lappend starts $inst
   }
 }
-lappend starts {*}[array names domain]
+lappend starts {*}$flops
 foreach inst $starts {
   if {[info exists placed_in_unit($inst)]} {
     continue
