@@ -153,10 +153,30 @@ in "Clock tree" was corrected: the two layouts come from different ECO
 scripts, which route 405 of the 1,430 clock nets differently, and run again
 with the same scripts the ECO stage gives the same layout.
 
+Scan chain stage
+----------------
+
+The clean run at ``f87151d`` rebuilt every stage after the sign-off tool's
+``sdc.tcl`` changed (a ``KIT_FILES`` input). Its scan insertion and global placement
+(``2_7_scan.odb``, ``3_1_global_place.odb``) were byte-identical to that of the run at
+``faa0829``, but its scan chain database (``3_2_scan_chains.odb``) was not,
+and a third run of ``flow/scan_chains.tcl`` on the same placed database
+gave a third database. The script walked the scan flops as the names of a
+Tcl array keyed by object handles: the order of those names follows the
+hash of the handles' text, which holds the run's memory addresses, and
+units of flops that tie on band and location kept that order through the
+stable sort. Since ``5c57b8f`` the flops are walked in the database's own
+order; three runs of the stage on that placed database then gave one
+database (md5 ``a15053a5...``), with the same chain lengths (1,409 flops in
+each of chains 0 to 5, 1,214 in chain 6 and 91 in chain 7). No other flow
+script iterates over an array's names; its dicts keep the order of
+insertion.
+
 Not checked
 -----------
 
 Detailed routing (``5_2``) was not run again, and all clean checkouts share
-one routed database, so its repeatability is not shown. Stages ``2_1`` to
-``3_4`` were not run. The cause of the 205 ps move of the latest always-on
+one routed database, so its repeatability is not shown. Of stages ``2_1`` to
+``3_4``, only the databases of ``2_7``, ``3_1`` and ``3_2`` were compared
+(above). The cause of the 205 ps move of the latest always-on
 sink was not traced beyond the changed routes and diodes listed above.
