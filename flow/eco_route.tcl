@@ -71,6 +71,12 @@ proc eco_snapshot {} {
 # other cell stay valid. The wires of every net that gained, lost or moved
 # a pin are then destroyed, and so are wires with an off-grid jog, which
 # the router refuses (DRT-1010).
+# Tie cells (conb_1) stay movable as well: the legalizer keeps a site free
+# beside a padded cell only while it may move that cell, and the clean run
+# at 5c57b8f put new cells against ten locked tie cells, which the
+# placement check after routing then failed (DPL-0011). A tie cell that
+# moves has its nets routed again like any moved cell. The placement is
+# checked before routing, so that such a fault stops the stage at once.
 proc eco_legalize_and_unroute {label} {
   global block eco_cells eco_pins
   set changed {}
@@ -78,7 +84,7 @@ proc eco_legalize_and_unroute {label} {
     set name [$inst getName]
     if {![dict exists $eco_cells $name] || [lindex [dict get $eco_cells $name] 0] ne [[$inst getMaster] getName]} {
       lappend changed $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    } elseif {[$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} {
       $inst setPlacementStatus LOCKED
     }
   }
@@ -89,6 +95,7 @@ proc eco_legalize_and_unroute {label} {
       $inst setPlacementStatus PLACED
     }
   }
+  check_placement -verbose
   puts "figure eco_changed_cells $label [llength $changed]"
 
   set moved [dict create]
