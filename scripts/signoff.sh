@@ -4,6 +4,9 @@ set -u
 cd "$(dirname "$0")/.."
 
 CORES="${CORES:-8}"
+# sign-off runs after the flow, alone on the 15 cores; twelve checks side
+# by side leave memory for the layout checks
+SIGNOFF_JOBS="${SIGNOFF_JOBS:-12}"
 RUN="${RUN:-dc20}"
 run_dir="build/flow/$RUN"
 final="$run_dir/6_final.odb"
@@ -29,14 +32,15 @@ step() {
 
 # OPEN and PARTIAL exit 0 as well, so only the verdict line counts
 signoff_run() {
-  signoff run signoff/rich_pid.toml --out build/signoff/rich_pid --record -j "$CORES"
+  signoff run signoff/rich_pid.toml --out build/signoff/rich_pid --record -j "$SIGNOFF_JOBS"
   tail -n 1 "$log" | grep -q '^SIGNOFF PASS'
 }
 
 # The checks take the databases as they are. After a failed flow step, make
 # would otherwise start the failed stage again for each of them.
 step flow make synth place cts route final signoff-files RUN="$RUN" NUM_CORES="$CORES"
-step views make views RUN="$RUN" NUM_CORES="$CORES" --assume-old="$final"
+# three view sessions of four threads side by side
+step views make -j 3 views RUN="$RUN" NUM_CORES="$CORES" --assume-old="$final"
 step top-check make top-check TOP_VIEWS=build/views
 step signoff signoff_run
 step clock-figures make clock-figures RUN="$RUN" CLOCK_DB="$final" CLOCK_SPEF_DIR=build/signoff/rich_pid/parasitics --assume-old="$final"
