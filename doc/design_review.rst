@@ -40,9 +40,9 @@ R7   A clk_reg reset clears the core side of a port  serious  A reset blocks its
                                                               SRAM access
 R8   Input clkbuf_8, mux2_4 and a root clkbuf_16     serious  Port buffer into one mux2_8 that drives the     gate arrival at every        met, final  
      reach the gates in 0.92 to 1.01 ns                       four gates directly: 0.61 to 0.70 ns derated    corner, first clock tree
-R9   The south of the west strip is 3.1 mm from the  serious  1.25 to 1.5 mm trunk stages on double-width     insertion and skew of every  missed, trial
+R9   The south of the west strip is 3.1 mm from the  serious  1.25 to 1.5 mm trunk stages on double-width     insertion and skew of every  missed, pilot
      pin (3.95 ns); a 2.4 to 3.0 ns band gives                met4, no sink beyond 3.0 mm, a band of 2.85 to  clk_core sink, first clock
-     0.78 ns of skew with OCV                                 3.2 ns (0.35 ns, see :doc:`clocking`)           tree                         c0263d8
+     0.78 ns of skew with OCV                                 3.2 ns (0.35 ns, see :doc:`clocking`)           tree                         4029c83
 R10  H with pins on both vertical edges needs        minor    West strip about 810 um, east about 610 um,     first floorplan and          met, dc20   
      803 um against a 740 um strip; 40 um halos fill          column gap 80 um, halos 10 um                   ``make check-floorplan``
      the 60 um column gap
@@ -74,7 +74,12 @@ antenna rounds, the sinks lie between 3.034 and 3.412 ns (0.378 ns of skew),
 so the nominal insertion and skew are met, but with the derates the
 insertion is 3.583 ns and the skew 0.648 ns, and R9 is still missed. Its
 latest taps are fed by trunk runs that global routing put partly on met1
-and met2 (``runs/clock_layers.rst``). The tree differs from the plan: its
+and met2 (``runs/clock_layers.rst``). On "pilot 4029c83", the closure
+flow's own layout, the sinks lie between 3.026 and 3.432 ns except 102
+port-0 capture registers of W0 to W2, which arrive at up to 4.341 ns
+(4.558 ns derated): the trunk net into their tap runs 1.8 mm on met1 and
+met2 and took an antenna diode after the last balancing
+(``runs/closure.rst``). R9 is missed there by more than on the trial. The tree differs from the plan: its
 trunk is built of ``clkinv_16`` stages at default width on met3 and met4,
 because a ``clkbuf_16`` stage took twice the delay at the slow corner and
 double-width trunks did not route in the column gap below the root
@@ -97,7 +102,7 @@ R12  After a quiet gap of a full 4,096-tick turn on  serious  An always-on age t
      one link, a seed of the same time reads that             bucket entry is invalid 2,048 to 3,072 cycles
      link's old hits as current, since ring pointer           after its last hit
      and hit time advance only with hits
-R13  An asynchronous clk_core reset clears SRAM      serious  clk_core reset synchronized on both edges;      bench ``resets_alone``       met, trial c0263d8
+R13  An asynchronous clk_core reset clears SRAM      serious  clk_core reset synchronized on both edges;      bench ``resets_alone``       met, pilot 4029c83
      address flops while chip select and write                ``core_quiesce`` stops SRAM accesses a cycle    (read-back); recovery and
      enable are still active: a second word is                before the rest clears; gate enables reset      removal timing of the
      written                                                  synchronously                                   reset flops
@@ -123,7 +128,9 @@ another domain), which passed with ten entries on the placed netlist of run
 ``dc20`` (``runs/logic_dc20.rst``). Their timing rests on the recovery and
 removal checks. On "trial c0263d8" sign-off reads, as the worst of its
 reports, recovery +3.608 ns at ss and removal +0.226 ns at ff in ``func``,
-and recovery +1.351 ns at ss in ``shift``, where the reset pins reach every
+and recovery +1.351 ns at ss in ``shift``. On "pilot 4029c83" its slack
+group reads recovery +3.794 ns at ss and removal +0.100 ns at ff in
+``func``, and recovery +1.552 ns at ss in ``shift``, where the reset pins reach every
 flop through the bypass under the 10 ns bound and removal is not timed
 (``set_false_path -hold`` from the reset pins, :doc:`constraints`).
 
@@ -135,41 +142,44 @@ as a whole, from the committed files and records, before the closure work.
 Each finding below names the run or record that answers it
 (``runs/closure.rst``). "trial c0263d8" is the layout of that record: the
 routed database of the first full pass, then both ECO stages of the closure
-flow.
+flow. "pilot 4029c83" is the closure flow's own layout, from synthesis on,
+in the same record (section "Closure flow to the final layout").
 
 ==== ======================================== ======== ======================================== =========================== ==============================
 id   failing case                             severity fix                                      covered by                  status
 ==== ======================================== ======== ======================================== =========================== ==============================
-F1   Shift mode is never timed or repaired by serious  The first part of 5_4_eco_final repairs  signoff slack in shift at   open: -0.031 ns at ff on trial
-     the flow: shift hold fails at tt and ff           hold under the shift SDC at ss, tt and   ss, tt and ff               c0263d8, whose repair was
-     on scan_in[0] into u_regs/bus_wdata[16],          ff with 0.05 ns of margin, once the scan                             skipped; fixed in f1a827f, not
-     a clk_core register, and the pending row          clock delays are in (a stage after the                               run
-     blamed the clk_reg tree                           tree put 8.4 ns on a FIFO crossing and
-                                                       was removed); both SDCs are in every
-                                                       stage stamp
-F2   Antenna diodes go in after the last      serious  5_4_eco_final repairs slew, capacitance, signoff electrical and      open: 6 slew, 7 cap pins (from
-     design and timing repair: the worst slew          setup and hold on parasitics extracted   antenna                     119 and 13), 3 antenna nets,
-     at ss (3.074 ns) is on a scan net with            after the antenna rounds, and chooses                                trial c0263d8
-     44 diodes behind a buffer 1.8 mm away,            the tap delays on the same parasitics;
-     and clock nets got diodes                         clock nets are not yet kept free of
-                                                       diodes
-F3   The SRAM timing basis is kind: inputs    serious  Inputs held to 0.5 ns through the        scripts/sram_estimate.tcl,  open: estimates positive;
-     held to 1.5 ns against the view's 0.5             run-time view; setup checks derated by   make check-floorplan        capture placement not yet
-     ns, no derate on the macro's checks,              10%; the capture cells of both ports                                 routed (runs/closure.rst)
-     port-1 capture registers far from their           placed in front of their pins by script
-     macros (W1 dout0 36 fF)
-F4   The routed layout loses about 1.3 ns of  serious  Wire and layer RC fitted to extraction   runs/estimates.rst,         open: fitted; the run with it
-     setup against placement, which the ECO            for every estimate (flow/wire_rc.tcl);   runs/clock_layers.rst       stopped in global routing
-     wins back with moves that damage slew             clock trunk runs on met1 and met2 found
-     and antennas                                      and recorded
+F1   Shift mode is never timed or repaired by serious  The first part of 5_4_eco_final repairs  signoff slack in shift at   open: the shift session of 5_4
+     the flow: shift hold fails at tt and ff           hold under the shift SDC at ss, tt and   ss, tt and ff               took hold at tt from -0.191 to
+     on scan_in[0] into u_regs/bus_wdata[16],          ff with 0.05 ns of margin, once the scan                             +0.051 ns (178 cells);
+     a clk_core register, and the pending row          clock delays are in (a stage after the                               sign-off reads -0.066 ns at tt
+     blamed the clk_reg tree                           tree put 8.4 ns on a FIFO crossing and                               and -0.049 ns at ff in both
+                                                       was removed); both SDCs are in every                                 modes on pilot 4029c83 (W1
+                                                       stage stamp                                                          din0, late-clocked capture)
+F2   Antenna diodes go in after the last      serious  5_4_eco_final repairs slew, capacitance, signoff electrical and      open: 17 slew pins on two scan
+     design and timing repair: the worst slew          setup and hold on parasitics extracted   antenna                     clock nets loaded by diodes, 9
+     at ss (3.074 ns) is on a scan net with            after the antenna rounds, and chooses                                capacitance pins, 4 antenna
+     44 diodes behind a buffer 1.8 mm away,            the tap delays on the same parasitics;                               nets, and a diode on a clock
+     and clock nets got diodes                         clock nets are not yet kept free of                                  trunk from the last round,
+                                                       diodes                                                               pilot 4029c83
+F3   The SRAM timing basis is kind: inputs    serious  Inputs held to 0.5 ns through the        scripts/sram_estimate.tcl,  open: capture placement
+     held to 1.5 ns against the view's 0.5             run-time view; setup checks derated by   make check-floorplan        routed; W1 dout0 52.56 fF, 59
+     ns, no derate on the macro's checks,              10%; the capture cells of both ports                                 din0 and csb inputs over 0.5
+     port-1 capture registers far from their           placed in front of their pins by script                              ns, estimated input hold
+     macros (W1 dout0 36 fF)                                                                                                -0.068 ns at ff, pilot 4029c83
+F4   The routed layout loses about 1.3 ns of  serious  Wire and layer RC fitted to extraction   runs/estimates.rst,         open: no overflow (f87151d);
+     setup against placement, which the ECO            for every estimate (flow/wire_rc.tcl);   runs/clock_layers.rst       routed setup -1.560 ns before
+     wins back with moves that damage slew             global-route reductions that leave no                                the ECO against -0.314 ns
+     and antennas                                      overflow (flow/route_layers.tcl); clock                              after the tree, -0.035 ns at
+                                                       trunk runs on met1 and met2 found and                                sign-off, pilot 4029c83
+                                                       recorded
 F5   Pending rows and README claims do not    minor    One row per failing key of the own       signoff/pending, README     met, this commit
      match the records: nominal against                scripts, with the script's figure and a
      derated clock figures, row keys unlike            cause that a record shows; README
      the script's, a capacitance figure in no          figures name their run
      record, a cause that was not traced
-F6   Hold at ff is +0.002 ns and clock        minor    Stages shown to repeat byte for byte at  runs/determinism.rst        met, 2d34d10
-     arrivals move by about 50 ps between              12 and 1 threads; the kit, the SDC
-     runs                                              helper and the tool version joined the
+F6   Hold at ff is +0.002 ns and clock        minor    Stages shown to repeat byte for byte at  runs/determinism.rst        met, 2d34d10; scan chain stage
+     arrivals move by about 50 ps between              12 and 1 threads; the kit, the SDC                                   fixed in 5c57b8f
+     runs                                              helper and the tool version joined the                               (runs/determinism.rst)
                                                        stamps; the 50 ps came from ECO script
                                                        changes
 ==== ======================================== ======== ======================================== =========================== ==============================

@@ -5,10 +5,11 @@ The trigger chip carries four copies of ``rich_pid``, one per detector
 quadrant. Each copy is a hard block of one flat level in sky130hd, with its
 own clocks, resets, register port and scan chains, and one supply pair. This
 manual gives what the chip top must provide and what it gets back. Figures
-come from the run named beside them. "trial c0263d8" is the best routed
-layout so far (``runs/closure.rst``) and the one that the committed views
-come from. Sign-off gave it SIGNOFF OPEN, so the block is not signed off
-(see `Open items`_). "final 95561f4" is the layout before it.
+come from the run named beside them. "pilot 4029c83" is the closure flow's
+own layout (``runs/closure.rst``) and the one that the committed views come
+from. Its timing, electrical and antenna groups fail, so the block is not
+signed off (see `Open items`_). "trial c0263d8" is the layout before it,
+kept for the figures that were not measured on the pilot.
 
 Outline and layers
 ------------------
@@ -103,22 +104,24 @@ layout misses it at the slow corner:
 =================== ============= ============= =============
 figure              ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 =================== ============= ============= =============
-clk_core insertion  3.412 ns      1.967 ns      1.332 ns
-clk_core skew       0.378 ns      0.250 ns      0.172 ns
-gates from the port 0.608 ns      0.333 ns      0.225 ns
-clk_hit insertion   2.773 ns      1.534 ns      1.019 ns
+clk_core insertion  4.341 ns      2.487 ns      1.646 ns
+clk_core skew       1.315 ns      0.798 ns      0.505 ns
+gates from the port 0.606 ns      0.332 ns      0.224 ns
+clk_hit insertion   2.772 ns      1.540 ns      1.026 ns
 =================== ============= ============= =============
 
 These come from ``scripts/clock_figures.tcl`` on the parasitics that
-``signoff`` extracted (trial c0263d8); the gate row is the late arrival.
-With the derates, the late insertion at the slow corner is 3.583 ns and the
-skew 0.648 ns, against 3.5 and 0.6 ns.
+``signoff`` extracted (pilot 4029c83); the gate row is the late arrival.
+With the derates, the late insertion at the slow corner is 4.558 ns and the
+skew 1.631 ns, against 3.5 and 0.6 ns. The latest 102 sinks are the port-0
+capture registers of W0 to W2; without them the tree ends at 3.432 ns at
+the slow corner (``runs/closure.rst``).
 
 Clock latency by gate and region
 --------------------------------
 
 Nominal propagated rise arrivals in ns from the clock port, without the 5%
-derates, on the layout "trial c0263d8" with the parasitics that ``signoff``
+derates, on the layout "pilot 4029c83" with the parasitics that ``signoff``
 extracted from it for each corner (``make clock-figures``, one session per
 corner and mode, ``scripts/clock_figures.tcl``). A region gives its
 earliest to latest sink, with the mean in parentheses. In ``func``:
@@ -126,18 +129,18 @@ earliest to latest sink, with the mean in parentheses. In ``func``:
 ====================== ========= ===== ====================== ====================== ======================
 point                  clock     pins  ss_100C_1v60           tt_025C_1v80           ff_n40C_1v95
 ====================== ========= ===== ====================== ====================== ======================
-gate dense (CLK)       clk_core  1     0.579                  0.317                  0.214
-gate gather (CLK)      clk_core  1     0.579                  0.317                  0.214
-gate ingest (CLK)      clk_core  1     0.579                  0.317                  0.214
-gate output (CLK)      clk_core  1     0.579                  0.317                  0.214
-region dense           clk_core  1653  3.034 to 3.383 (3.271) 1.717 to 1.940 (1.847) 1.160 to 1.300 (1.245)
-region gather          clk_core  1127  3.132 to 3.384 (3.291) 1.760 to 1.925 (1.861) 1.188 to 1.295 (1.258)
-region ingest          clk_core  4954  3.101 to 3.412 (3.287) 1.764 to 1.957 (1.868) 1.199 to 1.318 (1.267)
-region output          clk_core  359   3.202 to 3.373 (3.326) 1.780 to 1.899 (1.865) 1.191 to 1.279 (1.254)
-always-on branch       clk_core  379   3.121 to 3.359 (3.263) 1.801 to 1.967 (1.875) 1.220 to 1.332 (1.272)
-clk_core tree          clk_core  8472  3.034 to 3.412 (3.285) 1.717 to 1.967 (1.863) 1.160 to 1.332 (1.261)
-clk_hit tree           clk_hit   1214  2.442 to 2.773 (2.655) 1.379 to 1.534 (1.469) 0.923 to 1.019 (0.979)
-clk_reg tree           clk_reg   91    1.169 to 1.201 (1.188) 0.653 to 0.674 (0.666) 0.438 to 0.452 (0.446)
+gate dense (CLK)       clk_core  1     0.577                  0.316                  0.214
+gate gather (CLK)      clk_core  1     0.577                  0.316                  0.213
+gate ingest (CLK)      clk_core  1     0.577                  0.316                  0.213
+gate output (CLK)      clk_core  1     0.577                  0.316                  0.213
+region dense           clk_core  1653  3.189 to 3.401 (3.343) 1.767 to 1.926 (1.881) 1.194 to 1.312 (1.268)
+region gather          clk_core  1127  3.059 to 4.341 (3.393) 1.698 to 2.487 (1.914) 1.142 to 1.646 (1.287)
+region ingest          clk_core  4954  3.157 to 3.425 (3.325) 1.780 to 1.976 (1.887) 1.209 to 1.335 (1.280)
+region output          clk_core  359   3.179 to 3.404 (3.336) 1.778 to 1.902 (1.864) 1.201 to 1.282 (1.260)
+always-on branch       clk_core  379   3.026 to 3.432 (3.311) 1.689 to 2.001 (1.900) 1.142 to 1.375 (1.284)
+clk_core tree          clk_core  8472  3.026 to 4.341 (3.338) 1.689 to 2.487 (1.889) 1.142 to 1.646 (1.278)
+clk_hit tree           clk_hit   1214  2.316 to 2.772 (2.632) 1.302 to 1.540 (1.461) 0.874 to 1.026 (0.975)
+clk_reg tree           clk_reg   91    1.157 to 1.173 (1.167) 0.651 to 0.662 (0.658) 0.438 to 0.446 (0.443)
 ====================== ========= ===== ====================== ====================== ======================
 
 In ``shift``, where ``scan_clk`` drives every tree through the clock muxes:
@@ -145,19 +148,19 @@ In ``shift``, where ``scan_clk`` drives every tree through the clock muxes:
 ====================== ========= ===== ====================== ====================== ======================
 point                  clock     pins  ss_100C_1v60           tt_025C_1v80           ff_n40C_1v95
 ====================== ========= ===== ====================== ====================== ======================
-gate dense (CLK)       scan_clk  1     1.819                  1.033                  0.677
-gate gather (CLK)      scan_clk  1     1.819                  1.033                  0.677
-gate ingest (CLK)      scan_clk  1     1.819                  1.032                  0.677
-gate output (CLK)      scan_clk  1     1.819                  1.032                  0.677
-region dense           scan_clk  1653  4.274 to 4.623 (4.511) 2.432 to 2.655 (2.562) 1.623 to 1.763 (1.708)
-region gather          scan_clk  1127  4.372 to 4.624 (4.531) 2.476 to 2.641 (2.577) 1.651 to 1.758 (1.721)
-region ingest          scan_clk  4954  4.341 to 4.652 (4.527) 2.479 to 2.672 (2.583) 1.663 to 1.781 (1.730)
-region output          scan_clk  359   4.442 to 4.613 (4.566) 2.495 to 2.615 (2.581) 1.654 to 1.742 (1.717)
-always-on branch       scan_clk  379   4.361 to 4.599 (4.503) 2.517 to 2.682 (2.590) 1.683 to 1.795 (1.735)
-clk_core tree          scan_clk  8472  4.274 to 4.652 (4.525) 2.432 to 2.682 (2.578) 1.623 to 1.795 (1.724)
-clk_hit tree           scan_clk  1214  4.300 to 4.631 (4.514) 2.433 to 2.588 (2.523) 1.605 to 1.701 (1.661)
-clk_reg tree           scan_clk  91    4.543 to 4.575 (4.562) 2.533 to 2.554 (2.546) 1.685 to 1.700 (1.694)
-scan_clk, every tree   scan_clk  9777  4.274 to 4.652 (4.524) 2.432 to 2.682 (2.571) 1.605 to 1.795 (1.716)
+gate dense (CLK)       scan_clk  1     3.355                  1.865                  1.165
+gate gather (CLK)      scan_clk  1     3.355                  1.865                  1.165
+gate ingest (CLK)      scan_clk  1     3.355                  1.864                  1.165
+gate output (CLK)      scan_clk  1     3.355                  1.864                  1.165
+region dense           scan_clk  1653  5.967 to 6.179 (6.122) 3.316 to 3.475 (3.430) 2.145 to 2.263 (2.220)
+region gather          scan_clk  1127  5.837 to 7.119 (6.171) 3.247 to 4.035 (3.463) 2.093 to 2.598 (2.239)
+region ingest          scan_clk  4954  5.935 to 6.203 (6.104) 3.329 to 3.525 (3.435) 2.161 to 2.286 (2.232)
+region output          scan_clk  359   5.957 to 6.182 (6.115) 3.327 to 3.451 (3.412) 2.153 to 2.234 (2.211)
+always-on branch       scan_clk  379   5.805 to 6.211 (6.089) 3.238 to 3.550 (3.449) 2.094 to 2.326 (2.236)
+clk_core tree          scan_clk  8472  5.805 to 7.119 (6.116) 3.238 to 4.035 (3.437) 2.093 to 2.598 (2.230)
+clk_hit tree           scan_clk  1214  5.994 to 6.450 (6.310) 3.397 to 3.635 (3.556) 2.205 to 2.358 (2.306)
+clk_reg tree           scan_clk  91    6.111 to 6.128 (6.121) 3.421 to 3.432 (3.428) 2.280 to 2.289 (2.285)
+scan_clk, every tree   scan_clk  9777  5.805 to 7.119 (6.140) 3.238 to 4.035 (3.452) 2.093 to 2.598 (2.240)
 ====================== ========= ===== ====================== ====================== ======================
 
 Gate enable slack
@@ -166,22 +169,22 @@ Gate enable slack
 Each regional gate (``sdlclkp_4``) takes its enable from a register of
 ``pid_clocks`` on the always-on branch. The slack is that of the clock
 gating check at the gate's ``GATE`` pin in ``func``, with the 5% derates,
-on "trial c0263d8" (``make gate-enables``, ``scripts/gate_enables.tcl``).
+on "pilot 4029c83" (``make gate-enables``, ``scripts/gate_enables.tcl``).
 In ``shift`` the gate's ``SCE`` is 1 through ``scan_en`` and ``GCLK``
 carries both edges of ``scan_clk`` on every gate.
 
 ======= =============================== ===== ========== ========= ========== =========
 gate    launch register                 cells setup ss   hold ss   setup ff   hold ff
 ======= =============================== ===== ========== ========= ========== =========
-ingest  ``u_clocks/ingest_enable``      3     6.698 ns   5.468 ns  10.580 ns  1.970 ns
-gather  ``u_clocks/gather_enable``      0     8.459 ns   3.709 ns  11.333 ns  1.343 ns
-dense   ``u_clocks/dense_enable``       0     8.873 ns   3.259 ns  11.463 ns  1.190 ns
-output  ``u_clocks/output_enable``      2     8.077 ns   4.127 ns  11.188 ns  1.471 ns
+ingest  ``u_clocks/ingest_enable``      0     8.749 ns   3.383 ns  11.420 ns  1.233 ns
+gather  ``u_clocks/gather_enable``      0     8.441 ns   3.716 ns  11.325 ns  1.345 ns
+dense   ``u_clocks/dense_enable``       0     8.496 ns   3.659 ns  11.338 ns  1.332 ns
+output  ``u_clocks/output_enable``      2     7.519 ns   4.716 ns  10.969 ns  1.675 ns
 ======= =============================== ===== ========== ========= ========== =========
 
 The cells between register and gate are buffers only; no enable has a logic
-gate after its register. The ingest enable crosses the die from the root
-area through three ``buf_12`` repeaters.
+gate after its register. The output enable passes two repeaters
+(``u_clocks/u_gate_output/wire3836`` and ``wire3837``).
 
 Port timing
 -----------
@@ -195,13 +198,13 @@ head, since a Liberty arc cannot:
 =========== ========= ============= ============= =============
 mode        clock     ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 =========== ========= ============= ============= =============
-func        clk_core  3.208 ns      1.822 ns      1.235 ns
-func        clk_hit   2.545 ns      1.409 ns      0.939 ns
-func        clk_reg   0.926 ns      0.524 ns      0.356 ns
-shift       scan_clk  4.396 ns      2.500 ns      1.671 ns
+func        clk_core  3.260 ns      1.848 ns      1.252 ns
+func        clk_hit   2.524 ns      1.401 ns      0.936 ns
+func        clk_reg   0.891 ns      0.503 ns      0.343 ns
+shift       scan_clk  6.017 ns      3.383 ns      2.196 ns
 =========== ========= ============= ============= =============
 
-These are the views of trial c0263d8 (``make views``). They leave out the
+These are the views of pilot 4029c83 (``make views``). They leave out the
 delay of a driver at the clock port.
 
 Budgets on the chip side, as input or output delay at the block's pins:
@@ -235,9 +238,11 @@ and port slack moves by about the insertion delay.
 ``make top-check`` reads the committed LEF and models in a small top, one mode
 and corner a session, with the budgets above against the mean arrival, and
 fails on a port with negative slack, with no timed path, or missing from the
-model. On the views of trial c0263d8 it passes in both modes at ss and ff,
-with worst slacks of 0.757 ns setup and 0.575 ns hold at ss and 4.625 ns
-setup and 0.131 ns hold at ff in func. The comparison with the block's own
+model. On the views of pilot 4029c83 it passes in both modes at ss and ff,
+with worst slacks of 0.912 ns setup and 0.792 ns hold at ss and 4.579 ns
+setup and 0.182 ns hold at ff in func (``result_ready`` and
+``seed_data[34]``); in shift 14.154 and 0.817 ns at ss, 17.836 and 0.192 ns
+at ff. The comparison with the block's own
 timing at its ports below was made on the views of final 95561f4:
 
 ====== ============== ===================== ===================== ====================
@@ -394,16 +399,19 @@ command                             result
 Open items
 ----------
 
-- Sign-off is open on trial c0263d8: hold in shift at ff (-0.031 ns, 42
-  endpoints, a FIFO crossing of ``u_ingest1``), 3 nets over the antenna
-  ratio, W1's ``dout0`` load (53.24 fF against 27.56 fF), and 6 pins over
-  1.5 ns of slew at ss, on data inputs of W6. Setup is met (+0.137 ns at ss).
-- The derated ``clk_core`` insertion (3.583 ns) and skew (0.648 ns) miss
-  their targets at the slow corner, and the derated ``clk_hit`` skew is
-  0.513 ns against 0.5 ns.
-- The flow at the current commit places the SRAM capture cells by script
-  and has not yet produced a routed layout (``runs/closure.rst``); the views
-  are those of trial c0263d8 until it does.
+- On pilot 4029c83, sign-off's timing, electrical and antenna groups fail:
+  func setup -0.035 ns at ss (one endpoint); hold -0.066 ns at tt and
+  -0.049 ns at ff in both modes (15 and 16 endpoints, ``bus_wdata`` into W1
+  ``din0`` and into late-clocked capture registers); 17 pins over 1.5 ns of
+  slew at ss on two scan clock nets loaded by antenna diodes; W1's ``dout0``
+  load (52.56 fF against 27.56 fF); 4 nets over the antenna ratio. DRC, LVS,
+  power and IR were not run on the pilot.
+- The ``clk_core`` tree misses insertion and skew at the slow corner (4.341
+  ns and 1.315 ns nominal, 4.558 ns and 1.631 ns derated), from 102
+  port-0 capture registers of W0 to W2 behind one tap whose trunk net runs
+  on met1 and met2; the derated ``clk_hit`` skew is 0.633 ns against 0.5 ns.
+- 59 SRAM ``din0`` and ``csb`` inputs are over 0.5 ns of transition at ss,
+  which the flow does not limit (``scripts/sram_estimate.tcl``).
 - The models read more slack than the block at the inputs and in output
   hold, so a top that reads them can pass a port that the block misses (see
   `Port timing`_).

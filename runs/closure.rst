@@ -204,3 +204,102 @@ ss; with the derates the latest sink is 83 ps over and the skew 48 ps over.
 
 Not run on the trial: the floorplan check (its placement predates the
 capture placement and fails that check).
+
+Closure flow to the final layout
+--------------------------------
+
+With the layer reductions of ``f87151d`` the closure flow was run to a
+final layout twice: a pilot, whose faults were fixed as they came, and then
+a clean run of ``make signoff`` in one piece.
+
+Pilot ("pilot 4029c83"). ``make signoff`` from a clean checkout at
+``f87151d`` was stopped in ``3_3_repair`` when the scan chain stage was
+found to give a different database on every run (``runs/determinism.rst``,
+fixed in ``5c57b8f``), and started again from a new clean checkout at
+``5c57b8f``. That run stopped in ``5_3_eco`` on the placement check after
+routing (DPL-0011, ten tie cells, fixed in ``4029c83``). The checkout was
+moved to ``4029c83``, which changes only ``flow/eco_route.tcl``, an input of
+``5_3`` and ``5_4`` alone, and ``make signoff`` went on from ``5_3``, the
+stamps keeping ``synth`` to ``5_2``. It was stopped after ``6_final`` to
+leave the machine to the clean run; ``signoff run --only
+parasitics,antenna,slack,electrical,corners,clocks`` and the project's own
+scripts were then run on its final layout.
+
+The stage figures of the pilot, from its logs:
+
+================================= ==================================================
+stage                             figures
+================================= ==================================================
+synthesis                         98,443 logic cells (103,201 with buffers and ties)
+``3_3_repair`` (1,046 s)          setup at ss on fitted estimates -0.486 ns, TNS
+                                  -1.608 ns, ideal clocks
+``4_1_cts``, ``4_2_cts_repair``   taps balanced to 3.462 ns (ss, derated); after
+                                  repair setup -0.314 ns at ss, hold +0.051 ns at ff
+``5_1_global_route`` (174 s)      no overflow (met1 to met4 at 27%, 31%, 17%, 15%),
+                                  8,196,303 um; antenna iterations put 8,108 diodes;
+                                  setup on global-route estimates -1.617 ns
+``5_2_detail_route`` (1,669 s)    0 router violations
+``5_3_eco`` (4,018 s)             extracted setup at ss -1.560 ns, -0.757 ns after
+                                  design repair; 1,457 cells changed, 2,794 nets
+                                  routed again; antenna rounds put 713 and 43
+                                  diodes (the first round routed three times for
+                                  blocked pins), 2 nets left
+``5_4_eco_final`` (3,524 s)       shift hold at tt -0.191 ns, +0.051 ns after 178
+                                  cells; func setup at ss +0.069 ns routed, +0.002
+                                  ns after repair; taps: latest 4.233 ns before,
+                                  2.959 to 3.589 ns after (derated estimate); last
+                                  antenna round 102 diodes, 4 nets left
+================================= ==================================================
+
+Sign-off groups and own scripts on the pilot's final layout:
+
+=================================== ==================================================
+item                                pilot 4029c83
+=================================== ==================================================
+setup, func, ss                     -0.035 ns, one endpoint
+                                    (``window_start[1]`` to ``range_start[16]``)
+hold, func and shift, tt            -0.066 ns, 15 and 16 endpoints
+                                    (``bus_wdata[7]`` to W1 ``din0[7]``)
+hold, func and shift, ff            -0.049 ns, 15 and 16 endpoints
+                                    (``bus_wdata[17]`` to W0 ``rdata0[4]`` SCD)
+hold at ss, setup at tt and ff      met (+0.023, +3.254, +4.254 ns)
+slew pins over 1.5 ns, ss           17, worst an antenna diode at 2.143 ns
+capacitance pins over, ss           9, worst W1 ``dout0[30]`` 52.56 fF
+                                    (limit 27.56)
+nets over the antenna ratio         4, worst ``u_gather/_05052_`` on met3, 585.86
+parasitics, corners, clocks         passed
+clk_core, ss (nominal)              3.026 to 4.341 ns; late 4.558 ns, derated skew
+                                    1.631 ns
+clk_core skew at tt and ff          0.798 and 0.505 ns nominal (0.978 and 0.624
+                                    derated)
+clk_hit, ss                         2.316 to 2.772 ns, derated skew 0.633 ns
+regional gates from the port, ss    0.606 ns late (limit 0.8)
+=================================== ==================================================
+
+Most of these misses come from one place. The latest 102 ``clk_core`` sinks
+(4.54 to 4.56 ns derated at ss) are the port-0 capture registers of W0, W1
+and W2 with their ``pending0`` flags and ``access_state``, all below
+``tap_gather_7``. Its clock path, from sign-off's parasitics::
+
+    tap_gather_7_far/Y  (sky130_fd_sc_hd__clkinv_16)   0.332 ns   15.695
+    tap_gather_7_delay/X (sky130_fd_sc_hd__clkbuf_4)  1.296 ns   16.991
+    tap_gather_7/Y      (sky130_fd_sc_hd__clkinv_16)   0.257 ns   17.248
+
+The net ``tap_gather_7_far_net`` runs from (1368, 1104) um to the tap at
+(1273, 122) um, about 1.1 mm, and in the final layout it holds 1,072 um of
+met2 and 711 um of met1, 187 um of met3 and 65 um of met4, and a diode
+(``ANTENNA_8531``) that the last antenna round of ``5_4`` added after the
+taps had been balanced. The flow keeps clock nets on met3 and met4 in
+global routing only; the antenna rounds route them again with every layer.
+The same registers' late clock is the capture side of the hold misses at
+ff (``bus_wdata`` into the ``rdata0`` scan inputs), and the 17 slew pins at ss lie
+on two nets of the scan clock ahead of the clock muxes: the input of
+``u_clocks/u_hit_mux/scan_delay_hit_04280`` with 14 antenna diodes (2.143
+ns), and the input of ``u_clocks/u_core_mux/load_slew4023`` with one
+(1.910 ns). W1's ``dout0`` load is the case that the
+capture placement could not serve: its port-0 capture registers lie beyond
+the rows that the ``clk_core`` reach leaves in front of the macro (see
+Trials). These causes are recorded here from the pilot's layout; the
+fixes (clock nets kept out of the antenna repair and held to met3 and met4
+in every routing step, taps balanced after the last routing change) have
+not been made or run.

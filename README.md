@@ -10,47 +10,51 @@ layers. It is built in sky130hd (`sky130_fd_sc_hd`) at 75 MHz with nine
 
 ![final layout](runs/final.png)
 
+The picture is the final layout of "pilot 4029c83" (`make final-picture`): the
+hit store H and the binner in the west strip, the weight bank of eight SRAMs
+in two columns, and the dense stage in the east strip.
+
 ## Targets and results
 
-No layout of the current flow has been signed off. The figures below come
-from "trial c0263d8" (`runs/closure.rst`), the best routed layout so far:
-the placement, clock tree and routing of the first full pass (a clean
-checkout at `7759872`, the same databases as "final 95561f4"), then both
-ECO stages of the closure flow (`5_3_eco` by the scripts of `8e9ef6b`,
-`5_4_eco_final` by those of `c0263d8`), fill, GDS, views and sign-off at
-`c0263d8`. `signoff` 1.6d gave it **SIGNOFF OPEN**: 25 checks passed;
-antenna, slack and electrical are open on the pending list, and rebuilt
-was open only until its views were committed. The block is **not signed
-off**. A `make signoff` of the closure flow from a clean checkout was
-stopped in global routing for time (842 of overflow, `runs/closure.rst`),
-so the flow at `HEAD`, which also places the SRAM capture cells by script
-and carries a one-line hit store change, has no routed layout yet. The RTL
-was frozen at `af61b71`; the one change since (`ef99849`) is logically
-equivalent and rests on a setup report. The die is 3,041.06 x 2,537.76 um
+The block is **not signed off**. The figures below come from "pilot
+4029c83" (`runs/closure.rst`, section "Closure flow to the final layout"):
+the closure flow of `4029c83` from synthesis to the final layout, with
+`signoff run --only parasitics,antenna,slack,electrical,corners,clocks`,
+the top check of its views and the project's own scripts on it. The pilot
+was started from a clean checkout, but was continued from `5_3_eco` after a
+fix, so it is not a run in one piece. A `make signoff` from a clean
+checkout of `9f88bbd`, whose stage inputs equal the pilot's, was running
+when these figures were written; its stage databases were byte-identical
+to the pilot's up to detailed routing. Rows marked "trial c0263d8" were not
+measured on the pilot and keep the figures of the earlier trial layout
+(`runs/closure.rst`, section "Trial layout"). The RTL was frozen at
+`af61b71`; the one change since (`ef99849`) is logically equivalent and
+rests on a setup report. The die is 3,041.06 x 2,537.76 um
 (7,717,480 um2).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk_core 75 MHz, setup at ss_100C_1v60 | slack >= 0 | +0.137 ns in `func`, +1.351 ns in `shift`; +3.254 ns at tt, +4.425 ns at ff | trial c0263d8, `signoff` |
-| hold at ss and ff | slack >= 0 | `func`: +0.312 ns at ss, +0.094 ns at tt, +0.030 ns at ff; `shift`: +0.057 ns at ss, +0.009 ns at tt, -0.031 ns at ff (42 endpoints, a FIFO crossing of `u_ingest1`) | trial c0263d8, `signoff` |
-| track interval, back-to-back 64-hit tracks | <= 64 cycles | 64 cycles | bench `workload`, trial c0263d8 |
-| latency, seed to result at 64 hits | <= 150 cycles | 145 cycles | bench `workload`, trial c0263d8 |
-| cells | about 37,000 estimated, corrected to 98,400 at DENSE_COLUMNS = 20 (`doc/specification.rst`) | 98,406 logic cells (98,443 at `HEAD`) | trial c0263d8, `signoff`; `HEAD` synthesis in `runs/closure.rst` |
+| clk_core 75 MHz, setup at ss_100C_1v60 | slack >= 0 | -0.035 ns in `func` (one endpoint, `u_hit_store/window_start[1]` to `range_start[16]`), +1.552 ns in `shift`; +3.254 ns at tt, +4.254 ns at ff | pilot 4029c83, `signoff --only slack` |
+| hold at ss, tt and ff | slack >= 0 | `func`: +0.023 ns at ss, -0.066 ns at tt (15 endpoints), -0.049 ns at ff (15); `shift`: +0.023, -0.066 (16), -0.049 ns (16) | pilot 4029c83, `signoff --only slack` |
+| track interval, back-to-back 64-hit tracks | <= 64 cycles | 64 cycles | bench `workload`, trial c0263d8 (RTL unchanged since) |
+| latency, seed to result at 64 hits | <= 150 cycles | 145 cycles | bench `workload`, trial c0263d8 (RTL unchanged since) |
+| cells | about 37,000 estimated, corrected to 98,400 at DENSE_COLUMNS = 20 (`doc/specification.rst`) | 98,443 logic cells | pilot 4029c83, synthesis |
 | utilization at the floorplan | 46% start, 1.2:1 | 42.0% (started at 46%, widened for routing), 3,018.98 x 2,516.00 um core | dc20, eb3fcc6 |
-| global routing | no overflow | 0 overflow for the trial's placement; 842 for the placement at `HEAD` | clean checkout `7759872`; closure run |
-| detailed routing, DRC, LVS | no violations | 0 router violations, 0 DRC markers, LVS passed; 3 nets over the antenna ratio | trial c0263d8, `signoff` |
-| slew, capacitance | Liberty and SDC limits | 6 pins over 1.5 ns at ss (W6 data inputs, worst 1.711 ns); W1 `dout0` up to 53.24 fF against 27.56 fF | trial c0263d8, `signoff` |
-| clk_core flops behind a regional gate | >= 90% | 95.5% (8,075 of 8,454), `scripts/clock_figures.tcl` | trial c0263d8 |
-| clk_core insertion | <= 3.5 ns | 3.412 ns nominal, 3.583 ns late at ss_100C_1v60; 1.967 ns at tt, 1.332 ns at ff | trial c0263d8 |
-| clk_core skew | <= 0.6 ns | 0.378 ns nominal, 0.648 ns derated at ss; 0.250 ns at tt, 0.172 ns at ff | trial c0263d8 |
-| regional gates from the clk_core port | <= 0.8 ns | 0.608 ns late at ss, 0.333 ns at tt, 0.225 ns at ff | trial c0263d8 |
-| gate enables | slack >= 0 at ss and ff | every gate met, worst +6.698 ns setup at ss and +1.190 ns hold at ff (`runs/gate_enables.rst` method, `doc/integration.rst` figures) | trial c0263d8, `make gate-enables` |
-| clk_hit insertion, skew | <= 3.0 ns, <= 0.5 ns | 2.773 ns, 0.332 ns (0.513 ns derated) at ss; met at tt and ff | trial c0263d8 |
+| global routing | no overflow | 0 | pilot 4029c83 |
+| detailed routing, DRC, LVS | no violations | 0 router violations; DRC and LVS not run on the pilot (0 markers and LVS passed on trial c0263d8); 4 nets over the antenna ratio | pilot 4029c83, `signoff --only antenna` |
+| slew, capacitance | Liberty and SDC limits | 17 pins over 1.5 ns at ss on two scan clock nets with antenna diodes (worst 2.143 ns); 9 pins over capacitance at ss, W1 `dout0` up to 52.56 fF against 27.56 fF | pilot 4029c83, `signoff --only electrical` |
+| clk_core flops behind a regional gate | >= 90% | 95.5% (8,075 of 8,454), `scripts/clock_figures.tcl` | pilot 4029c83 |
+| clk_core insertion | <= 3.5 ns | 4.341 ns nominal, 4.558 ns late at ss (102 sinks of W0 to W2's port-0 capture behind `tap_gather_7`; all others 3.43 ns or less); 2.487 ns at tt, 1.646 ns at ff | pilot 4029c83 |
+| clk_core skew | <= 0.6 ns | 1.315 ns nominal, 1.631 ns derated at ss; 0.798 ns at tt, 0.505 ns at ff | pilot 4029c83 |
+| regional gates from the clk_core port | <= 0.8 ns | 0.606 ns late at ss, 0.332 ns at tt, 0.224 ns at ff | pilot 4029c83 |
+| gate enables | slack >= 0 at ss and ff | every gate met, worst +7.519 ns setup at ss | pilot 4029c83, `make gate-enables` |
+| clk_hit insertion, skew | <= 3.0 ns, <= 0.5 ns | 2.772 ns, 0.457 ns (0.633 ns derated) at ss; met at tt and ff | pilot 4029c83 |
 | idle standard-cell power | <= 15% of full load | 5.86% (4.77 of 81.27 mW, typical corner, extracted parasitics) | trial c0263d8, `scripts/idle_power.sh` |
 | scan shift | every chain flushes | eight chains flush in simulation of the final netlist | trial c0263d8, `scripts/scan_flush.sh` |
 | static IR drop | <= 3% per rail | 0.05% (0.893 mV), estimate on the typical-only SRAM model at 6 mW a macro | trial c0263d8, `signoff` |
 | full-load power | | 73.29 mW at tt, estimate (SRAMs at 6 mW each) | trial c0263d8, `signoff` |
-| sign-off in both modes | SIGNOFF PASS | SIGNOFF OPEN, 25 passed; antenna, slack (shift hold at ff), electrical open | trial c0263d8, `signoff` 1.6d |
+| top check of the views | port slack at ss and ff in both modes agrees with the block | passed; worst setup +0.912 ns (`result_ready`), worst hold +0.182 ns (`seed_data[34]`) at ff | pilot 4029c83, `make top-check` |
+| sign-off in both modes | SIGNOFF PASS | not signed off: slack, electrical and antenna fail on the pilot; the clean run's verdict was not in yet | pilot 4029c83 |
 | bench, coverage, mutants | all runs pass; 90% lines and branches | 17 of 17 bench items, coverage passed, mutants passed; gate-level runs of all twelve tests on the final netlist pass | trial c0263d8, `signoff` |
 
 ## Status
@@ -66,13 +70,15 @@ Closed:
   with coverage and mutants in CI;
 - constraints for the `func` and `shift` modes, with the SRAM's setup
   checks derated and its inputs held to 0.5 ns in the flow;
-- the flow to GDS (`make final`) with two ECO stages on extracted
+- the flow to GDS (`make final`): capture cells of both SRAM ports placed by
+  script, global routing with no overflow, two ECO stages on extracted
   parasitics, the second of which repairs shift hold, slew, capacitance,
-  setup and hold after the antenna rounds and balances the clock taps on
-  the final routes; estimates fitted to extraction; stage stamps that cover
-  both SDCs, the kit's views and the tool version (`runs/determinism.rst`);
-- hand-off views (`make views`), the committed LEF and Liberty models under
-  `views/` compared by sign-off, and a trial of them at a top
+  setup and hold after the antenna rounds and balances the clock taps;
+  estimates fitted to extraction; stages that repeat byte for byte, with
+  stamps that cover both SDCs, the kit's views and the tool version
+  (`runs/determinism.rst`);
+- hand-off views (`make views`), the LEF and Liberty models of the pilot's
+  layout under `views/`, compared by sign-off, and a top check of them
   (`make top-check`);
 - own scripts: clock figures with a latency table per corner and mode,
   regional gate enables, an SRAM timing estimate with input transitions,
@@ -81,20 +87,18 @@ Closed:
 
 Open:
 
-- no layout of the flow at `HEAD` yet: its placement overflows global
-  routing in the centre channel (842), and the antenna iterations of the
-  global route stage then took over an hour; probes that undo the capture
-  placement, the fitted RC or the SRAM input limit one at a time still
-  overflow (`runs/closure.rst`);
-- on trial c0263d8: shift hold at ff (-0.031 ns, its shift repair was
-  skipped by a faulty test, fixed in `f1a827f`), 3 antenna nets, 6 slew
-  pins on W6 data inputs, W1 `dout0` load, and 113 SRAM inputs over 0.5 ns
-  of transition (`scripts/sram_estimate.tcl`);
-- the derated clock figures at ss: insertion 3.583 ns, skew 0.648 ns,
-  clk_hit skew 0.513 ns, band edge 3.412 ns; global routing puts some trunk
-  runs on met1 and met2 (`runs/clock_layers.rst`);
-- release 1.0 has not been made: it needs a clean run of one commit that
-  builds the committed views.
+- the clk_core tree at every corner: on the pilot, 102 port-0 capture
+  registers of W0 to W2 are clocked about 1 ns late, because the trunk net
+  into `tap_gather_7` runs 1.8 mm on met1 and met2 and took a diode in the
+  last antenna round, after the taps were balanced; the flow holds clock
+  nets to met3 and met4 only in global routing (`runs/closure.rst`);
+- the hold misses at tt and ff (`bus_wdata` into W1 `din0` and into the
+  late-clocked capture registers), the one setup endpoint at ss, 17 slew
+  pins on scan clock nets loaded with diodes, W1 `dout0` load (its capture
+  registers lie beyond the rows that the clk_core reach leaves), 4 antenna
+  nets, and 59 SRAM inputs over 0.5 ns (`scripts/sram_estimate.tcl`);
+- the `make signoff` from a clean checkout in one piece, and release 1.0,
+  which needs that run's SIGNOFF PASS.
 
 ## Repository
 
@@ -129,3 +133,17 @@ through global placement with the floorplan check, and `signoff run --early`
 on the placed database. CI runs it through `.ci/run`.
 
 `make` builds the placed database, the picture and the floorplan check.
+
+## Full flow and sign-off
+
+    make signoff
+
+This runs every stage from synthesis to the final layout (`make final`,
+about three hours on this machine at eight and twelve threads (pilot 4029c83)),
+builds the views, tries them at a top, runs `signoff run
+signoff/rich_pid.toml --record`, and then the project's own checks: clock
+figures, gate enables, the SRAM estimate, scan flush, the four-state reset
+check, the floorplan check and idle power. Each stage writes its database
+under `build/flow/dc20/` and runs again only when the content of one of its
+inputs changes. `make release-views` copies the LEF and Liberty models of
+the last build into `views/`.
