@@ -289,8 +289,15 @@ The net ``tap_gather_7_far_net`` runs from (1368, 1104) um to the tap at
 (1273, 122) um, about 1.1 mm, and in the final layout it holds 1,072 um of
 met2 and 711 um of met1, 187 um of met3 and 65 um of met4, and a diode
 (``ANTENNA_8531``) that the last antenna round of ``5_4`` added after the
-taps had been balanced. The flow keeps clock nets on met3 and met4 in
-global routing only; the antenna rounds route them again with every layer.
+taps had been balanced. The layers came with the first ECO stage: after detailed
+routing (``5_2``) the same net (then ``tap_gather_7_far``) held 1,008 um of
+met4 and 707 um of met3, and after ``5_3``, which changed its tap and
+routed it again, 1,090 um of met2 and 431 um of met1. Nor does global
+routing keep clock nets to met3 and met4 as ``set_routing_layers -clock``
+asks: in the pilot's ``5_1_global_route.odb`` the 1,463 clock nets have
+182,722 um of met1 guides and 111,586 um of met2 guides against 121,329 um
+of met3 and 96,399 um of met4 (box lengths, pin access included), and
+``tap_gather_5_far`` has 1,074 um of met2 guide.
 The same registers' late clock is the capture side of the hold misses at
 ff (``bus_wdata`` into the ``rdata0`` scan inputs), and the 17 slew pins at ss lie
 on two nets of the scan clock ahead of the clock muxes: the input of
