@@ -49,8 +49,8 @@ rests on a setup report. The die is 3,041.06 x 2,537.76 um
 | regional gates from the clk_core port | <= 0.8 ns | 0.606 ns late at ss, 0.332 ns at tt, 0.224 ns at ff | pilot 4029c83 |
 | gate enables | slack >= 0 at ss and ff | every gate met, worst +7.519 ns setup at ss | pilot 4029c83, `make gate-enables` |
 | clk_hit insertion, skew | <= 3.0 ns, <= 0.5 ns | 2.772 ns, 0.457 ns (0.633 ns derated) at ss; met at tt and ff | pilot 4029c83 |
-| idle standard-cell power | <= 15% of full load | 5.86% (4.77 of 81.27 mW, typical corner, extracted parasitics) | trial c0263d8, `scripts/idle_power.sh` |
-| scan shift | every chain flushes | eight chains flush in simulation of the final netlist | trial c0263d8, `scripts/scan_flush.sh` |
+| idle standard-cell power | <= 15% of full load | 5.37% (4.64 of 86.30 mW, typical corner, extracted parasitics) | pilot 4029c83, `scripts/idle_power.sh` |
+| scan shift | every chain flushes | eight chains flush in simulation of the final netlist (2,882 cycles) | pilot 4029c83, `scripts/scan_flush.sh` |
 | static IR drop | <= 3% per rail | 0.05% (0.893 mV), estimate on the typical-only SRAM model at 6 mW a macro | trial c0263d8, `signoff` |
 | full-load power | | 73.29 mW at tt, estimate (SRAMs at 6 mW each) | trial c0263d8, `signoff` |
 | top check of the views | port slack at ss and ff in both modes agrees with the block | passed; worst setup +0.912 ns (`result_ready`), worst hold +0.182 ns (`seed_data[34]`) at ff | pilot 4029c83, `make top-check` |
