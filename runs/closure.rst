@@ -297,7 +297,15 @@ routing keep clock nets to met3 and met4 as ``set_routing_layers -clock``
 asks: in the pilot's ``5_1_global_route.odb`` the 1,463 clock nets have
 182,722 um of met1 guides and 111,586 um of met2 guides against 121,329 um
 of met3 and 96,399 um of met4 (box lengths, pin access included), and
-``tap_gather_5_far`` has 1,074 um of met2 guide.
+``tap_gather_5_far`` has 1,074 um of met2 guide. A plain global route of
+the pilot's ``4_2_cts_repair.odb`` with the same settings (three threads,
+no antenna repair) gives that net 993 um of met4 and 431 um of met3 guide
+and only 36 um of met2, and ``tap_gather_7_far`` 1,179 um of met4 and 987
+um of met3. In ``5_3_eco_routed.odb``, written after the ECO's incremental
+route and before its antenna rounds, ``tap_gather_7_far_net`` already holds
+1,090 um of met2 and 432 um of met1. So the full global route keeps these
+nets on met3 and met4, and the incremental routes (those of the antenna
+iterations in ``5_1`` and the ECO's own) do not.
 The same registers' late clock is the capture side of the hold misses at
 ff (``bus_wdata`` into the ``rdata0`` scan inputs), and the 17 slew pins at ss lie
 on two nets of the scan clock ahead of the clock muxes: the input of
