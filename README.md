@@ -90,9 +90,9 @@ Open:
 - the clk_core tree at every corner: on the pilot, 102 port-0 capture
   registers of W0 to W2 are clocked about 1 ns late, because the trunk net
   into `tap_gather_7` runs 1.8 mm on met1 and met2 and took a diode in the
-  last antenna round, after the taps were balanced; neither global routing
-  nor the ECO stages' rerouting keeps clock nets on met3 and met4
-  (`runs/closure.rst`);
+  last antenna round, after the taps were balanced; the full global route
+  keeps clock trunks on met3 and met4, but the incremental routes of the
+  antenna iterations and of the ECO stages do not (`runs/closure.rst`);
 - the hold misses at tt and ff (`bus_wdata` into W1 `din0` and into the
   late-clocked capture registers), the one setup endpoint at ss, 17 slew
   pins on scan clock nets loaded with diodes, W1 `dout0` load (its capture
