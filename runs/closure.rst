@@ -303,9 +303,14 @@ no antenna repair) gives that net 993 um of met4 and 431 um of met3 guide
 and only 36 um of met2, and ``tap_gather_7_far`` 1,179 um of met4 and 987
 um of met3. In ``5_3_eco_routed.odb``, written after the ECO's incremental
 route and before its antenna rounds, ``tap_gather_7_far_net`` already holds
-1,090 um of met2 and 432 um of met1. So the full global route keeps these
-nets on met3 and met4, and the incremental routes (those of the antenna
-iterations in ``5_1`` and the ECO's own) do not.
+1,090 um of met2 and 432 um of met1 of wire, on guides of 1,131 um of met2
+and 494 um of met1. So the full global route keeps these nets on met3 and
+met4, and the later routes (the antenna iterations of ``5_1``, the ECO's
+incremental route) moved them down. A standalone incremental route, from
+the plain global route above with one ``clkbuf_4`` inserted on
+``tap_gather_7_far`` ahead of its tap, kept that net on met3 and met4 (947
+and 1,006 um of guide), so what makes the ECO session's route differ is
+not yet known.
 The same registers' late clock is the capture side of the hold misses at
 ff (``bus_wdata`` into the ``rdata0`` scan inputs), and the 17 slew pins at ss lie
 on two nets of the scan clock ahead of the clock muxes: the input of

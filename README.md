@@ -91,8 +91,9 @@ Open:
   registers of W0 to W2 are clocked about 1 ns late, because the trunk net
   into `tap_gather_7` runs 1.8 mm on met1 and met2 and took a diode in the
   last antenna round, after the taps were balanced; the full global route
-  keeps clock trunks on met3 and met4, but the incremental routes of the
-  antenna iterations and of the ECO stages do not (`runs/closure.rst`);
+  keeps clock trunks on met3 and met4, but the antenna iterations and the
+  ECO's incremental route moved some of them down, for a reason not yet
+  found (`runs/closure.rst`);
 - the hold misses at tt and ff (`bus_wdata` into W1 `din0` and into the
   late-clocked capture registers), the one setup endpoint at ss, 17 slew
   pins on scan clock nets loaded with diodes, W1 `dout0` load (its capture
