@@ -404,8 +404,8 @@ Open items
   -0.049 ns at ff in both modes (15 and 16 endpoints, ``bus_wdata`` into W1
   ``din0`` and into late-clocked capture registers); 17 pins over 1.5 ns of
   slew at ss on two scan clock nets loaded by antenna diodes; W1's ``dout0``
-  load (52.56 fF against 27.56 fF); 4 nets over the antenna ratio. DRC, LVS,
-  power and IR were not run on the pilot.
+  load (52.56 fF against 27.56 fF); 4 nets over the antenna ratio. DRC and
+  LVS passed on the pilot; power and IR were not run on it.
 - The ``clk_core`` tree misses insertion and skew at the slow corner (4.341
   ns and 1.315 ns nominal, 4.558 ns and 1.631 ns derated), from 102
   port-0 capture registers of W0 to W2 behind one tap whose trunk net runs

@@ -50,10 +50,10 @@ closure c0263d8     global route,      -0.486    -1.608    +0.051   842         
 run                 stopped                                at ff
 trial   c0263d8     final layout,      +0.137    0         +0.030   0             0      844,700           ``closure.rst``
                     sign-off verdict                       at ff
-pilot   4029c83     final layout,      -0.035    -0.035    -0.049   0             not    not measured      ``closure.rst``
-                    sign-off groups                        at ff,                 run
-                    without DRC and                        -0.066
-                    LVS                                    at tt
+pilot   4029c83     final layout,      -0.035    -0.035    -0.049   0             0      not measured      ``closure.rst``
+                    sign-off groups                        at ff,
+                                                           -0.066
+                                                           at tt
 ======= =========== ================== ========= ========= ======== ============= ====== ================= ===============================
 
 On the routed rows the DRC column gives the detailed router's violations,
@@ -67,8 +67,8 @@ figures of the last run made with ``--record``, that of the trial row. The
 closure run's WNS and TNS are those of its placement, and its hold that of
 its tree stage. The trial row reuses the routed database of the clean
 checkout at ``7759872`` and adds the closure ECO stages; its overflow is
-that of that global route. The pilot row gives sign-off's slack group
-on its final layout; its DRC, LVS and the other groups were not run, and it
-has no record in ``signoff.csv``.
+that of that global route. The pilot row gives sign-off's slack, DRC and
+LVS groups on its final layout; its other groups that the row does not
+show were not all run, and it has no record in ``signoff.csv``.
 
 Synthesis runs for the choice of ``DENSE_COLUMNS`` are in ``synthesis.rst``.

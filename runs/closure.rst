@@ -222,8 +222,8 @@ moved to ``4029c83``, which changes only ``flow/eco_route.tcl``, an input of
 ``5_3`` and ``5_4`` alone, and ``make signoff`` went on from ``5_3``, the
 stamps keeping ``synth`` to ``5_2``. It was stopped after ``6_final`` to
 leave the machine to the clean run; ``signoff run --only
-parasitics,antenna,slack,electrical,corners,clocks`` and the project's own
-scripts were then run on its final layout.
+parasitics,antenna,slack,electrical,corners,clocks``, ``signoff run --only
+drc,lvs`` and the project's own scripts were then run on its final layout.
 
 The stage figures of the pilot, from its logs:
 
@@ -268,6 +268,8 @@ capacitance pins over, ss           9, worst W1 ``dout0[30]`` 52.56 fF
                                     (limit 27.56)
 nets over the antenna ratio         4, worst ``u_gather/_05052_`` on met3, 585.86
 parasitics, corners, clocks         passed
+DRC, LVS                            passed (``--only drc,lvs``, 1,850 and
+                                    2,441 s at two jobs)
 clk_core, ss (nominal)              3.026 to 4.341 ns; late 4.558 ns, derated skew
                                     1.631 ns
 clk_core skew at tt and ff          0.798 and 0.505 ns nominal (0.978 and 0.624

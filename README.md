@@ -19,8 +19,8 @@ in two columns, and the dense stage in the east strip.
 The block is **not signed off**. The figures below come from "pilot
 4029c83" (`runs/closure.rst`, section "Closure flow to the final layout"):
 the closure flow of `4029c83` from synthesis to the final layout, with
-`signoff run --only parasitics,antenna,slack,electrical,corners,clocks`,
-the top check of its views and the project's own scripts on it. The pilot
+`signoff run --only parasitics,antenna,slack,electrical,corners,clocks`
+and `--only drc,lvs`, the top check of its views and the project's own scripts on it. The pilot
 was started from a clean checkout, but was continued from `5_3_eco` after a
 fix, so it is not a run in one piece. A `make signoff` from a clean
 checkout of `9f88bbd`, whose stage inputs equal the pilot's, was running
@@ -41,7 +41,7 @@ rests on a setup report. The die is 3,041.06 x 2,537.76 um
 | cells | about 37,000 estimated, corrected to 98,400 at DENSE_COLUMNS = 20 (`doc/specification.rst`) | 98,443 logic cells | pilot 4029c83, synthesis |
 | utilization at the floorplan | 46% start, 1.2:1 | 42.0% (started at 46%, widened for routing), 3,018.98 x 2,516.00 um core | dc20, eb3fcc6 |
 | global routing | no overflow | 0 | pilot 4029c83 |
-| detailed routing, DRC, LVS | no violations | 0 router violations; DRC and LVS not run on the pilot (0 markers and LVS passed on trial c0263d8); 4 nets over the antenna ratio | pilot 4029c83, `signoff --only antenna` |
+| detailed routing, DRC, LVS | no violations | 0 router violations, DRC passed (3 of 3 items), LVS passed (10 of 10); 4 nets over the antenna ratio | pilot 4029c83, `signoff --only drc,lvs` and `--only antenna` |
 | slew, capacitance | Liberty and SDC limits | 17 pins over 1.5 ns at ss on two scan clock nets with antenna diodes (worst 2.143 ns); 9 pins over capacitance at ss, W1 `dout0` up to 52.56 fF against 27.56 fF | pilot 4029c83, `signoff --only electrical` |
 | clk_core flops behind a regional gate | >= 90% | 95.5% (8,075 of 8,454), `scripts/clock_figures.tcl` | pilot 4029c83 |
 | clk_core insertion | <= 3.5 ns | 4.341 ns nominal, 4.558 ns late at ss (102 sinks of W0 to W2's port-0 capture behind `tap_gather_7`; all others 3.43 ns or less); 2.487 ns at tt, 1.646 ns at ff | pilot 4029c83 |
