@@ -178,9 +178,9 @@ F5   Pending rows and README claims do not    minor    One row per failing key o
      the script's, a capacitance figure in no          figures name their run
      record, a cause that was not traced
 F6   Hold at ff is +0.002 ns and clock        minor    Stages shown to repeat byte for byte at  runs/determinism.rst        met, 2d34d10; scan chain stage
-     arrivals move by about 50 ps between              12 and 1 threads; the kit, the SDC                                   fixed in 5c57b8f
-     runs                                              helper and the tool version joined the                               (runs/determinism.rst)
-                                                       stamps; the 50 ps came from ECO script
+     arrivals move by about 50 ps between              12 and 1 threads; the kit, the SDC                                   fixed in 5c57b8f; pilot and
+     runs                                              helper and the tool version joined the                               clean run byte-identical
+                                                       stamps; the 50 ps came from ECO script                               (runs/determinism.rst)
                                                        changes
 ==== ======================================== ======== ======================================== =========================== ==============================
 

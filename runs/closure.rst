@@ -251,6 +251,21 @@ synthesis                         98,443 logic cells (103,201 with buffers and t
                                   antenna round 102 diodes, 4 nets left
 ================================= ==================================================
 
+Clean run ("closure 9f88bbd"). ``make signoff`` from a clean checkout of
+``9f88bbd``, started after the pilot had passed ``5_2`` and run in one
+piece. Its commit differs from ``4029c83`` only in ``scripts/signoff.sh``
+(sign-off twelve checks at a time, views three sessions at a time), in
+``signoff/pending`` and in records, so every stage had the pilot's inputs.
+Every stage database that was compared, ``2_7_scan`` and each from
+``3_1_global_place`` to ``6_final``, is byte-identical to the pilot's
+(md5), and so
+are the LEF, the six Liberty models, the netlists and the SDC views; the
+SPEF views differ only in their ``*DATE`` line, and the GDS, of equal size,
+only in the date fields of its library and structure headers (361
+``BGNSTR`` records and the ``BGNLIB`` record). Its stage times were 2,045 s
+for ``5_2``, 4,158 s for ``5_3`` and 3,051 s for ``5_4``, longer than the
+pilot's where the two runs shared the machine. Its sign-off step was still running when this paragraph was written.
+
 Sign-off groups and own scripts on the pilot's final layout:
 
 =================================== ==================================================

@@ -172,11 +172,23 @@ each of chains 0 to 5, 1,214 in chain 6 and 91 in chain 7). No other flow
 script iterates over an array's names; its dicts keep the order of
 insertion.
 
+Pilot and clean run
+-------------------
+
+The clean run "closure 9f88bbd" and "pilot 4029c83" (``runs/closure.rst``)
+ran every stage with the same inputs at the flow's thread counts (eight for
+placement, twelve from the clock tree on), in separate checkouts and partly
+at the same time. Their databases were compared with ``md5sum``:
+``2_7_scan`` and every stage from ``3_1_global_place`` to ``6_final``,
+detailed routing and both ECO stages included, are byte-identical. The
+views are too, except for the SPEF files' ``*DATE`` line; the GDS files
+are of equal size and differ only in the date fields of their ``BGNLIB``
+and 361 ``BGNSTR`` records (a record-by-record comparison).
+
 Not checked
 -----------
 
-Detailed routing (``5_2``) was not run again, and all clean checkouts share
-one routed database, so its repeatability is not shown. Of stages ``2_1`` to
-``3_4``, only the databases of ``2_7``, ``3_1`` and ``3_2`` were compared
+Stages ``2_1`` to ``2_6`` were not compared on their own, only through
+``2_7``. Runs at other thread counts were made only for ``4_1`` to ``5_1``
 (above). The cause of the 205 ps move of the latest always-on
 sink was not traced beyond the changed routes and diodes listed above.
