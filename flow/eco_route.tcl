@@ -77,23 +77,27 @@ proc eco_snapshot {} {
 # placement check after routing then failed (DPL-0011). A tie cell that
 # moves has its nets routed again like any moved cell. The placement is
 # checked before routing, so that such a fault stops the stage at once.
+# Only the cells locked here are released again: the tap cells, locked
+# since the floorplan, were released with the rest before this change, and the
+# diodes of the antenna rounds then pushed them aside, so that sign-off
+# found ten cells over 15 um from a tap on the clean run at 9f88bbd.
 proc eco_legalize_and_unroute {label} {
   global block eco_cells eco_pins
   set changed {}
+  set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $eco_cells $name] || [lindex [dict get $eco_cells $name] 0] ne [[$inst getMaster] getName]} {
       lappend changed $inst
     } elseif {[$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} {
       $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
   detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
   check_placement -verbose
   puts "figure eco_changed_cells $label [llength $changed]"
