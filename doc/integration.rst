@@ -7,8 +7,9 @@ own clocks, resets, register port and scan chains, and one supply pair. This
 manual gives what the chip top must provide and what it gets back. Figures
 come from the run named beside them. "pilot 4029c83" is the closure flow's
 own layout (``runs/closure.rst``) and the one that the committed views come
-from. Its timing, electrical and antenna groups fail, so the block is not
-signed off (see `Open items`_). "trial c0263d8" is the layout before it,
+from; the clean run "closure 9f88bbd" gave the same layout, byte for byte,
+and SIGNOFF FAIL. Its placement (tap distance), timing, electrical and
+antenna groups fail, so the block is not signed off (see `Open items`_). "trial c0263d8" is the layout before it,
 kept for the figures that were not measured on the pilot.
 
 Outline and layers
@@ -65,11 +66,12 @@ with the same net, y position and width, to tie in. Any other met5 of the
 chip over the block must keep clear of these straps, so no chip met5 may cross
 the block from north to south.
 
-Power at full load was 73.29 mW at the typical corner, in functional mode
-with the activity of the testbench's workload run (trial c0263d8, sign-off).
-It counts 6 mW for each SRAM at full rate, since the SRAM has no
-characterized power. Static IR drop was 0.05% (0.893 mV) on each rail, with
-the grid fed at its 46 met5 pins of each net (trial c0263d8, sign-off). Both
+Power at full load was 73.20 mW at the typical corner, in functional mode
+with the activity of the testbench's workload run (closure 9f88bbd,
+sign-off). It counts 6 mW for each SRAM at full rate, since the SRAM has no
+characterized power. Static IR drop was 0.050% (0.893 mV) on VSS and 0.040%
+(0.721 mV) on VDD, with the grid fed at its 46 met5 pins of each net
+(closure 9f88bbd, sign-off). Both
 rest on the SRAM's typical-only model and are estimates. The chip's own drop
 to the straps adds to the block's, and the two together must stay within the
 specification's 3% per rail.
@@ -399,13 +401,16 @@ command                             result
 Open items
 ----------
 
+- On closure 9f88bbd, 10 cells lie more than 15 um from a tap, because the
+  ECO stages released the tap cells' lock (fixed in ``7c735b9``, not yet
+  run).
 - On pilot 4029c83, sign-off's timing, electrical and antenna groups fail:
   func setup -0.035 ns at ss (one endpoint); hold -0.066 ns at tt and
   -0.049 ns at ff in both modes (15 and 16 endpoints, ``bus_wdata`` into W1
   ``din0`` and into late-clocked capture registers); 17 pins over 1.5 ns of
   slew at ss on two scan clock nets loaded by antenna diodes; W1's ``dout0``
   load (52.56 fF against 27.56 fF); 4 nets over the antenna ratio. DRC and
-  LVS passed on the pilot; power and IR were not run on it.
+  LVS passed.
 - The ``clk_core`` tree misses insertion and skew at the slow corner (4.341
   ns and 1.315 ns nominal, 4.558 ns and 1.631 ns derated), from 102
   port-0 capture registers of W0 to W2 behind one tap whose trunk net runs

@@ -54,6 +54,10 @@ pilot   4029c83     final layout,      -0.035    -0.035    -0.049   0           
                     sign-off groups                        at ff,
                                                            -0.066
                                                            at tt
+closure 9f88bbd     final layout,      -0.035    -0.035    -0.049   0             0      850,386           ``closure.rst``
+                    ``make signoff``                       at ff,
+                    verdict                                -0.066
+                                                           at tt
 ======= =========== ================== ========= ========= ======== ============= ====== ================= ===============================
 
 On the routed rows the DRC column gives the detailed router's violations,
@@ -61,9 +65,9 @@ and on the final rows the markers of ``signoff``'s KLayout deck. The final
 rows' WNS, TNS and hold are ``signoff``'s ``func`` figures at
 ``ss_100C_1v60`` and ``ff_n40C_1v95``, and their overflow that of the
 run's global route. The first two final rows gave SIGNOFF FAIL and the later ones SIGNOFF
-OPEN
+OPEN, and the last SIGNOFF FAIL (a tap rule, ``closure.rst``)
 (``signoff_dc20.rst``, ``signoff_clean.rst``); ``signoff.csv`` holds the
-figures of the last run made with ``--record``, that of the trial row. The
+figures of the last run made with ``--record``, that of the last row. The
 closure run's WNS and TNS are those of its placement, and its hold that of
 its tree stage. The trial row reuses the routed database of the clean
 checkout at ``7759872`` and adds the closure ECO stages; its overflow is

@@ -264,7 +264,22 @@ SPEF views differ only in their ``*DATE`` line, and the GDS, of equal size,
 only in the date fields of its library and structure headers (361
 ``BGNSTR`` records and the ``BGNLIB`` record). Its stage times were 2,045 s
 for ``5_2``, 4,158 s for ``5_3`` and 3,051 s for ``5_4``, longer than the
-pilot's where the two runs shared the machine. Its sign-off step was still running when this paragraph was written.
+pilot's where the two runs shared the machine. ``signoff`` 1.6d gave it
+SIGNOFF FAIL: 24 checks passed; placement failed; antenna, slack,
+electrical and rebuilt were open on the pending list of ``9f88bbd`` (rebuilt
+because that checkout still held the views of trial c0263d8). Its slack,
+electrical and antenna items are the pilot's, figure for figure; DRC (3 of
+3 items) and LVS (10 of 10) passed, power at tt is 73.20 mW and the static
+drop 0.050% on VSS (estimates on the typical-only SRAM model). The
+placement failure is the tap rule: 10 cells more than 15 um from a tap,
+the worst ``u_hit_store/u_ram/rdata0[2]`` at 20.01 um. The tap cells, locked
+since the floorplan, were released by the first ECO legalization together
+with the cells that it had locked itself (they are PLACED in
+``5_3_eco_routed.odb`` and every database after it), and the antenna rounds
+of ``5_3`` then moved taps: ``TAP_TAPCELL_ROW_521_30227`` lies at (618.24,
+1428.00) um in ``5_3_eco_routed.odb`` and at (623.30, 1425.28) um in
+``5_3_eco.odb``. ``7c735b9`` releases only the cells that the legalization
+locked; no run has used it yet. Its record is in ``runs/signoff.csv``.
 
 Sign-off groups and own scripts on the pilot's final layout:
 

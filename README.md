@@ -23,11 +23,17 @@ the closure flow of `4029c83` from synthesis to the final layout, with
 and `--only drc,lvs`, the top check of its views and the project's own scripts on it. The pilot
 was started from a clean checkout, but was continued from `5_3_eco` after a
 fix, so it is not a run in one piece. A `make signoff` from a clean
-checkout of `9f88bbd`, whose stage inputs equal the pilot's, was running
-when these figures were written; its stage databases were byte-identical
-to the pilot's up to detailed routing. Rows marked "trial c0263d8" were not
-measured on the pilot and keep the figures of the earlier trial layout
-(`runs/closure.rst`, section "Trial layout"). The RTL was frozen at
+checkout of `9f88bbd` in one piece ("closure 9f88bbd", whose stage inputs
+equal the pilot's) gave stage databases, LEF and Liberty views
+byte-identical to the pilot's (GDS and SPEF apart from their date fields),
+so the pilot's figures are the clean run's too, and `signoff` 1.6d gave it **SIGNOFF FAIL**: 24 checks
+passed; placement failed (10 cells over 15 um from a tap, since the ECO
+stages released the tap cells' lock; fixed in `7c735b9`, not yet run);
+antenna, slack, electrical and rebuilt were open on the pending list. Its
+checkout still held the views of trial c0263d8, so its rebuilt check
+compared those; the committed views are the pilot's, which are the clean
+run's, byte for byte. Rows marked "closure 9f88bbd" come from
+that run's `signoff`. The RTL was frozen at
 `af61b71`; the one change since (`ef99849`) is logically equivalent and
 rests on a setup report. The die is 3,041.06 x 2,537.76 um
 (7,717,480 um2).
@@ -36,12 +42,12 @@ rests on a setup report. The die is 3,041.06 x 2,537.76 um
 |---|---|---|---|
 | clk_core 75 MHz, setup at ss_100C_1v60 | slack >= 0 | -0.035 ns in `func` (one endpoint, `u_hit_store/window_start[1]` to `range_start[16]`), +1.552 ns in `shift`; +3.254 ns at tt, +4.254 ns at ff | pilot 4029c83, `signoff --only slack` |
 | hold at ss, tt and ff | slack >= 0 | `func`: +0.023 ns at ss, -0.066 ns at tt (15 endpoints), -0.049 ns at ff (15); `shift`: +0.023, -0.066 (16), -0.049 ns (16) | pilot 4029c83, `signoff --only slack` |
-| track interval, back-to-back 64-hit tracks | <= 64 cycles | 64 cycles | bench `workload`, trial c0263d8 (RTL unchanged since) |
-| latency, seed to result at 64 hits | <= 150 cycles | 145 cycles | bench `workload`, trial c0263d8 (RTL unchanged since) |
+| track interval, back-to-back 64-hit tracks | <= 64 cycles | 64 cycles | bench `workload`, closure 9f88bbd |
+| latency, seed to result at 64 hits | <= 150 cycles | 145 cycles | bench `workload`, closure 9f88bbd |
 | cells | about 37,000 estimated, corrected to 98,400 at DENSE_COLUMNS = 20 (`doc/specification.rst`) | 98,443 logic cells | pilot 4029c83, synthesis |
 | utilization at the floorplan | 46% start, 1.2:1 | 42.0% (started at 46%, widened for routing), 3,018.98 x 2,516.00 um core | dc20, eb3fcc6 |
 | global routing | no overflow | 0 | pilot 4029c83 |
-| detailed routing, DRC, LVS | no violations | 0 router violations, DRC passed (3 of 3 items), LVS passed (10 of 10); 4 nets over the antenna ratio | pilot 4029c83, `signoff --only drc,lvs` and `--only antenna` |
+| detailed routing, DRC, LVS | no violations | 0 router violations, DRC passed (3 of 3 items), LVS passed (10 of 10); 4 nets over the antenna ratio; 10 cells over 15 um from a tap | pilot 4029c83 and closure 9f88bbd, `signoff` |
 | slew, capacitance | Liberty and SDC limits | 17 pins over 1.5 ns at ss on two scan clock nets with antenna diodes (worst 2.143 ns); 9 pins over capacitance at ss, W1 `dout0` up to 52.56 fF against 27.56 fF | pilot 4029c83, `signoff --only electrical` |
 | clk_core flops behind a regional gate | >= 90% | 95.5% (8,075 of 8,454), `scripts/clock_figures.tcl` | pilot 4029c83 |
 | clk_core insertion | <= 3.5 ns | 4.341 ns nominal, 4.558 ns late at ss (102 sinks of W0 to W2's port-0 capture behind `tap_gather_7`; all others 3.43 ns or less); 2.487 ns at tt, 1.646 ns at ff | pilot 4029c83 |
@@ -51,11 +57,11 @@ rests on a setup report. The die is 3,041.06 x 2,537.76 um
 | clk_hit insertion, skew | <= 3.0 ns, <= 0.5 ns | 2.772 ns, 0.457 ns (0.633 ns derated) at ss; met at tt and ff | pilot 4029c83 |
 | idle standard-cell power | <= 15% of full load | 5.37% (4.64 of 86.30 mW, typical corner, extracted parasitics) | pilot 4029c83, `scripts/idle_power.sh` |
 | scan shift | every chain flushes | eight chains flush in simulation of the final netlist (2,882 cycles) | pilot 4029c83, `scripts/scan_flush.sh` |
-| static IR drop | <= 3% per rail | 0.05% (0.893 mV), estimate on the typical-only SRAM model at 6 mW a macro | trial c0263d8, `signoff` |
-| full-load power | | 73.29 mW at tt, estimate (SRAMs at 6 mW each) | trial c0263d8, `signoff` |
+| static IR drop | <= 3% per rail | 0.05% (0.893 mV on VSS, 0.721 mV on VDD), estimate on the typical-only SRAM model at 6 mW a macro | closure 9f88bbd, `signoff` |
+| full-load power | | 73.20 mW at tt, estimate (SRAMs at 6 mW each) | closure 9f88bbd, `signoff` |
 | top check of the views | port slack at ss and ff in both modes agrees with the block | passed; worst setup +0.912 ns (`result_ready`), worst hold +0.182 ns (`seed_data[34]`) at ff | pilot 4029c83, `make top-check` |
-| sign-off in both modes | SIGNOFF PASS | not signed off: slack, electrical and antenna fail on the pilot; the clean run's verdict was not in yet | pilot 4029c83 |
-| bench, coverage, mutants | all runs pass; 90% lines and branches | 17 of 17 bench items, coverage passed, mutants passed; gate-level runs of all twelve tests on the final netlist pass | trial c0263d8, `signoff` |
+| sign-off in both modes | SIGNOFF PASS | SIGNOFF FAIL, 24 passed; failed: placement (taps); open: antenna, slack, electrical, rebuilt | closure 9f88bbd, `make signoff` |
+| bench, coverage, mutants | all runs pass; 90% lines and branches | 17 of 17 bench items, coverage passed, mutants passed; gate-level runs on the final netlist pass (24 of 24 items) | closure 9f88bbd, `signoff` |
 
 ## Status
 
@@ -78,8 +84,8 @@ Closed:
   stamps that cover both SDCs, the kit's views and the tool version
   (`runs/determinism.rst`);
 - hand-off views (`make views`), the LEF and Liberty models of the pilot's
-  layout under `views/`, compared by sign-off, and a top check of them
-  (`make top-check`);
+  layout under `views/` (byte-identical to those of the clean run), and a
+  top check of them (`make top-check`);
 - own scripts: clock figures with a latency table per corner and mode,
   regional gate enables, an SRAM timing estimate with input transitions,
   idle power, scan flush, four-state reset check and floorplan check with
@@ -94,13 +100,15 @@ Open:
   keeps clock trunks on met3 and met4, but the antenna iterations and the
   ECO's incremental route moved some of them down, for a reason not yet
   found (`runs/closure.rst`);
+- the tap distance: the flow at `HEAD` carries one fix that no run has
+  used yet (`7c735b9`, tap cells kept locked through the ECO stages);
 - the hold misses at tt and ff (`bus_wdata` into W1 `din0` and into the
   late-clocked capture registers), the one setup endpoint at ss, 17 slew
   pins on scan clock nets loaded with diodes, W1 `dout0` load (its capture
   registers lie beyond the rows that the clk_core reach leaves), 4 antenna
   nets, and 59 SRAM inputs over 0.5 ns (`scripts/sram_estimate.tcl`);
-- the `make signoff` from a clean checkout in one piece, and release 1.0,
-  which needs that run's SIGNOFF PASS.
+- release 1.0, which needs SIGNOFF PASS from a `make signoff` of one
+  commit; the clean run "closure 9f88bbd" gave SIGNOFF FAIL.
 
 ## Repository
 
