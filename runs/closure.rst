@@ -279,7 +279,10 @@ with the cells that it had locked itself (they are PLACED in
 of ``5_3`` then moved taps: ``TAP_TAPCELL_ROW_521_30227`` lies at (618.24,
 1428.00) um in ``5_3_eco_routed.odb`` and at (623.30, 1425.28) um in
 ``5_3_eco.odb``. ``7c735b9`` releases only the cells that the legalization
-locked; no run has used it yet. Its record is in ``runs/signoff.csv``.
+locked. It was tried once on a copy of the pilot's
+``5_2_detail_route.odb``: after one cell was resized and the procedure
+legalized it, all 59,971 tap cells were still LOCKED. No flow run has used
+it yet. Its record is in ``runs/signoff.csv``.
 
 Sign-off groups and own scripts on the pilot's final layout:
 
