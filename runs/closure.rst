@@ -279,7 +279,15 @@ with the cells that it had locked itself (they are PLACED in
 of ``5_3`` then moved taps: ``TAP_TAPCELL_ROW_521_30227`` lies at (618.24,
 1428.00) um in ``5_3_eco_routed.odb`` and at (623.30, 1425.28) um in
 ``5_3_eco.odb``. ``7c735b9`` releases only the cells that the legalization
-locked. It was tried once on a copy of the pilot's
+locked.
+
+The project's own steps of the clean run gave the pilot's figures:
+the clock figures and the SRAM estimate fail with the same keys and values
+(``clk_core_insertion_late_ns`` 4.558 ns, 59 SRAM inputs over 0.5 ns), and
+the gate enables, scan flush (eight chains), four-state reset check,
+floorplan check and idle power (5.37%) pass; ``make signoff`` ended with 8
+steps passed and 3 failed (sign-off, clock figures, SRAM estimate).
+``7c735b9`` was tried once on a copy of the pilot's
 ``5_2_detail_route.odb``: after one cell was resized and the procedure
 legalized it, all 59,971 tap cells were still LOCKED. No flow run has used
 it yet. Its record is in ``runs/signoff.csv``.

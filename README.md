@@ -30,6 +30,8 @@ so the pilot's figures are the clean run's too, and `signoff` 1.6d gave it **SIG
 passed; placement failed (10 cells over 15 um from a tap, since the ECO
 stages released the tap cells' lock; fixed in `7c735b9`, not yet run);
 antenna, slack, electrical and rebuilt were open on the pending list. Its
+own steps gave the pilot's figures; `make signoff` ended with 8 of 11
+steps passed (sign-off, clock figures and SRAM estimate failed). Its
 checkout still held the views of trial c0263d8, so its rebuilt check
 compared those; the committed views are the pilot's, which are the clean
 run's, byte for byte. Rows marked "closure 9f88bbd" come from
