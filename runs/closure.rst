@@ -290,7 +290,7 @@ steps passed and 3 failed (sign-off, clock figures, SRAM estimate).
 ``7c735b9`` was tried once on a copy of the pilot's
 ``5_2_detail_route.odb``: after one cell was resized and the procedure
 legalized it, all 59,971 tap cells were still LOCKED. No flow run has used
-it yet. Its record is in ``runs/signoff.csv``.
+it yet. The clean run's sign-off record is in ``runs/signoff.csv``.
 
 Sign-off groups and own scripts on the pilot's final layout:
 
