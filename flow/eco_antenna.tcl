@@ -35,13 +35,21 @@ foreach name $diodes {
 set old_diodes $index
 puts "figure eco_diodes_renumbered $index"
 
+# routing layers as in every routing stage: the repair routes its nets again
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] route_layers.tcl]
+source [file join [file dirname [info script]] clock_layers.tcl]
+
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # Several iterations, since one diode left nets at up to eleven times the
 # ratio (tap_gather_17_far_net at 4,582 against 400).
 set repaired [repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 10]
 puts "figure eco_antenna_round $::env(ROUND) repaired $repaired"
 
-if {$repaired} {
+# clock trunk nets back on met3 and met4 (clock_layers.tcl)
+set restored [restore_clock_trunk_layers "round $::env(ROUND)"]
+
+if {$repaired || $restored} {
   # wires of the blocked pins' nets, routed again from their guides
   set removed 0
   foreach name $::env(BLOCKED_PINS) {

@@ -12,9 +12,9 @@ SCRIPT_5_1_global_route := flow/global_route.tcl
 EXTRA_5_1_global_route := flow/route_layers.tcl
 SCRIPT_5_2_detail_route := flow/detail_route.tcl
 SCRIPT_5_3_eco := flow/eco.tcl
-EXTRA_5_3_eco := flow/route_layers.tcl flow/eco_setup.tcl flow/extract.tcl flow/eco_clock.tcl flow/eco_route.tcl flow/eco_antenna.tcl
+EXTRA_5_3_eco := flow/route_layers.tcl flow/eco_setup.tcl flow/extract.tcl flow/eco_clock.tcl flow/eco_route.tcl flow/eco_antenna.tcl flow/clock_layers.tcl
 SCRIPT_5_4_eco_final := flow/eco_final.tcl
-EXTRA_5_4_eco_final := flow/route_layers.tcl flow/eco_setup.tcl flow/extract.tcl flow/eco_clock.tcl flow/eco_route.tcl flow/eco_antenna.tcl flow/shift_hold.tcl
+EXTRA_5_4_eco_final := flow/route_layers.tcl flow/eco_setup.tcl flow/extract.tcl flow/eco_clock.tcl flow/eco_route.tcl flow/eco_antenna.tcl flow/clock_layers.tcl flow/shift_hold.tcl
 SCRIPT_6_final := flow/finish.tcl
 
 INPUT_4_1_cts := $(PLACED_DB)

@@ -1,0 +1,125 @@
+# Clock trunk layers, restored in each antenna round of the ECO stages
+# (eco_antenna.tcl).
+#
+# The tree is balanced with its trunk nets on met3 and met4, the layers
+# that route_layers.tcl gives clock nets. The rerouting of the ECO stages
+# and of the antenna repair still put some trunk nets on met1 and met2: on
+# the clean run at 9f88bbd, tap_gather_7_far ran 1,085 um on met2 and
+# 424 um on met1 after the first ECO route and 1,058 um on met2 and 698 um
+# on met1 with an antenna diode after the last antenna round, and
+# tap_gather_5_far came out of the antenna repair of global routing with
+# 1,019 um on met2 and 36 diodes. Those 102 registers were clocked about
+# 1 ns after the rest at the slow corner.
+#
+# Here a trunk net is a clock net that drives no register, latch, clock gate
+# or macro, only buffers, inverters and muxes of the tree. A trunk net with
+# over 300 um on met1 and met2 together, or without its wires after the
+# antenna repair, loses its wires and is routed again, alone: a global route
+# of only those nets (grt::add_net_to_route) with met3 and met4 as the only
+# layers, then detailed routing on those guides. The nets keep their antenna
+# diodes. Tried on the final layout of the clean run at 9f88bbd (one round
+# of eco_antenna.tcl, 12 threads, 5.7 minutes): 29 trunk nets routed again,
+# tap_gather_7_far from 1,058 um of met2 and 698 um of met1 to 27 um of
+# met2 and 2,233 um of met3 and met4, tap_gather_5_far from 987 um of met2
+# to 23 um, no router violations, one net over the antenna ratio (a signal
+# net, as before). Two other ways failed there: with the diodes taken off
+# as well (613 on 71 trunk nets), 28 trunk nets broke the antenna rule on
+# met3 and met4, nearly all at the small input of a tap's delay cell; and
+# an incremental global route with the layers limited, or a full global
+# route with the clock layers set, left tap_gather_7_far with 1,746 and
+# 1,012 um on met1 and met2 together (runs/closure.rst). The antenna sessions read
+# no timing data (GRT-0300), so the global router may not know these nets
+# as clock nets there; why the first ECO route, in a session with timing,
+# also moved tap_gather_7_far down is not known.
+
+proc net_layer_lengths {net dbu} {
+  set lengths [dict create]
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $lengths
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set last ""
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+      set last ""
+    } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {$last ne ""} {
+        set length [expr {(abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])) / double($dbu)}]
+        dict incr lengths [[$decoder getLayer] getName] [expr {round($length)}]
+      }
+      set last $point
+    }
+  }
+  return $lengths
+}
+
+proc clock_trunk_nets {block} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set trunk 1
+    set driven 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driven 1
+      } elseif {[$iterm getIoType] eq "INPUT" && ([$master isSequential] || [$master isBlock])} {
+        set trunk 0
+        break
+      }
+    }
+    if {$trunk && $driven} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# returns the number of nets routed again
+proc restore_clock_trunk_layers {label} {
+  global block dbu top_signal_layer
+  set limit 300
+  set restore {}
+  set trunks 0
+  foreach net [clock_trunk_nets $block] {
+    incr trunks
+    set lengths [net_layer_lengths $net $dbu]
+    set low 0
+    foreach layer {met1 met2} {
+      if {[dict exists $lengths $layer]} {
+        incr low [dict get $lengths $layer]
+      }
+    }
+    set diodes {}
+    foreach iterm [$net getITerms] {
+      if {[string match *diode* [[[$iterm getInst] getMaster] getName]]} {
+        lappend diodes [$iterm getInst]
+      }
+    }
+    if {[$net getWire] eq "NULL" || $low > $limit} {
+      lappend restore [list $net $low $diodes]
+    }
+  }
+  puts "figure clock_trunk_nets $label $trunks, to route again [llength $restore]"
+  if {[llength $restore] == 0} {
+    return 0
+  }
+  foreach entry $restore {
+    lassign $entry net low diodes
+    puts "figure clock_trunk_restored $label [$net getName] met1_met2_um $low diodes [llength $diodes] wire [expr {[$net getWire] ne "NULL"}]"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    grt::add_net_to_route $net
+  }
+  set_routing_layers -signal met3-$top_signal_layer -clock met3-$top_signal_layer
+  global_route -allow_congestion -congestion_report_file $::env(RUN_DIR)/congestion_clock_layers.rpt
+  source [file join $::clock_layers_dir route_layers.tcl]
+  return [llength $restore]
+}
+set clock_layers_dir [file dirname [info script]]
