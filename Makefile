@@ -113,7 +113,7 @@ SHARED_TCL := flow/setup.tcl flow/settings.tcl flow/wire_rc.tcl
 
 # the kit, the SDC helper and the tool version are stage inputs as well
 KIT_FILES = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
-  $(PLATFORM_DIR)/setRC.tcl $(SLOW_LIB) $(FAST_LIB) /opt/signoff/sdc.tcl
+  $(PLATFORM_DIR)/setRC.tcl $(SLOW_LIB) $(subst ss_100C_1v60,tt_025C_1v80,$(SLOW_LIB)) $(FAST_LIB) /opt/signoff/sdc.tcl
 OPENROAD_VERSION := $(shell $(OPENROAD) -version 2>/dev/null)
 
 define stage_rule

@@ -1,14 +1,20 @@
 set platform $::env(PLATFORM_DIR)
 set sram sky130_sram_2kbyte_1rw1r_32x512_8
 
-# both corners
-# The SRAM has only its typical view, so it serves at both.
-define_corners slow fast
+# three corners
+# The SRAM has only its typical view, so it serves at each. The typical
+# corner is timed as well, since with slow and fast alone the last repair
+# of the closure run at 9f88bbd left hold at -0.066 ns at tt_025C_1v80
+# (bus_wdata[7] to the data input of W1), which sign-off judges.
+set typical_lib [string map {ss_100C_1v60 tt_025C_1v80} $::env(SLOW_LIB)]
+define_corners slow typical fast
 read_lef $platform/lef/sky130_fd_sc_hd.tlef
 read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
 read_lef $::env(SRAM_LEF)
 read_liberty -corner slow $::env(SLOW_LIB)
 read_liberty -corner slow $::env(SRAM_LIB)
+read_liberty -corner typical $typical_lib
+read_liberty -corner typical $::env(SRAM_LIB)
 read_liberty -corner fast $::env(FAST_LIB)
 read_liberty -corner fast $::env(SRAM_LIB)
 read_db $eco_input
@@ -46,12 +52,12 @@ source [file join [file dirname [info script]] wire_rc.tcl]
 # leaves diagonal jogs that the router then refuses (DRT-1010), so it runs
 # in a session of its own on the same database.
 exec env INPUT=$eco_input openroad -exit -no_init -threads 4 [file join [file dirname [info script]] extract.tcl] >@ stdout 2>@ stderr
-foreach corner {slow fast} {
+foreach corner {slow typical fast} {
   read_spef -corner $corner $::env(RUN_DIR)/eco_$corner.spef
 }
 
 proc report_corners {label} {
-  foreach corner {slow fast} {
+  foreach corner {slow typical fast} {
     foreach {kind check} {setup max hold min} {
       set scene [sta::find_scene $corner]
       puts [format "figure %s %s_%s_wns_ns %.3f" $label $kind $corner \
