@@ -38,7 +38,11 @@ unset_dont_use $weak_cells
 
 # timing repair
 report_corners repaired_design
-repair_timing -setup -skip_last_gasp -sequence sizeup,swap -verbose
+# The setup margin covers the gap between this session's timing and
+# sign-off's: the last repair of the closure run at 9f88bbd left +0.002 ns
+# of worst setup slack at the slow corner, where sign-off read -0.035 ns
+# (one endpoint, u_hit_store/window_start[1] to range_start[16]).
+repair_timing -setup -setup_margin 0.05 -skip_last_gasp -sequence sizeup,swap -verbose
 repair_timing -hold -hold_margin 0.03 -verbose
 report_corners repaired_timing
 
