@@ -22,12 +22,14 @@
 # tap_gather_7_far from 1,058 um of met2 and 698 um of met1 to 27 um of
 # met2 and 2,233 um of met3 and met4, tap_gather_5_far from 987 um of met2
 # to 23 um, no router violations, one net over the antenna ratio (a signal
-# net, as before). Two other ways failed there: with the diodes taken off
-# as well (613 on 71 trunk nets), 28 trunk nets broke the antenna rule on
-# met3 and met4, nearly all at the small input of a tap's delay cell; and
-# an incremental global route with the layers limited, or a full global
-# route with the clock layers set, left tap_gather_7_far with 1,746 and
-# 1,012 um on met1 and met2 together (runs/closure.rst). The antenna sessions read
+# net, as before). Three other ways failed there. With the diodes taken
+# off as well (613 on 71 trunk nets) and an incremental global route, the
+# nets went to met3 and met4, but 28 of them broke the antenna rule there,
+# nearly all at the small input of a tap's delay cell. With the diodes kept,
+# the incremental route did not route the nets again (the driver pin was
+# disconnected and connected again to mark them), and tap_gather_7_far kept
+# 1,746 um on met1 and met2; a full global route with the clock layers set
+# left it 1,012 um there (runs/closure.rst). The antenna sessions read
 # no timing data (GRT-0300), so the global router may not know these nets
 # as clock nets there; why the first ECO route, in a session with timing,
 # also moved tap_gather_7_far down is not known.
