@@ -366,3 +366,71 @@ Trials). These causes are recorded here from the pilot's layout; the
 fixes (clock nets kept out of the antenna repair and held to met3 and met4
 in every routing step, taps balanced after the last routing change) have
 not been made or run.
+
+Trials on the clean run's final layout
+--------------------------------------
+
+Each trial below ran one changed step on a copy of a database of "closure
+9f88bbd" (``5_4_eco_final.odb``, its last database before fill, or
+``5_4_shift.odb``), and decided a change for the next clean run
+("closure dbae00c").
+
+Clock trunk layers. One antenna round (``flow/eco_antenna.tcl``, 12
+threads) with a step that routes the clock trunk nets again, where a trunk
+net is a clock net that drives only buffers, inverters and muxes of the
+tree, and one is routed again when it holds over 300 um of met1 and met2 or
+has lost its wires in the repair. "rerouted" counts the trunk nets routed
+again, and "gather 7" and "gather 5" give the met1 and met2 wire of
+``tap_gather_7_far`` and ``tap_gather_5_far``, from the databases:
+
+================================== ============== ================== ================== ======================== ========
+trial                              rerouted       gather 7 (um)      gather 5 (um)      antenna nets after       time
+================================== ============== ================== ================== ======================== ========
+none (the final layout)            --             1,756              1,005              4 at sign-off            --
+diodes taken off, incremental      71 (613 diodes 29                 11                 32, of which 28 trunk    10.1 min
+route, layers met3 and met4        off)                                                 nets
+diodes kept, incremental route     29             1,746 (not routed  1,005              1                        5.2 min
+                                                  again)
+diodes kept, full global route     29             1,012              1,089              2                        5.9 min
+with the clock layers set
+diodes kept, global route of the   29             27                 36                 1 (a signal net,         5.7 min
+trunk nets alone, met3 and met4                                                         u_ingest1/net3857)
+================================== ============== ================== ================== ======================== ========
+
+With the diodes taken off, 28 trunk nets broke the rule on met3 and met4,
+nearly all at the input of a tap's delay cell (a ``clkbuf_2`` or
+``clkdlybuf4s`` gate at the end of a trunk of up to a millimetre). With
+them kept, marking a net for the incremental route by connecting its driver
+again did not route it again. The last way, a global route of only those
+nets (``grt::add_net_to_route``) with met3 and met4 as the only layers,
+then detailed routing, is the one adopted (``flow/clock_layers.tcl``,
+``0424abd``). It also took two scan clock nets ahead of the clock
+muxes, ``u_clocks/net4016`` and ``u_clocks/u_core_mux/net4015``, from
+1,989 and 1,403 um of met1 and met2 to 37 and 50 um. Over all clock nets,
+met1 and met2 fell from 75.0 and 77.0 mm to 70.3 and 63.3 mm. The antenna sessions read no timing
+data (GRT-0300), so the global router may not know the trunk nets as clock
+nets there; why the first ECO route, in a session with timing, moved
+``tap_gather_7_far`` down is not known.
+
+W1 read data. A ``buf_4`` beside each ``dout`` pin of an SRAM whose routed
+net is longer than 100 um, placed just outside the halo and legalized
+(``5_4_shift.odb``): 14 nets of W1 (``dout0[17]`` to ``dout0[31]`` but
+``[21]``, 105 to 287 um). Legalization put 13 of the buffers 230 to 260 um
+to the left of their pins, at x = 1,927 to 1,961 um beside the capture
+registers, and failed on the last (DPL-0036). Below W1 the rows end in a
+wedge: ``ROW_0`` (y = 10.88 um) ends at x = 1,893 um and each row above it
+2.76 um further, so no row lies within reach of the pins near x = 2,194 um.
+Not adopted; the capacitance miss on W1 ``dout0`` stays with the floorplan's
+row wedge as its cause.
+
+Typical corner in the ECO sessions. ``flow/eco_setup.tcl`` with slow,
+typical and fast loaded, on ``5_4_eco_final.odb`` with the flow's own
+extraction: setup -0.035 ns at ss, hold -0.066 ns at tt (TNS -0.434 ns) and
+-0.049 ns at ff, the figures that sign-off gave the same layout. The last
+repair of ``5_4`` had timed ss and ff only, and it ran before the last
+antenna round, which its +0.002 ns setup at ss did not see.
+
+Run-time SRAM view. ``scripts/platform_copies.sh`` now writes 0.5 ns on
+each of the seven input groups but the clocks. It was seen to fail on a
+copy of the kit's view with the direction of ``csb1`` changed ("6 of 7
+input groups limited").
