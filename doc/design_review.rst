@@ -154,18 +154,34 @@ F1   Shift mode is never timed or repaired by serious  The first part of 5_4_eco
      a clk_core register, and the pending row          clock delays are in (a stage after the                               sign-off reads -0.066 ns at tt
      blamed the clk_reg tree                           tree put 8.4 ns on a FIFO crossing and                               and -0.049 ns at ff in both
                                                        was removed); both SDCs are in every                                 modes on pilot 4029c83 (W1
-                                                       stage stamp                                                          din0, late-clocked capture)
+                                                       stage stamp                                                          din0, late-clocked capture);
+                                                                                                                            on closure dbae00c, whose ECO
+                                                                                                                            sessions time tt as well, the
+                                                                                                                            shift session took tt from
+                                                                                                                            -0.337 to +0.123 ns, and that
+                                                                                                                            run has no final layout
 F2   Antenna diodes go in after the last      serious  5_4_eco_final repairs slew, capacitance, signoff electrical and      open: 17 slew pins on two scan
      design and timing repair: the worst slew          setup and hold on parasitics extracted   antenna                     clock nets loaded by diodes, 9
      at ss (3.074 ns) is on a scan net with            after the antenna rounds, and chooses                                capacitance pins, 4 antenna
-     44 diodes behind a buffer 1.8 mm away,            the tap delays on the same parasitics;                               nets, and a diode on a clock
-     and clock nets got diodes                         clock nets are not yet kept free of                                  trunk from the last round,
-                                                       diodes                                                               pilot 4029c83
-F3   The SRAM timing basis is kind: inputs    serious  Inputs held to 0.5 ns through the        scripts/sram_estimate.tcl,  open: capture placement
-     held to 1.5 ns against the view's 0.5             run-time view; setup checks derated by   make check-floorplan        routed; W1 dout0 52.56 fF, 59
-     ns, no derate on the macro's checks,              10%; the capture cells of both ports                                 din0 and csb inputs over 0.5
-     port-1 capture registers far from their           placed in front of their pins by script                              ns, estimated input hold
-     macros (W1 dout0 36 fF)                                                                                                -0.068 ns at ff, pilot 4029c83
+     44 diodes behind a buffer 1.8 mm away,            the tap delays on the same parasitics;                               nets and a diode on a clock
+     and clock nets got diodes                         from dbae00c each antenna round routes                               trunk, pilot 4029c83; on
+                                                       the clock trunk nets that left met3 and                              closure dbae00c the trunk step
+                                                       met4 again on those layers alone, with                               held tap_gather_7_far to 16 um
+                                                       their diodes (flow/clock_layers.tcl)                                 of met1 and met2 after 5_3
+                                                                                                                            (1,729 um before its antenna
+                                                                                                                            rounds), and that run has no
+                                                                                                                            final layout; clock nets keep
+                                                                                                                            their diodes
+F3   The SRAM timing basis is kind: inputs    serious  Inputs held to 0.5 ns through the        scripts/sram_estimate.tcl,  open: W1 dout0 52.56 fF (no
+     held to 1.5 ns against the view's 0.5             run-time view, written out on every      make check-floorplan        row within reach of its pins;
+     ns, no derate on the macro's checks,              input but the clocks from dbae00c; setup                             a buffer beside them was
+     port-1 capture registers far from their           checks derated by 10%; the capture cells                             legalized 230 to 260 um away),
+     macros (W1 dout0 36 fF)                           of both ports placed in front of their                               59 din0 and csb inputs over
+                                                       pins by script                                                       0.5 ns, estimated input hold
+                                                                                                                            -0.068 ns at ff, pilot
+                                                                                                                            4029c83; the limit on every
+                                                                                                                            input (dbae00c) has no final
+                                                                                                                            layout yet
 F4   The routed layout loses about 1.3 ns of  serious  Wire and layer RC fitted to extraction   runs/estimates.rst,         open: no overflow (f87151d);
      setup against placement, which the ECO            for every estimate (flow/wire_rc.tcl);   runs/clock_layers.rst       routed setup -1.560 ns before
      wins back with moves that damage slew             global-route reductions that leave no                                the ECO against -0.314 ns

@@ -434,3 +434,76 @@ Run-time SRAM view. ``scripts/platform_copies.sh`` now writes 0.5 ns on
 each of the seven input groups but the clocks. It was seen to fail on a
 copy of the kit's view with the direction of ``csb1`` changed ("6 of 7
 input groups limited").
+
+Clean run "closure dbae00c"
+---------------------------
+
+``make signoff`` from a clean checkout of ``dbae00c`` (the trunk-layer
+step in the antenna rounds, 0.5 ns on every SRAM input but the clocks, the
+typical corner in the ECO sessions, a 0.05 ns setup margin in the ECO
+repairs, and the tap lock of ``7c735b9``), started at 16:14 and run in one
+piece, with nothing else on the machine but the short trials above and one
+CI run. Stage figures from its logs:
+
+================================= ==================================================
+stage                             figures
+================================= ==================================================
+synthesis (75 s)                  98,443 logic cells (103,201 with buffers and ties)
+``3_3_repair`` (1,175 s)          3,981 buffers in 4,221 nets (3,756 in 4,213 on
+                                  "closure 9f88bbd", the difference being the SRAM
+                                  inputs); setup at ss on fitted estimates -0.486
+                                  ns, TNS -1.608 ns, ideal clocks
+``4_1_cts``, ``4_2_cts_repair``   taps balanced to 3.462 ns (ss, derated); after
+                                  repair setup -0.314 ns at ss, hold +0.051 ns at ff
+``5_1_global_route`` (157 s)      no overflow, 8,205,424 um
+``5_2_detail_route`` (2,173 s)    0 router violations
+``5_3_eco`` (6,266 s)             extracted setup at ss -1.155 ns, hold at ff +0.001
+                                  ns; -0.488 ns after design repair; taps: latest
+                                  4.012 ns before, 3.237 to 3.686 ns after (derated
+                                  estimate); 1,466 cells changed, 2,856 nets routed
+                                  again, the router taking 39 passes to 0
+                                  violations (22 on "closure 9f88bbd"); antenna
+                                  rounds put 538 and 37 diodes and routed 39 and 2
+                                  trunk nets again on met3 and met4; 4 antenna nets
+                                  left
+``5_4_eco_final`` (running)       shift hold at ss, tt and ff -0.523, -0.337 and
+                                  -0.240 ns, +0.330, +0.123 and +0.055 ns after 131
+                                  cells; func on the routed layout: setup at ss
+                                  +0.001 ns, hold +0.123 ns at tt and +0.054 ns at
+                                  ff; taps: latest 3.820 ns before, 3.246 to 3.728
+                                  ns after, against a target of 3.724 ns (derated
+                                  estimate); design repair: 1,034 slew and 87
+                                  capacitance violations (30% margins), 931 cells
+                                  resized and 120 buffers, setup at ss then -0.144
+                                  ns; after timing repair +0.069 ns at ss, hold
+                                  +0.129 ns at tt and +0.031 ns at ff; 1,111 cells
+                                  changed, 2,732 nets routed again
+================================= ==================================================
+
+The ECO route of ``5_4`` did not converge. Its router passes ended with
+32,861, 14,448, 12,809, 8,431, 6,852, 5,973, 5,743, 5,013, 4,778, 4,627,
+4,013, 3,441, 3,365 and 2,659 violations, the last passes taking five to
+ten minutes each, mostly shorts and spacing on met1 and met2; on "closure
+9f88bbd" the same stage, with 1,115 cells changed and 2,793 nets routed
+again, reached no violations after 14 passes. The first ECO route of this
+run also took 39 passes against 22. The number of changes is about the
+same in both runs, so the difference lies in the layout around them; the
+changes of this run that touch it are the 225 more buffers that the SRAM
+input limit put in ``3_3`` and the trunk nets now on met3 and met4. Where
+the violations lie was not measured (the router writes its report only at
+the end), and the cause is not yet found. The changed cells of the first ECO
+stage lie as they did on "closure 9f88bbd" (nine of the ten 250 um bins
+with the most changed cells are the same in both runs, with 44 to 74 cells
+each, and 1,149 against 1,129 cells were resized), and the cell area within
+40 um of each SRAM differs by 7% or less between the two runs' ``5_2``
+databases (138,473 against 139,882 um2 over all nine). The run was still in that
+route when these records were written. The scan clock step of ``5_4``
+also read the mean arrival of the ``clk_hit`` scan tree at 6.764 ns
+against its target of 5.778 ns (it adds delay only), where ``5_3`` had
+brought it from 4.289 to 5.430 ns against 5.577 ns; this was not traced.
+
+In ``5_3_eco.odb`` the trunk net ``tap_gather_7_far`` holds 16 um of met1
+and met2 (1,729 um in ``5_3_eco_routed.odb``, before the antenna rounds,
+and 86 um after ``5_2``), and ``tap_gather_5_far`` 59 um (1,035 um after
+``5_2``); over all clock nets met1 and met2 hold 69.8 and 61.6 mm, against
+74.3 and 73.3 mm before the antenna rounds.

@@ -35,7 +35,11 @@ steps passed (sign-off, clock figures and SRAM estimate failed). Its
 checkout still held the views of trial c0263d8, so its rebuilt check
 compared those; the committed views are the pilot's, which are the clean
 run's, byte for byte. Rows marked "closure 9f88bbd" come from
-that run's `signoff`. The RTL was frozen at
+that run's `signoff`. A second clean `make signoff`, at `dbae00c` ("closure
+dbae00c", with the fixes listed under Open), reached the last ECO stage,
+whose routing had not converged when these notes were written (2,659
+router violations after 15 passes); it has no final layout and no figures
+in the table (`runs/closure.rst`). The RTL was frozen at
 `af61b71`; the one change since (`ef99849`) is logically equivalent and
 rests on a setup report. The die is 3,041.06 x 2,537.76 um
 (7,717,480 um2).
@@ -98,17 +102,29 @@ Open:
 - the clk_core tree at every corner: on the pilot, 102 port-0 capture
   registers of W0 to W2 are clocked about 1 ns late, because the trunk net
   into `tap_gather_7` runs 1.8 mm on met1 and met2 and took a diode in the
-  last antenna round, after the taps were balanced; the full global route
-  keeps clock trunks on met3 and met4, but the antenna iterations and the
-  ECO's incremental route moved some of them down, for a reason not yet
-  found (`runs/closure.rst`);
-- the tap distance: the flow at `HEAD` carries one fix that no run has
-  used yet (`7c735b9`, tap cells kept locked through the ECO stages);
+  last antenna round, after the taps were balanced. The antenna rounds now
+  route such trunk nets again on met3 and met4 alone (`0424abd`,
+  `flow/clock_layers.tcl`); on "closure dbae00c" that held `tap_gather_7_far`
+  to 16 um of met1 and met2 after `5_3`, and the last ECO stage estimated
+  the taps at 3.246 to 3.728 ns derated at ss, still over the 3.5 ns
+  insertion limit; that run has no final layout;
+- the tap distance: fixed in `7c735b9`; in "closure dbae00c" all tap cells
+  stay locked through `5_4`'s shift session, but sign-off has not judged
+  a layout with the fix;
 - the hold misses at tt and ff (`bus_wdata` into W1 `din0` and into the
   late-clocked capture registers), the one setup endpoint at ss, 17 slew
-  pins on scan clock nets loaded with diodes, W1 `dout0` load (its capture
-  registers lie beyond the rows that the clk_core reach leaves), 4 antenna
-  nets, and 59 SRAM inputs over 0.5 ns (`scripts/sram_estimate.tcl`);
+  pins on scan clock nets loaded with diodes, W1 `dout0` load (no row lies
+  within reach of its pins: a buffer beside them was legalized 230 to 260
+  um away), 4 antenna nets, and 59 SRAM inputs over 0.5 ns
+  (`scripts/sram_estimate.tcl`). Since the pilot, the ECO sessions time
+  the typical corner as well (`cbb439e`), their setup repair keeps 0.05 ns
+  of margin (`dbae00c`), and the run-time SRAM view limits every input but
+  the clocks to 0.5 ns (`04671f0`); none of these has a final layout yet;
+- the routing of the ECO stages on "closure dbae00c": its first ECO route
+  took 39 passes (22 on "closure 9f88bbd"), and the last one had 2,659
+  violations left after 15 passes where "closure 9f88bbd" reached none
+  after 14, with about as many cells changed (1,111 against 1,115); the
+  cause is not yet found (`runs/closure.rst`);
 - release 1.0, which needs SIGNOFF PASS from a `make signoff` of one
   commit; the clean run "closure 9f88bbd" gave SIGNOFF FAIL.
 
