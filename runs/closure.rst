@@ -489,15 +489,38 @@ again, reached no violations after 14 passes. The first ECO route of this
 run also took 39 passes against 22. The number of changes is about the
 same in both runs, so the difference lies in the layout around them; the
 changes of this run that touch it are the 225 more buffers that the SRAM
-input limit put in ``3_3`` and the trunk nets now on met3 and met4. Where
-the violations lie was not measured (the router writes its report only at
-the end), and the cause is not yet found. The changed cells of the first ECO
-stage lie as they did on "closure 9f88bbd" (nine of the ten 250 um bins
+input limit put in ``3_3`` and the trunk nets now on met3 and met4. The
+run's router writes its report only at the end. The changed cells of the
+first ECO stage lie as they did on "closure 9f88bbd" (nine of the ten 250 um bins
 with the most changed cells are the same in both runs, with 44 to 74 cells
 each, and 1,149 against 1,129 cells were resized), and the cell area within
 40 um of each SRAM differs by 7% or less between the two runs' ``5_2``
-databases (138,473 against 139,882 um2 over all nine). The run was still in that
-route when these records were written. The scan clock step of ``5_4``
+databases (138,473 against 139,882 um2 over all nine).
+
+Where the violations lie was then measured on a copy: the functional part
+of ``5_4_eco_final`` (the scripts of ``dbae00c``, eight threads) from this
+run's ``5_4_shift.odb``, which made the same edits (1,111 cells changed,
+2,732 nets routed again), and its ECO route with a report after each pass.
+In the report after the second pass, 8,501 of its 11,953 violations
+(5,571 of them met1 shorts) lay in one band, x = 1,200 to 2,200 um and y =
+1,100 to 1,200 um: the lower edge of the centre channel just above the top
+edges of W2 and W3 (y = 1,091 um), where their port-0 pins, capture
+registers and input buffers sit. Its bins of 100 um held 75 to 2,620
+violations each (2,620 at x = 1,700 um), and no bin outside it more than
+125. Only 61 of the 1,111 changed cells lie in
+that band, so the routes that cross it, not the cells changed in it, meet
+the congestion. In the band x = 1,200 to 2,100 um, y = 1,100 to 1,200 um
+of ``5_4_shift.odb`` the two runs hold about the same cell area (36,319
+against 36,369 um2), met2, met3 and met4 wire, but this run has 109.3 mm
+of met1 against 102.2 mm and 142 ``load_slew`` buffers against 86. Of
+this run's changes, the 0.5 ns limit on the SRAM data and select inputs is
+the one that adds such buffers (225 more in ``3_3``), so it is the likely
+cause; no run has yet tried the band without them. That band is the next
+thing to relieve (room for the input buffers, or fewer of them there),
+before the next clean run. The run was still in its last ECO route when
+these records were written.
+
+The scan clock step of ``5_4``
 also read the mean arrival of the ``clk_hit`` scan tree at 6.764 ns
 against its target of 5.778 ns (it adds delay only), where ``5_3`` had
 brought it from 4.289 to 5.430 ns against 5.577 ns; this was not traced.

@@ -123,8 +123,11 @@ Open:
 - the routing of the ECO stages on "closure dbae00c": its first ECO route
   took 39 passes (22 on "closure 9f88bbd"), and the last one had 2,659
   violations left after 15 passes where "closure 9f88bbd" reached none
-  after 14, with about as many cells changed (1,111 against 1,115); the
-  cause is not yet found (`runs/closure.rst`);
+  after 14, with about as many cells changed (1,111 against 1,115). On a
+  copy, 8,501 of 11,953 violations lay in one band at the lower edge of the
+  centre channel, above W2 and W3, where this run has 7% more met1 and 142
+  input buffers against 86, most likely from the 0.5 ns SRAM input limit;
+  that band needs room before the next clean run (`runs/closure.rst`);
 - release 1.0, which needs SIGNOFF PASS from a `make signoff` of one
   commit; the clean run "closure 9f88bbd" gave SIGNOFF FAIL.
 
