@@ -507,7 +507,12 @@ In the report after the second pass, 8,501 of its 11,953 violations
 edges of W2 and W3 (y = 1,091 um), where their port-0 pins, capture
 registers and input buffers sit. Its bins of 100 um held 75 to 2,620
 violations each (2,620 at x = 1,700 um), and no bin outside it more than
-125. Only 61 of the 1,111 changed cells lie in
+125. The nets named most often there are select nets of the gather's
+port-0 read logic of W3 (8 to 14 ``nand2``, ``nand3`` and ``o21ai`` loads
+with their diodes, all in the band), a net of 79 pins into the scan-enable
+inputs of W3's port-0 capture registers, and a ``u_regs`` net of 40 pins,
+all without wires in the copy's database before routing: the ECO had
+removed them, since one of their cells had changed or moved. Only 61 of the 1,111 changed cells lie in
 that band, so the routes that cross it, not the cells changed in it, meet
 the congestion. In the band x = 1,200 to 2,100 um, y = 1,100 to 1,200 um
 of ``5_4_shift.odb`` the two runs hold about the same cell area (36,319
