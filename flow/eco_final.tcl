@@ -27,12 +27,20 @@ source $flow/eco_clock.tcl
 # design repair
 # The diodes of the antenna rounds and the rerouted nets of eco.tcl are
 # in these parasitics, so this repair sees the loads that sign-off sees.
-# The slew margin of 30% covers the wire of the nets that it creates, which
-# have no parasitics here (EST-0027).
+# The margins of 10% cover the wire of the few nets that it creates, which
+# have no parasitics here (EST-0027). With 30%, on the clean run at dbae00c
+# the repair counted 1,034 slew and 87 capacitance violations on nets
+# already within their limits, resized 931 cells and added 120 buffers,
+# and the ECO route of 2,732 nets did not converge (2,659 violations after
+# 15 passes, most of them in the crowded band above W2 and W3). With 10%,
+# from the same database: 8 slew and 10 capacitance violations, 2 cells
+# resized and 20 buffers, the same setup and hold after the timing repair
+# (+0.071 ns at ss, +0.031 ns at ff), and 150 nets to route, with 47
+# violations left after 5 passes (runs/closure.rst).
 set weak_cells [get_lib_cells {*/sky130_fd_sc_hd__clkbuf_* */sky130_fd_sc_hd__clkdlybuf4s* */sky130_fd_sc_hd__dlygate* */sky130_fd_sc_hd__dlymetal* */sky130_fd_sc_hd__buf_1 */sky130_fd_sc_hd__buf_2}]
 set_dont_use $weak_cells
 unset_case_analysis [get_ports {scan_mode scan_en}]
-repair_design -slew_margin 30 -cap_margin 30 -verbose
+repair_design -slew_margin 10 -cap_margin 10 -verbose
 set_case_analysis 0 [get_ports {scan_mode scan_en}]
 unset_dont_use $weak_cells
 

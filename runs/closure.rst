@@ -525,6 +525,20 @@ thing to relieve (room for the input buffers, or fewer of them there),
 before the next clean run. The run was still in its last ECO route when
 these records were written.
 
+The same copy with the design repair's slew and capacitance margins at 10%
+in place of 30% (all else as in ``dbae00c``) shows where the churn came
+from. With 30% the repair counted 1,034 slew and 87 capacitance violations,
+resized 931 cells and added 120 buffers, nearly all on nets already within
+their limits; with 10% it counted 8 and 10, resized 2 cells and added 20
+buffers. Setup and hold after the timing repair were the same (+0.071
+against +0.069 ns at ss, +0.031 ns at ff, +0.129 ns at tt), and only 88
+cells changed and 150 nets were routed again, against 1,111 and 2,732. Its
+ECO route, stopped after five passes, ended them with 1,698, 191, 145,
+59 and 47 violations (the 30% copy: 32,861, 14,448, 12,809 and 8,431 after
+its first four), the 47 in the same band. ``flow/eco_final.tcl`` now repairs with 10% margins; no
+clean run has used it. The first ECO stage repairs with 20% margins and
+counted 1,026 slew violations on this run; it was not tried lower.
+
 The scan clock step of ``5_4``
 also read the mean arrival of the ``clk_hit`` scan tree at 6.764 ns
 against its target of 5.778 ns (it adds delay only), where ``5_3`` had

@@ -126,8 +126,11 @@ Open:
   after 14, with about as many cells changed (1,111 against 1,115). On a
   copy, 8,501 of 11,953 violations lay in one band at the lower edge of the
   centre channel, above W2 and W3, where this run has 7% more met1 and 142
-  input buffers against 86, most likely from the 0.5 ns SRAM input limit;
-  that band needs room before the next clean run (`runs/closure.rst`);
+  input buffers against 86, most likely from the 0.5 ns SRAM input limit.
+  On the same copy, the last design repair with 10% margins in place of
+  30% changed 88 cells in place of 1,111 with the same timing, and its
+  route fell to 47 violations in five passes; the flow now uses 10%, which
+  no clean run has used yet (`runs/closure.rst`);
 - release 1.0, which needs SIGNOFF PASS from a `make signoff` of one
   commit; the clean run "closure 9f88bbd" gave SIGNOFF FAIL.
 
