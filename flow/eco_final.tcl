@@ -31,8 +31,9 @@ source $flow/eco_clock.tcl
 # have no parasitics here (EST-0027). With 30%, on the clean run at dbae00c
 # the repair counted 1,034 slew and 87 capacitance violations on nets
 # already within their limits, resized 931 cells and added 120 buffers,
-# and the ECO route of 2,732 nets did not converge (2,659 violations after
-# 15 passes, most of them in the crowded band above W2 and W3). With 10%,
+# and the ECO route of 2,732 nets converged slowly (330 violations left
+# after 22 passes, when the run was stopped; most of them at first in the
+# crowded band above W2 and W3). With 10%,
 # from the same database: 8 slew and 10 capacitance violations, 2 cells
 # resized and 20 buffers, the same setup and hold after the timing repair
 # (+0.071 ns at ss, +0.031 ns at ff), and 150 nets to route, with 47

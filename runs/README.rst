@@ -58,8 +58,8 @@ closure 9f88bbd     final layout,      -0.035    -0.035    -0.049   0           
                     ``make signoff``                       at ff,
                     verdict                                -0.066
                                                            at tt
-closure dbae00c     last ECO route,    +0.001    0         +0.054   0             2,659  not measured      ``closure.rst``
-                    not converged                          at ff
+closure dbae00c     last ECO route,    +0.001    0         +0.054   0             330    not measured      ``closure.rst``
+                    stopped                                at ff
 ======= =========== ================== ========= ========= ======== ============= ====== ================= ===============================
 
 On the routed rows the DRC column gives the detailed router's violations,
@@ -78,7 +78,7 @@ LVS groups on its final layout; its other groups that the row does not
 show were not all run, and it has no record in ``signoff.csv``. The
 "closure dbae00c" row gives the flow's own figures at the start of
 ``5_4_eco_final`` (its extraction of the routed layout, ``func`` at ss and
-ff), and in the DRC column the router's violations after 15 passes of that
-stage's ECO route, where the run stood when this table was written.
+ff), and in the DRC column the router's violations after 22 passes of that
+stage's ECO route, when the run was stopped.
 
 Synthesis runs for the choice of ``DENSE_COLUMNS`` are in ``synthesis.rst``.

@@ -466,7 +466,7 @@ synthesis (75 s)                  98,443 logic cells (103,201 with buffers and t
                                   rounds put 538 and 37 diodes and routed 39 and 2
                                   trunk nets again on met3 and met4; 4 antenna nets
                                   left
-``5_4_eco_final`` (running)       shift hold at ss, tt and ff -0.523, -0.337 and
+``5_4_eco_final`` (stopped)       shift hold at ss, tt and ff -0.523, -0.337 and
                                   -0.240 ns, +0.330, +0.123 and +0.055 ns after 131
                                   cells; func on the routed layout: setup at ss
                                   +0.001 ns, hold +0.123 ns at tt and +0.054 ns at
@@ -480,10 +480,10 @@ synthesis (75 s)                  98,443 logic cells (103,201 with buffers and t
                                   changed, 2,732 nets routed again
 ================================= ==================================================
 
-The ECO route of ``5_4`` did not converge. Its router passes ended with
-32,861, 14,448, 12,809, 8,431, 6,852, 5,973, 5,743, 5,013, 4,778, 4,627,
-4,013, 3,441, 3,365 and 2,659 violations, the last passes taking five to
-ten minutes each, mostly shorts and spacing on met1 and met2; on "closure
+The ECO route of ``5_4`` did not converge in time. Its router passes ended
+with 32,861, 14,448, 12,809, 8,431, 6,852, 5,973, 5,743, 5,013, 4,778,
+4,627, 4,013, 3,441, 3,365, 2,659, 2,117, 1,842, 1,383, 2,814, 805, 532, 424
+and 330 violations, the later passes taking five to ten minutes each, mostly shorts and spacing on met1 and met2; on "closure
 9f88bbd" the same stage, with 1,115 cells changed and 2,793 nets routed
 again, reached no violations after 14 passes. The first ECO route of this
 run also took 39 passes against 22. The number of changes is about the
@@ -522,8 +522,9 @@ this run's changes, the 0.5 ns limit on the SRAM data and select inputs is
 the one that adds such buffers (225 more in ``3_3``), so it is the likely
 cause; no run has yet tried the band without them. That band is the next
 thing to relieve (room for the input buffers, or fewer of them there),
-before the next clean run. The run was still in its last ECO route when
-these records were written.
+before the next clean run. The run was stopped after the 22nd pass of that
+route (330 violations left), at 21:22, since its sign-off could no longer
+end within the session.
 
 The same copy with the design repair's slew and capacitance margins at 10%
 in place of 30% (all else as in ``dbae00c``) shows where the churn came

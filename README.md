@@ -37,9 +37,9 @@ compared those; the committed views are the pilot's, which are the clean
 run's, byte for byte. Rows marked "closure 9f88bbd" come from
 that run's `signoff`. A second clean `make signoff`, at `dbae00c` ("closure
 dbae00c", with the fixes listed under Open), reached the last ECO stage,
-whose routing had not converged when these notes were written (2,659
-router violations after 15 passes); it has no final layout and no figures
-in the table (`runs/closure.rst`). The RTL was frozen at
+whose routing converged slowly (330 router violations after 22 passes),
+and was stopped there; it has no final layout and no figures in the table
+(`runs/closure.rst`). The RTL was frozen at
 `af61b71`; the one change since (`ef99849`) is logically equivalent and
 rests on a setup report. The die is 3,041.06 x 2,537.76 um
 (7,717,480 um2).
@@ -121,8 +121,8 @@ Open:
   of margin (`dbae00c`), and the run-time SRAM view limits every input but
   the clocks to 0.5 ns (`04671f0`); none of these has a final layout yet;
 - the routing of the ECO stages on "closure dbae00c": its first ECO route
-  took 39 passes (22 on "closure 9f88bbd"), and the last one had 2,659
-  violations left after 15 passes where "closure 9f88bbd" reached none
+  took 39 passes (22 on "closure 9f88bbd"), and the last one had 330
+  violations left after 22 passes where "closure 9f88bbd" reached none
   after 14, with about as many cells changed (1,111 against 1,115). On a
   copy, 8,501 of 11,953 violations lay in one band at the lower edge of the
   centre channel, above W2 and W3, where this run has 7% more met1 and 142
