@@ -144,50 +144,43 @@ Each finding below names the run or record that answers it
 routed database of the first full pass, then both ECO stages of the closure
 flow. "pilot 4029c83" is the closure flow's own layout, from synthesis on,
 in the same record (section "Closure flow to the final layout").
+"closure dbae00c" is the next clean run, stopped in its last ECO stage, and
+"pilot 99dc1fe" that run's ``5_3_eco`` database taken to a final layout by
+the flow of ``99dc1fe`` (sections "Clean run" and "Pilot").
 
 ==== ======================================== ======== ======================================== =========================== ==============================
 id   failing case                             severity fix                                      covered by                  status
 ==== ======================================== ======== ======================================== =========================== ==============================
-F1   Shift mode is never timed or repaired by serious  The first part of 5_4_eco_final repairs  signoff slack in shift at   open: the shift session of 5_4
-     the flow: shift hold fails at tt and ff           hold under the shift SDC at ss, tt and   ss, tt and ff               took hold at tt from -0.191 to
-     on scan_in[0] into u_regs/bus_wdata[16],          ff with 0.05 ns of margin, once the scan                             +0.051 ns (178 cells);
-     a clk_core register, and the pending row          clock delays are in (a stage after the                               sign-off reads -0.066 ns at tt
-     blamed the clk_reg tree                           tree put 8.4 ns on a FIFO crossing and                               and -0.049 ns at ff in both
-                                                       was removed); both SDCs are in every                                 modes on pilot 4029c83 (W1
-                                                       stage stamp                                                          din0, late-clocked capture);
-                                                                                                                            on closure dbae00c, whose ECO
-                                                                                                                            sessions time tt as well, the
-                                                                                                                            shift session took tt from
-                                                                                                                            -0.337 to +0.123 ns, and that
-                                                                                                                            run has no final layout
-F2   Antenna diodes go in after the last      serious  5_4_eco_final repairs slew, capacitance, signoff electrical and      open: 17 slew pins on two scan
-     design and timing repair: the worst slew          setup and hold on parasitics extracted   antenna                     clock nets loaded by diodes, 9
-     at ss (3.074 ns) is on a scan net with            after the antenna rounds, and chooses                                capacitance pins, 4 antenna
-     44 diodes behind a buffer 1.8 mm away,            the tap delays on the same parasitics;                               nets and a diode on a clock
-     and clock nets got diodes                         from dbae00c each antenna round routes                               trunk, pilot 4029c83; on
-                                                       the clock trunk nets that left met3 and                              closure dbae00c the trunk step
-                                                       met4 again on those layers alone, with                               held tap_gather_7_far to 16 um
-                                                       their diodes (flow/clock_layers.tcl)                                 of met1 and met2 after 5_3
-                                                                                                                            (1,729 um before its antenna
-                                                                                                                            rounds), and that run has no
-                                                                                                                            final layout; clock nets keep
-                                                                                                                            their diodes
-F3   The SRAM timing basis is kind: inputs    serious  Inputs held to 0.5 ns through the        scripts/sram_estimate.tcl,  open: W1 dout0 52.56 fF (no
-     held to 1.5 ns against the view's 0.5             run-time view, written out on every      make check-floorplan        row within reach of its pins;
-     ns, no derate on the macro's checks,              input but the clocks from dbae00c; setup                             a buffer beside them was
-     port-1 capture registers far from their           checks derated by 10%; the capture cells                             legalized 230 to 260 um away),
-     macros (W1 dout0 36 fF)                           of both ports placed in front of their                               59 din0 and csb inputs over
-                                                       pins by script                                                       0.5 ns, estimated input hold
-                                                                                                                            -0.068 ns at ff, pilot
-                                                                                                                            4029c83; the limit on every
-                                                                                                                            input (dbae00c) has no final
-                                                                                                                            layout yet
+F1   Shift mode is never timed or repaired by serious  The first part of 5_4_eco_final repairs  signoff slack in shift at   met on pilot 99dc1fe: hold in
+     the flow: shift hold fails at tt and ff           hold under the shift SDC at ss, tt and   ss, tt and ff               both modes at ss, tt and ff
+     on scan_in[0] into u_regs/bus_wdata[16],          ff with 0.05 ns of margin, once the scan                             (worst +0.045 ns at ff) after
+     a clk_core register, and the pending row          clock delays are in (a stage after the                               the shift session took tt from
+     blamed the clk_reg tree                           tree put 8.4 ns on a FIFO crossing and                               -0.337 to +0.123 ns; not yet
+                                                       was removed); both SDCs are in every                                 on a clean run in one piece
+                                                       stage stamp                                                          (pilot 4029c83: -0.066 ns at
+                                                                                                                            tt, -0.049 ns at ff)
+F2   Antenna diodes go in after the last      serious  5_4_eco_final repairs slew, capacitance, signoff electrical and      open: on pilot 99dc1fe no slew
+     design and timing repair: the worst slew          setup and hold on parasitics extracted   antenna                     miss is left and the clock
+     at ss (3.074 ns) is on a scan net with            after the antenna rounds, and chooses                                trunks stay on met3 and met4
+     44 diodes behind a buffer 1.8 mm away,            the tap delays on the same parasitics;                               through the antenna rounds,
+     and clock nets got diodes                         from dbae00c each antenna round routes                               with their diodes; 2 antenna
+                                                       the clock trunk nets that left met3 and                              nets (trunks at a delay cell's
+                                                       met4 again on those layers alone, with                               input) and 8 capacitance pins
+                                                       their diodes (flow/clock_layers.tcl)                                 on SRAM read data remain
+F3   The SRAM timing basis is kind: inputs    serious  Inputs held to 0.5 ns through the        scripts/sram_estimate.tcl,  open: on pilot 99dc1fe 2 SRAM
+     held to 1.5 ns against the view's 0.5             run-time view, written out on every      make check-floorplan        inputs over 0.5 ns (59 on
+     ns, no derate on the macro's checks,              input but the clocks from dbae00c; setup                             pilot 4029c83), W3 dout0[15]
+     port-1 capture registers far from their           checks derated by 10%; the capture cells                             at 99.46 fF and W1 dout0 up to
+     macros (W1 dout0 36 fF)                           of both ports placed in front of their                               59.88 fF (no row within reach
+                                                       pins by script                                                       of W1's pins), tightest read
+                                                                                                                            capture estimate +2.131 ns at
+                                                                                                                            ss
 F4   The routed layout loses about 1.3 ns of  serious  Wire and layer RC fitted to extraction   runs/estimates.rst,         open: no overflow (f87151d);
-     setup against placement, which the ECO            for every estimate (flow/wire_rc.tcl);   runs/clock_layers.rst       routed setup -1.560 ns before
-     wins back with moves that damage slew             global-route reductions that leave no                                the ECO against -0.314 ns
-     and antennas                                      overflow (flow/route_layers.tcl); clock                              after the tree, -0.035 ns at
-                                                       trunk runs on met1 and met2 found and                                sign-off, pilot 4029c83
-                                                       recorded
+     setup against placement, which the ECO            for every estimate (flow/wire_rc.tcl);   runs/clock_layers.rst       on closure dbae00c setup at ss
+     wins back with moves that damage slew             global-route reductions that leave no                                -1.155 ns before the first ECO
+     and antennas                                      overflow (flow/route_layers.tcl); clock                              against -0.314 ns after the
+                                                       trunk runs on met1 and met2 found and                                tree; sign-off setup +0.075 ns
+                                                       recorded                                                             on pilot 99dc1fe
 F5   Pending rows and README claims do not    minor    One row per failing key of the own       signoff/pending, README     met, this commit
      match the records: nominal against                scripts, with the script's figure and a
      derated clock figures, row keys unlike            cause that a record shows; README

@@ -550,3 +550,60 @@ and met2 (1,729 um in ``5_3_eco_routed.odb``, before the antenna rounds,
 and 86 um after ``5_2``), and ``tap_gather_5_far`` 59 um (1,035 um after
 ``5_2``); over all clock nets met1 and met2 hold 69.8 and 61.6 mm, against
 74.3 and 73.3 mm before the antenna rounds.
+
+Pilot "pilot 99dc1fe"
+---------------------
+
+A pilot of the flow at ``99dc1fe`` (10% margins in the last design
+repair): ``5_4_eco_final`` and ``6_final`` run from ``5_3_eco.odb`` of
+"closure dbae00c" (whose stage inputs up to ``5_3`` differ from
+``99dc1fe`` only in comments), at eight routing threads where ``make``
+uses twelve, so it is neither a clean run nor in one piece. ``signoff run
+--only parasitics,antenna,slack,electrical,corners,clocks,placement``
+(1.6d) and the project's clock figures and SRAM estimate were run on its
+final layout.
+
+================================= ==================================================
+item                              pilot 99dc1fe
+================================= ==================================================
+``5_4_eco_final`` (1,775 s)       shift hold +0.330, +0.123 and +0.055 ns at ss, tt
+                                  and ff after 131 cells; func design repair 8 slew
+                                  and 10 capacitance violations, 2 cells resized, 20
+                                  buffers; after timing repair setup +0.071 ns at
+                                  ss, hold +0.129 ns at tt and +0.031 ns at ff; 88
+                                  cells changed, 150 nets routed again, the route at
+                                  0 violations after 8 passes; antenna round 67
+                                  diodes, 9 trunk nets routed again, 2 nets left
+slack, both modes, 3 corners      all met: worst setup +0.075 ns (``func`` at ss),
+                                  worst hold +0.045 ns (ff, both modes); only the
+                                  pending row fails
+placement                         passed but for the pending row (the tap rule now
+                                  holds)
+electrical                        no slew miss; 8 capacitance pins at every corner
+                                  and mode, all SRAM read data: W3 ``dout0[15]``
+                                  99.46 fF and seven W1 pins among ``dout0[23]``
+                                  to ``[31]``, up to 59.88 fF at ss (limit 27.56
+                                  fF)
+antenna                           2 nets: ``tap_gather_5_far_net`` (9,629.60 against
+                                  8,929.24) and ``tap_always_on_1_far_net``
+                                  (9,971.38 against 8,233.72), both on met4 at the
+                                  input of a tap's delay cell
+parasitics, corners, clocks       passed
+clock figures, ss                 insertion 3.582 ns nominal, 3.761 ns late (limit
+                                  3.5); skew 0.440 ns nominal (passes), 0.723 ns
+                                  derated (limit 0.6); band high 3.582 ns (plan
+                                  3.2); clk_hit skew 0.636 ns derated (limit 0.5);
+                                  regional gates 0.606 ns late (limit 0.8)
+clock figures, tt and ff          every key passes (tt: insertion 2.153 ns late,
+                                  skew 0.401 ns derated; ff: 1.457 and 0.267 ns)
+SRAM estimate                     2 of 531 inputs over 0.5 ns at ss (W3 ``din0[5]``
+                                  0.959 ns, W2 ``din0[31]`` 0.650 ns), against 59;
+                                  tightest read capture at ss +2.131 ns (W1 port 0)
+================================= ==================================================
+
+Against "pilot 4029c83" the clock trunk step took the latest clk_core sink
+from 4.558 to 3.761 ns (late, ss) and the derated skew from 1.631 to 0.723
+ns; the slack misses and the slew misses on the scan clock nets are gone,
+and the tap rule holds. Still open: the insertion and skew at ss, the
+clk_hit skew, the read data load of W1 and W3, two trunk nets at a delay
+cell's small input, and two SRAM inputs.
