@@ -522,9 +522,9 @@ this run's changes, the 0.5 ns limit on the SRAM data and select inputs is
 the one that adds such buffers (225 more in ``3_3``), so it is the likely
 cause; no run has yet tried the band without them. That band is the next
 thing to relieve (room for the input buffers, or fewer of them there),
-before the next clean run. The run was stopped after the 22nd pass of that
-route (330 violations left), at 21:22, since its sign-off could no longer
-end within the session.
+before the next clean run. The run was stopped at 21:22, after the 22nd
+pass of that route (330 violations left), to free the machine for the
+pilot below.
 
 The same copy with the design repair's slew and capacitance margins at 10%
 in place of 30% (all else as in ``dbae00c``) shows where the churn came
