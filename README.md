@@ -116,7 +116,8 @@ Open (figures of "pilot 99dc1fe" unless named otherwise):
   99.46 fF and seven W1 `dout0` pins up to 59.88 fF, against 27.56 fF. W1's
   port-0 capture registers lie beyond the rows below W1, which end in a
   wedge (a buffer beside the pins was legalized 230 to 260 um away); the W3
-  pin was not traced;
+  pin reaches its load 20 um away over 394 um of wire, a detour in the
+  crowded band above W2 and W3;
 - 2 antenna nets, clock trunks on met4 that end at the small input of a
   tap's delay cell (`tap_gather_5_far_net`, `tap_always_on_1_far_net`);
 - 2 SRAM inputs over 0.5 ns at ss (W3 `din0[5]` 0.959 ns, W2 `din0[31]`
