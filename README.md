@@ -106,7 +106,7 @@ Open (figures of "pilot 99dc1fe" unless named otherwise):
   against 3.5 ns, derated skew 0.723 ns against 0.6 ns, and the band's high
   edge 3.582 ns against the plan's 3.2 ns. The last ECO stage balances every
   tap to the earliest arrival that its slowest tap can reach (3.724 ns,
-  derated estimate); which tap sets that was not traced. The clock trunk
+  derated estimate): `tap_gather_8`, which has no delay cell. The clock trunk
   step (`0424abd`, `flow/clock_layers.tcl`), which keeps the trunks on met3
   and met4 through the antenna rounds, took the latest sink from 4.558 ns
   (pilot 4029c83) to 3.761 ns. tt and ff pass every clock key;
