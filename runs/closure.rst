@@ -608,8 +608,9 @@ and the tap rule holds. Still open: the insertion and skew at ss, the
 clk_hit skew, the read data load of W1 and W3, two trunk nets at a delay
 cell's small input, and two SRAM inputs. The balance target of the last
 ECO stage, 3.724 ns (derated estimate), is set by ``tap_gather_8``, which
-has no delay cell and reaches no earlier; every other tap was delayed to
-meet it. The W3 pin, ``dout0[15]`` at
+has no delay cell and reaches no earlier; each other tap takes the delay
+cell that brings it closest to that figure without passing it by more than
+5 ps. The W3 pin, ``dout0[15]`` at
 (1,994, 1,090) um on the macro's top edge, drives one ``nand2`` (and a
 diode) about 20 um away, at (1,989, 1,109) um, over 394 um of wire (194 um
 of met1, 161 um of met3, 39 um of met2 and met4): a detour in the crowded
