@@ -60,8 +60,8 @@ closure 9f88bbd     final layout,      -0.035    -0.035    -0.049   0           
                                                            at tt
 closure dbae00c     last ECO route,    +0.001    0         +0.054   0             330    not measured      ``closure.rst``
                     stopped                                at ff
-pilot   99dc1fe     final layout,      +0.075    0         +0.045   0             not    844,220           ``closure.rst``
-                    sign-off groups                        at ff                  run
+pilot   99dc1fe     final layout,      +0.075    0         +0.045   0             0      844,220           ``closure.rst``
+                    sign-off groups                        at ff
 ======= =========== ================== ========= ========= ======== ============= ====== ================= ===============================
 
 On the routed rows the DRC column gives the detailed router's violations,
@@ -84,7 +84,6 @@ ff), and in the DRC column the router's violations after 22 passes of that
 stage's ECO route, when the run was stopped. The "pilot 99dc1fe" row is
 that run's ``5_3_eco`` database taken through the last ECO stage and
 ``6_final`` of ``99dc1fe``; it gives sign-off's slack figures, and its
-overflow is that of the closure run's global route; the DRC deck was not
-run on it.
+overflow is that of the closure run's global route.
 
 Synthesis runs for the choice of ``DENSE_COLUMNS`` are in ``synthesis.rst``.

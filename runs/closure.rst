@@ -559,8 +559,8 @@ repair): ``5_4_eco_final`` and ``6_final`` run from ``5_3_eco.odb`` of
 "closure dbae00c" (whose stage inputs up to ``5_3`` differ from
 ``99dc1fe`` only in comments), at eight routing threads where ``make``
 uses twelve, so it is neither a clean run nor in one piece. ``signoff run
---only parasitics,antenna,slack,electrical,corners,clocks,placement``
-(1.6d) and the project's clock figures and SRAM estimate were run on its
+--only parasitics,antenna,slack,electrical,corners,clocks,placement`` and
+``--only drc,lvs`` (1.6d), each with its own output folder, and the project's clock figures and SRAM estimate were run on its
 final layout.
 
 ================================= ==================================================
@@ -589,6 +589,8 @@ antenna                           2 nets: ``tap_gather_5_far_net`` (9,629.60 aga
                                   (9,971.38 against 8,233.72), both on met4 at the
                                   input of a tap's delay cell
 parasitics, corners, clocks       passed
+DRC, LVS                          passed (``--only drc,lvs``, DRC 3 of 3 items in
+                                  1,624 s)
 clock figures, ss                 insertion 3.582 ns nominal, 3.761 ns late (limit
                                   3.5); skew 0.440 ns nominal (passes), 0.723 ns
                                   derated (limit 0.6); band high 3.582 ns (plan

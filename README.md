@@ -22,9 +22,10 @@ gave its figure (`runs/closure.rst`):
 - "pilot 99dc1fe", the best layout so far: the flow at `99dc1fe` run for its
   last ECO stage and final layout from the `5_3_eco` database of "closure
   dbae00c", at eight routing threads, with `signoff run --only
-  parasitics,antenna,slack,electrical,corners,clocks,placement`, the clock
+  parasitics,antenna,slack,electrical,corners,clocks,placement` and `--only
+  drc,lvs`, the clock
   figures and the SRAM estimate on it. Sign-off's slack, placement,
-  parasitics, corners and clocks groups pass there (slack and placement
+  parasitics, corners, clocks, DRC and LVS groups pass there (slack and placement
   failed only because their pending rows, since removed, had nothing under
   them); antenna and electrical stay open, and the project's clock figures
   miss at ss. It is not a clean run in one piece.
@@ -53,7 +54,7 @@ rests on a setup report. The die is 3,041.06 x 2,537.76 um
 | cells | about 37,000 estimated, corrected to 98,400 at DENSE_COLUMNS = 20 (`doc/specification.rst`) | 98,443 logic cells | pilot 4029c83, synthesis |
 | utilization at the floorplan | 46% start, 1.2:1 | 42.0% (started at 46%, widened for routing), 3,018.98 x 2,516.00 um core | dc20, eb3fcc6 |
 | global routing | no overflow | 0 | pilot 4029c83 |
-| detailed routing, DRC, LVS | no violations | 0 router violations; DRC passed (3 of 3 items) and LVS passed (10 of 10) on closure 9f88bbd; 2 nets over the antenna ratio (clock trunks at a delay cell input); tap rule holds | pilot 99dc1fe, `signoff`; DRC and LVS closure 9f88bbd |
+| detailed routing, DRC, LVS | no violations | 0 router violations, DRC passed (3 of 3 items), LVS passed; 2 nets over the antenna ratio (clock trunks at a delay cell input); tap rule holds | pilot 99dc1fe, `signoff` |
 | slew, capacitance | Liberty and SDC limits | no slew miss; 8 capacitance pins at every corner, all SRAM read data: W3 `dout0[15]` 99.46 fF, W1 `dout0` up to 59.88 fF, against 27.56 fF | pilot 99dc1fe, `signoff --only electrical` |
 | clk_core flops behind a regional gate | >= 90% | 95.5% (8,075 of 8,454), `scripts/clock_figures.tcl` | pilot 99dc1fe |
 | clk_core insertion | <= 3.5 ns | 3.582 ns nominal, 3.761 ns late at ss (4.341 and 4.558 ns on pilot 4029c83); 2.051 and 2.153 ns at tt, 1.388 and 1.457 ns at ff | pilot 99dc1fe |
