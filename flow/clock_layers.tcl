@@ -1,5 +1,5 @@
 # Clock trunk layers, restored in each antenna round of the ECO stages
-# (eco_antenna.tcl).
+# (eco_antenna.tcl), and SRAM nets with a detour, routed again there.
 #
 # The tree is balanced with its trunk nets on met3 and met4, the layers
 # that route_layers.tcl gives clock nets. The rerouting of the ECO stages
@@ -82,6 +82,57 @@ proc clock_trunk_nets {block} {
   return $nets
 }
 
+# SRAM nets with a detour: a signal net on a macro pin whose routed length
+# is over twice its bounding box and 100 um more. On pilot 99dc1fe two such
+# nets lay in the crowded band above W2 and W3: W3 dout0[15], 394 um of
+# wire to a load 20 um away (99.46 fF against the pin's 27.56 fF limit),
+# and the net on W3 din0[5], 638 um against a box of 109 um (0.959 ns of
+# slew at the pin). Both detours date from the first detailed route, and
+# the design repair of the ECO stages, which buffers on the placement's
+# Steiner tree, left them. They are routed again with the trunk nets.
+proc net_box_um {net dbu} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  }
+  if {[llength $xs] < 2} {
+    return 0.0
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc macro_detour_nets {block dbu} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set macro 0
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set macro 1
+        break
+      }
+    }
+    if {!$macro} {
+      continue
+    }
+    set box [net_box_um $net $dbu]
+    set length 0
+    dict for {layer value} [net_layer_lengths $net $dbu] {
+      incr length $value
+    }
+    if {$length > 2 * $box + 100} {
+      lappend nets [list $net $box $length]
+    }
+  }
+  return $nets
+}
+
 # returns the number of nets routed again
 proc restore_clock_trunk_layers {label} {
   global block dbu top_signal_layer
@@ -108,7 +159,9 @@ proc restore_clock_trunk_layers {label} {
     }
   }
   puts "figure clock_trunk_nets $label $trunks, to route again [llength $restore]"
-  if {[llength $restore] == 0} {
+  set detours [macro_detour_nets $block $dbu]
+  puts "figure macro_net_detours $label [llength $detours]"
+  if {[llength $restore] == 0 && [llength $detours] == 0} {
     return 0
   }
   foreach entry $restore {
@@ -119,9 +172,15 @@ proc restore_clock_trunk_layers {label} {
     }
     grt::add_net_to_route $net
   }
+  foreach entry $detours {
+    lassign $entry net box length
+    puts [format "figure macro_net_detour %s %s box_um %.0f wire_um %d" $label [$net getName] $box $length]
+    odb::dbWire_destroy [$net getWire]
+    grt::add_net_to_route $net
+  }
   set_routing_layers -signal met3-$top_signal_layer -clock met3-$top_signal_layer
   global_route -allow_congestion -congestion_report_file $::env(RUN_DIR)/congestion_clock_layers.rpt
   source [file join $::clock_layers_dir route_layers.tcl]
-  return [llength $restore]
+  return [expr {[llength $restore] + [llength $detours]}]
 }
 set clock_layers_dir [file dirname [info script]]

@@ -1,6 +1,8 @@
 # One antenna round of the ECO stage, in a session of its own: diodes
-# against the detailed routes of INPUT, the changed nets routed again, the
-# result written to OUTPUT. eco.tcl runs it for each round and attempt.
+# against the detailed routes of INPUT, the clock trunk nets that left met3
+# and met4 and the SRAM nets with a detour routed again (clock_layers.tcl),
+# the changed nets routed again, the result written to OUTPUT. eco.tcl and
+# eco_final.tcl run it for each round and attempt.
 #
 # When the router stops on a pin left without an access point (DRT-1231),
 # this session writes the pin to BLOCKED_FILE and exits with status 3. A
@@ -85,6 +87,24 @@ if {$repaired || $restored} {
     puts "figure eco_antenna_round $::env(ROUND) blocked_pins [llength $pins]"
     exit 3
   }
+}
+# what the routing of this round left off met3 and met4, and SRAM nets
+# still with a detour, are reported; the next round routes them again
+foreach net [clock_trunk_nets $block] {
+  set lengths [net_layer_lengths $net $dbu]
+  set low 0
+  foreach layer {met1 met2} {
+    if {[dict exists $lengths $layer]} {
+      incr low [dict get $lengths $layer]
+    }
+  }
+  if {$low > 300} {
+    puts "figure clock_trunk_low_left round $::env(ROUND) [$net getName] met1_met2_um $low"
+  }
+}
+foreach entry [macro_detour_nets $block $dbu] {
+  lassign $entry net box length
+  puts [format "figure macro_net_detour_left round %s %s box_um %.0f wire_um %d" $::env(ROUND) [$net getName] $box $length]
 }
 check_antennas -report_file $::env(RUN_DIR)/eco_antennas.rpt
 puts [format "figure router_violations %d" [detailed_route_num_drvs]]

@@ -166,9 +166,49 @@ proc tap_pad_add {tap master} {
   return $pad
 }
 
+# Antenna: the run that reaches a tap's delay cell ends at the cell's input
+# gate. The kit's side-area rule for met1 to met4 allows 400 times the gate
+# area without a diode and at most 11,600 times with one; on pilot
+# 99dc1fe two trunk nets broke it at a delay cell's small input, with 26
+# and 22 diodes on the net (tap_gather_5_far_net, 1,278 um of met4 into a
+# clkbuf_2: 9,629.60 against 8,929.24; tap_always_on_1_far_net, 1,217 um
+# of met4 into a clkbuf_1: 9,971.38 against 8,233.72), and a further round
+# of diodes left the first at 11,028.51 against 10,841.92. A cell is
+# therefore a choice only where its input gate keeps the partial side-area
+# ratio of each layer of the run at most 8,000: twice the layer's
+# thickness times its length, over the gate area. Gate areas are the
+# ANTENNAGATEAREA of pin A in the kit's cell LEF, thicknesses those of its
+# technology LEF.
+set pad_gate_area {
+  sky130_fd_sc_hd__clkbuf_1 0.1965 sky130_fd_sc_hd__clkbuf_2 0.213
+  sky130_fd_sc_hd__clkbuf_4 0.213 sky130_fd_sc_hd__clkbuf_8 0.426
+  sky130_fd_sc_hd__clkbuf_16 0.852 sky130_fd_sc_hd__clkdlybuf4s15_1 0.213
+  sky130_fd_sc_hd__clkdlybuf4s15_2 0.213 sky130_fd_sc_hd__clkdlybuf4s18_1 0.213
+  sky130_fd_sc_hd__clkdlybuf4s18_2 0.213 sky130_fd_sc_hd__clkdlybuf4s25_1 0.213
+  sky130_fd_sc_hd__clkdlybuf4s25_2 0.213 sky130_fd_sc_hd__clkdlybuf4s50_1 0.213
+  sky130_fd_sc_hd__clkdlybuf4s50_2 0.213
+}
+set layer_thickness {met1 0.35 met2 0.35 met3 0.8 met4 0.8}
+set pad_side_ratio_max 8000.0
+source [file join [file dirname [info script]] clock_layers.tcl]
+
+# the largest partial side-area ratio that a gate of the given area would
+# see at the end of net
+proc pad_side_ratio {net gate_area} {
+  global dbu layer_thickness
+  set worst 0.0
+  dict for {layer length} [net_layer_lengths $net $dbu] {
+    if {[dict exists $layer_thickness $layer]} {
+      set worst [expr {max($worst, 2.0 * [dict get $layer_thickness $layer] * $length / $gate_area)}]
+    }
+  }
+  return $worst
+}
+
 set tap_trials [dict create]
 set tap_sinks [dict create]
 set tap_start [dict create]
+set pads_barred 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![regexp {^tap_[a-z_]+_[0-9]+(_split)?$} $name]} {
@@ -178,6 +218,7 @@ foreach inst [$block getInsts] {
   dict set tap_sinks $name $sinks
   set pad [tap_pad $inst]
   set original [expr {$pad eq "NULL" ? "none" : [[$pad getMaster] getName]}]
+  set run [expr {$pad eq "NULL" ? [[$inst findITerm A] getNet] : [[$pad findITerm A] getNet]}]
   dict set tap_start $name [list $original [eco_latest $sinks]]
   set trials [dict create]
   if {$pad eq "NULL"} {
@@ -202,8 +243,18 @@ foreach inst [$block getInsts] {
     dict set trials none [expr {[dict get $trials sky130_fd_sc_hd__clkbuf_16] - $stage}]
     replace_cell [$pad getName] $original
   }
+  # choices whose input gate the run would overload
+  foreach cell $tap_cells {
+    set ratio [pad_side_ratio $run [dict get $pad_gate_area $cell]]
+    if {$ratio > $pad_side_ratio_max} {
+      dict unset trials $cell
+      incr pads_barred
+      puts [format "tap %s bars %s: side-area ratio %.0f on %s" $name $cell $ratio [$run getName]]
+    }
+  }
   dict set tap_trials $name $trials
 }
+puts "figure eco_tap_choices_barred_by_antenna $pads_barred"
 set before_latest [tcl::mathfunc::max {*}[lmap {name start} $tap_start {lindex $start 1}]]
 set tap_target [tcl::mathfunc::max {*}[lmap {name trials} $tap_trials {tcl::mathfunc::min {*}[dict values $trials]}]]
 puts [format "figure eco_taps %d, latest before %.3f ns, target %.3f ns (slow corner, derated)" \

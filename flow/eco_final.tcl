@@ -66,5 +66,10 @@ write_db $run_dir/5_4_eco_routed.odb
 
 # antennas of the rerouted nets
 # A round changes nothing where no net breaks the rule. Its diodes come
-# after this repair, so the few that it adds are not repaired again.
-eco_antenna_rounds $run_dir/5_4_eco_routed.odb $::env(OUTPUT) 5_4_eco_antenna 1
+# after this repair, so the few that it adds are not repaired again. Two
+# rounds, since the clock trunk nets that a round routes again on met3 and
+# met4 keep the diodes chosen for their earlier route: in the one round of
+# pilot 99dc1fe, tap_always_on_1_far_net was left over the ratio, and a
+# second round, tried on that round's output, brought it within with 11
+# more diodes.
+eco_antenna_rounds $run_dir/5_4_eco_routed.odb $::env(OUTPUT) 5_4_eco_antenna 2
