@@ -205,6 +205,27 @@ proc pad_side_ratio {net gate_area} {
   return $worst
 }
 
+# trims undone
+# cts.tcl gave the taps that were early on placement estimates a clkinv_8
+# as tap inverter, far inverter or both. On the routed layout of pilot
+# 99dc1fe, tap_gather_8, trimmed at both, was the latest tap even without a
+# delay cell, and so set the balance target of every other tap (3.724 ns,
+# derated): its far inverter drove 0.367 pF in 0.470 ns and its tap
+# inverter took 0.704 ns after a 0.616 ns slew at the slow corner. The
+# trims are undone before the trials, and a tap that its delay cell leaves
+# early is trimmed again after them.
+set inverter_full sky130_fd_sc_hd__clkinv_16
+set inverter_trim sky130_fd_sc_hd__clkinv_8
+set untrimmed 0
+foreach inst [$block getInsts] {
+  if {[regexp {^tap_[a-z_]+_[0-9]+(_split|_far)?$} [$inst getName]] &&
+      [[$inst getMaster] getName] eq $inverter_trim} {
+    replace_cell [$inst getName] $inverter_full
+    incr untrimmed
+  }
+}
+puts "figure eco_tap_trims_undone $untrimmed"
+
 set tap_trials [dict create]
 set tap_sinks [dict create]
 set tap_start [dict create]
@@ -260,6 +281,7 @@ set tap_target [tcl::mathfunc::max {*}[lmap {name trials} $tap_trials {tcl::math
 puts [format "figure eco_taps %d, latest before %.3f ns, target %.3f ns (slow corner, derated)" \
   [dict size $tap_trials] $before_latest $tap_target]
 set retimed 0
+set tap_best [dict create]
 dict for {name trials} $tap_trials {
   set best ""
   set best_arrival -1.0
@@ -283,8 +305,50 @@ dict for {name trials} $tap_trials {
   if {$best ne $original} {
     incr retimed
   }
+  dict set tap_best $name $best_arrival
   puts [format "tap %s delay %s -> %s, latest %.3f -> %.3f ns" $name $original $best $start $best_arrival]
 }
+
+# trims again
+# A tap that its delay cell leaves more than 30 ps before the target tries
+# a clkinv_8 as tap inverter, as far inverter and as both, and keeps
+# whichever lands nearest the target without passing it by more than 5 ps.
+# The far inverter of a split tap drives both halves and is left alone.
+set trimmed 0
+dict for {name best_arrival} $tap_best {
+  if {$tap_target - $best_arrival <= 0.03} {
+    continue
+  }
+  set options [list [list $name]]
+  if {![string match *_split $name] && [$block findInst ${name}_split] eq "NULL" &&
+      [$block findInst ${name}_far] ne "NULL"} {
+    lappend options [list ${name}_far] [list $name ${name}_far]
+  }
+  set sinks [dict get $tap_sinks $name]
+  set keep {}
+  set keep_arrival $best_arrival
+  foreach option $options {
+    foreach inst $option {
+      replace_cell $inst $inverter_trim
+    }
+    set arrival [eco_latest $sinks]
+    if {$arrival <= $tap_target + 0.005 && $arrival > $keep_arrival} {
+      set keep $option
+      set keep_arrival $arrival
+    }
+    foreach inst $option {
+      replace_cell $inst $inverter_full
+    }
+  }
+  foreach inst $keep {
+    replace_cell $inst $inverter_trim
+  }
+  if {[llength $keep] > 0} {
+    incr trimmed
+    puts [format "tap %s trimmed at %s, latest %.3f -> %.3f ns" $name $keep $best_arrival $keep_arrival]
+  }
+}
+puts "figure eco_taps_trimmed $trimmed"
 set after [concat {*}[lmap {name sinks} $tap_sinks {eco_arrivals $sinks}]]
 puts [format "figure eco_taps_retimed %d, clk_core tap sinks %.3f to %.3f ns" $retimed \
   [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after]]

@@ -617,3 +617,53 @@ cell that brings it closest to that figure without passing it by more than
 diode) about 20 um away, at (1,989, 1,109) um, over 394 um of wire (194 um
 of met1, 161 um of met3, 39 um of met2 and met4): a detour in the crowded
 band above W2 and W3 described under "Clean run".
+
+Antenna and detour trials on pilot 99dc1fe
+------------------------------------------
+
+Each trial ran one antenna round of the last ECO stage (``eco_antenna.tcl``,
+four threads) on a copy of a database of "pilot 99dc1fe"; only its own
+figures and ``check_antennas`` were read, and sign-off was not run on the
+results.
+
+========================================= ==========================================
+trial                                     result
+========================================= ==========================================
+trunk layers restored before the diodes,  crashed (signal 11 in
+one session, on ``5_4_eco_routed.odb``    ``GlobalRouter::addDirtyNet``) when
+                                          ``repair_antennas`` connected its first
+                                          diode after the global route of the
+                                          restore
+the same in two sessions (layers, then    layers: 5 trunk nets and 2 SRAM nets
+diodes), with the SRAM detour step        routed again, 0 router violations, W3
+                                          ``dout0[15]`` from 394 to 36 um of wire;
+                                          diodes: 78, and the reroute of the
+                                          diodes' nets put ``tap_gather_5_far_net``
+                                          and ``tap_always_on_1_far_net`` back on
+                                          1,440 and 1,350 um of met1 and met2; one
+                                          signal net over the ratio (409.88 against
+                                          400)
+the diodes session again with the         the same two trunk nets on met1 and met2
+libraries and ``func`` constraints read   (1,440 and 1,350 um): reading the
+                                          timing did not change the layers that
+                                          the diodes' reroute gave them
+a second round in the flow's order        22 diodes (37 and 33 on the two nets),
+(diodes, then trunk layers and SRAM       both routed again on met3 and met4, 0
+detours), on ``5_4_eco_antenna_0.odb``    router violations; ``tap_always_on_1_far_net``
+                                          within the ratio, ``tap_gather_5_far_net``
+                                          still over it (11,028.51 against
+                                          10,841.92, 1,458 um of met4 into a
+                                          ``clkbuf_2``); W3 ``dout0[15]`` 36 um;
+                                          the W3 ``din0[5]`` net from 638 to 495 um
+                                          (a box of 109 um: routed on met3 and
+                                          met4, it rises 140 um to cross the band
+                                          above W3)
+========================================= ==========================================
+
+With diodes the kit's side-area rule allows at most 11,600 times the gate
+area, and a ``clkbuf_2`` input (0.213 um2 of gate) at the end of 1,458 um
+of met4 is at 11,028. From ``c80b0e6`` the tap step therefore drops a
+delay cell from a tap's choices where its input gate would see a partial
+side-area ratio over 8,000 on any layer of the run, the last ECO stage has
+two antenna rounds, and SRAM nets with a detour are routed again with the
+trunk nets. The clean run "closure c80b0e6" is the first that has these.
