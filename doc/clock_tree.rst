@@ -231,12 +231,47 @@ routes, before any other repair:
   ``signoff`` limits the clock pin slew to 150 ps at the typical corner,
   and the slow corner is about 1.75 times slower there (the tree's mean
   arrival, 3.21 against 1.82 ns on the first final layout).
+- Trims undone (from ``7a7992a``). Every tap or far inverter that
+  ``flow/cts.tcl`` trimmed to a ``clkinv_8`` on placement estimates goes
+  back to ``clkinv_16`` first. On "pilot 99dc1fe" the tap ``tap_gather_8``,
+  trimmed at both, was the latest tap on the routed layout even without a
+  delay cell (its far inverter drove 0.367 pF in 0.470 ns, its tap
+  inverter took 0.704 ns after a 0.616 ns slew), and so set the target of
+  every other tap.
 - Taps. For every tap the delay ahead of its tap inverter is tried in
   place: no cell, or each of twelve ``clkbuf`` and ``clkdlybuf4s`` cells.
-  The target is the latest arrival that any tap reaches at its fastest, and
-  each tap takes the choice that comes nearest to the target without
-  passing it by more than 5 ps. Taps whose delay is an inverter pair keep
-  it and may add a cell.
+  A cell is not a choice where its input gate would see a partial
+  side-area ratio over 8,000 on any layer of the run that ends at it (from
+  ``c80b0e6``; two such runs broke the antenna rule at a ``clkbuf_2`` and
+  a ``clkbuf_1`` on "pilot 99dc1fe"). The target is the latest arrival
+  that any tap reaches at its fastest, and each tap takes the choice that
+  comes nearest to the target without passing it by more than 5 ps. Taps
+  whose delay is an inverter pair keep it and may add a cell.
+- Inverter pairs and delay cells undone (from ``7209c08``). The inverter
+  pairs of ``flow/cts.tcl`` and every tap's delay cell
+  are taken out before the trials, so that each choice is timed in place.
+  With the trims undone, the taps that kept a pair were the latest at
+  their fastest on "pilot 99dc1fe" (``tap_ingest_30`` at 3.542 ns, 0.31 ns
+  of it in its pair).
+- Trims again. A tap that its delay cell leaves more than 30 ps before the
+  target tries a ``clkinv_8`` as tap inverter, as far inverter (unless it
+  drives a split tap's two halves) and as both, and keeps whichever lands
+  nearest the target without passing it by more than 5 ps.
+
+Tried alone on the ``5_4_shift.odb`` of "pilot 99dc1fe" (estimates of the
+ECO's own timing, slow corner, derated):
+
+=================================== ========== ========================
+tap step                            target     tap sinks
+=================================== ========== ========================
+as on the pilot                     3.724 ns   3.246 to 3.728 ns
+trims undone and made again         3.542 ns   3.202 to 3.546 ns
+pairs undone as well, no pair       3.370 ns   2.939 to 3.374 ns
+as a choice
+pairs and cells undone, pair as a   3.362 ns   3.080 to 3.363 ns
+choice (the flow from that commit)
+=================================== ========== ========================
+
 - Scan clock. In ``shift`` mode ``scan_clk`` reaches the ``clk_reg`` tree
   about 2.1 ns and the ``clk_hit`` tree about 0.6 ns before the ``clk_core``
   tree at the slow corner, which failed the hold of the register port's
