@@ -238,25 +238,36 @@ routes, before any other repair:
   delay cell (its far inverter drove 0.367 pF in 0.470 ns, its tap
   inverter took 0.704 ns after a 0.616 ns slew), and so set the target of
   every other tap.
+- Inverter pairs and delay cells undone (from ``7209c08``). The inverter
+  pairs of ``flow/cts.tcl`` and every tap's delay cell are taken out
+  before the trials, so that each choice is timed in place.
+  With the trims undone, the taps that kept a pair were the latest at
+  their fastest on "pilot 99dc1fe" (``tap_ingest_30`` at 3.542 ns, 0.31 ns
+  of it in its pair).
 - Taps. For every tap the delay ahead of its tap inverter is tried in
-  place: no cell, or each of twelve ``clkbuf`` and ``clkdlybuf4s`` cells.
-  A cell is not a choice where its input gate would see a partial
+  place: no cell, each of twelve ``clkbuf`` and ``clkdlybuf4s`` cells, or
+  an inverter pair (``clkinv_8``, then ``clkinv_16``). A cell is not a choice where its input gate would see a partial
   side-area ratio over 8,000 on any layer of the run that ends at it (from
   ``c80b0e6``; two such runs broke the antenna rule at a ``clkbuf_2`` and
   a ``clkbuf_1`` on "pilot 99dc1fe"). The target is the latest arrival
   that any tap reaches at its fastest, and each tap takes the choice that
-  comes nearest to the target without passing it by more than 5 ps. Taps
-  whose delay is an inverter pair keep it and may add a cell.
-- Inverter pairs and delay cells undone (from ``7209c08``). The inverter
-  pairs of ``flow/cts.tcl`` and every tap's delay cell
-  are taken out before the trials, so that each choice is timed in place.
-  With the trims undone, the taps that kept a pair were the latest at
-  their fastest on "pilot 99dc1fe" (``tap_ingest_30`` at 3.542 ns, 0.31 ns
-  of it in its pair).
+  comes nearest to the target without passing it by more than 5 ps.
 - Trims again. A tap that its delay cell leaves more than 30 ps before the
   target tries a ``clkinv_8`` as tap inverter, as far inverter (unless it
   drives a split tap's two halves) and as both, and keeps whichever lands
   nearest the target without passing it by more than 5 ps.
+
+- Scan clock. In ``shift`` mode ``scan_clk`` reaches the ``clk_reg`` tree
+  about 2.1 ns and the ``clk_hit`` tree about 0.6 ns before the ``clk_core``
+  tree at the slow corner, which failed the hold of the register port's
+  request registers to their core copies and the port skew of ``scan_clk``.
+  Delay cells on the scan input (``A1``) of the ``clk_reg`` and ``clk_hit``
+  muxes, which only ``shift`` mode uses, bring the mean arrival of the
+  ``clk_reg`` tree to that of ``clk_core`` and the ``clk_hit`` tree to
+  0.5 ns short of it: brought to within 0.05 ns of the mean, the hit
+  inputs' hold in ``shift`` (input delay 0 at the mean arrival) failed by
+  up to 0.31 ns at the slow corner. The functional clocks keep their
+  trees.
 
 Tried alone on the ``5_4_shift.odb`` of "pilot 99dc1fe" (estimates of the
 ECO's own timing, slow corner, derated):
@@ -271,18 +282,6 @@ as a choice
 pairs and cells undone, pair as a   3.362 ns   3.080 to 3.363 ns
 choice (the flow from that commit)
 =================================== ========== ========================
-
-- Scan clock. In ``shift`` mode ``scan_clk`` reaches the ``clk_reg`` tree
-  about 2.1 ns and the ``clk_hit`` tree about 0.6 ns before the ``clk_core``
-  tree at the slow corner, which failed the hold of the register port's
-  request registers to their core copies and the port skew of ``scan_clk``.
-  Delay cells on the scan input (``A1``) of the ``clk_reg`` and ``clk_hit``
-  muxes, which only ``shift`` mode uses, bring the mean arrival of the
-  ``clk_reg`` tree to that of ``clk_core`` and the ``clk_hit`` tree to
-  0.5 ns short of it: brought to within 0.05 ns of the mean, the hit
-  inputs' hold in ``shift`` (input delay 0 at the mean arrival) failed by
-  up to 0.31 ns at the slow corner. The functional clocks keep their
-  trees.
 
 The ECO's own figures are on its timing (slow corner, 5% derates, before
 the changed nets are routed again); ``scripts/clock_figures.tcl`` measures
