@@ -280,7 +280,7 @@ trims undone and made again         3.542 ns   3.202 to 3.546 ns
 pairs undone as well, no pair       3.370 ns   2.939 to 3.374 ns
 as a choice
 pairs and cells undone, pair as a   3.362 ns   3.080 to 3.363 ns
-choice (the flow from that commit)
+choice (the flow from ``7209c08``)
 =================================== ========== ========================
 
 The ECO's own figures are on its timing (slow corner, 5% derates, before
