@@ -77,43 +77,48 @@ set leaf_steps {
   sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 }
 set leaf_slew_max 0.23
-set resized_leaves 0
-for {set round 0} {$round < 2} {incr round} {
-  set resized 0
-  foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {![dict exists $leaf_steps $master]} {
-      continue
-    }
-    set output NULL
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set output [$iterm getNet]
+proc eco_leaf_sizes {label} {
+  global block leaf_steps leaf_slew_max
+  set resized_leaves 0
+  for {set round 0} {$round < 2} {incr round} {
+    set resized 0
+    foreach inst [$block getInsts] {
+      set master [[$inst getMaster] getName]
+      if {![dict exists $leaf_steps $master]} {
+        continue
+      }
+      set output NULL
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set output [$iterm getNet]
+        }
+      }
+      if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
+        continue
+      }
+      set worst 0.0
+      foreach iterm [$output getITerms] {
+        set load [[$iterm getInst] getMaster]
+        if {[$iterm isInputSignal] && ([$load isSequential] || [$load isBlock])} {
+          set slew [get_property [get_pins [eco_pin $iterm]] slew_max]
+          set worst [expr {max($worst, $slew)}]
+        }
+      }
+      if {$worst > $leaf_slew_max} {
+        replace_cell [$inst getName] [dict get $leaf_steps $master]
+        incr resized
       }
     }
-    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
-      continue
-    }
-    set worst 0.0
-    foreach iterm [$output getITerms] {
-      set load [[$iterm getInst] getMaster]
-      if {[$iterm isInputSignal] && ([$load isSequential] || [$load isBlock])} {
-        set slew [get_property [get_pins [eco_pin $iterm]] slew_max]
-        set worst [expr {max($worst, $slew)}]
-      }
-    }
-    if {$worst > $leaf_slew_max} {
-      replace_cell [$inst getName] [dict get $leaf_steps $master]
-      incr resized
+    puts "figure eco_leaf_round $label $round resized $resized"
+    incr resized_leaves $resized
+    if {$resized == 0} {
+      break
     }
   }
-  puts "figure eco_leaf_round $round resized $resized"
-  incr resized_leaves $resized
-  if {$resized == 0} {
-    break
-  }
+  puts "figure eco_leaves_resized $label $resized_leaves"
 }
-puts "figure eco_leaves_resized $resized_leaves"
+# before the taps are timed, so that they are balanced on the final leaves
+eco_leaf_sizes before_taps
 
 # tap delays
 # cts.tcl gave each early tap one delay cell ahead of its tap inverter,
@@ -431,6 +436,13 @@ dict for {name best_arrival} $tap_best {
   }
 }
 puts "figure eco_taps_trimmed $trimmed"
+
+# leaves again
+# A trimmed tap inverter drives its leaves with a slower edge. On "pilot
+# 7a8f183", whose leaves were sized before the taps only, a clkinv_4 leaf
+# of 19 registers below the trimmed tap_output_1 gave 158.94 ps at its
+# clock pins at the typical corner, against sign-off's 150 ps.
+eco_leaf_sizes after_taps
 set after [concat {*}[lmap {name sinks} $tap_sinks {eco_arrivals $sinks}]]
 puts [format "figure eco_taps_retimed %d, clk_core tap sinks %.3f to %.3f ns" $retimed \
   [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after]]
