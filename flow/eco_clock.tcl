@@ -121,14 +121,21 @@ proc eco_leaf_sizes {label} {
 eco_leaf_sizes before_taps
 
 # tap delays
+# Delay cells and inverter pairs that are in place stay, and only change
+# size: a trial that changes the pins of a tap's input run is timed on that
+# run's extracted network, which has no node for the new pin. On "pilot
+# 7a8f183", whose tap step took every cell and pair out first and tried
+# each choice afresh, the taps were estimated at 3.080 to 3.363 ns and
+# measured at up to 3.685 ns after routing (tap_gather_7, estimated at
+# 3.362 ns with its clkbuf_16 taken out), and the derated skew rose from
+# 0.723 to 0.837 ns.
 # cts.tcl gave each early tap one delay cell ahead of its tap inverter,
 # chosen on placement estimates. On the extracted runs two taps came 0.3 to
 # 0.5 ns late and others early, so the delay of every tap is chosen again:
-# no cell, one of the candidates or an inverter pair, each tried in place.
-# The
-# target is the latest arrival that any tap reaches at its fastest, and
-# each tap then takes the choice that comes nearest to it without passing
-# it by more than 5 ps.
+# no cell, or one of the candidates, each tried in place. The target is the
+# latest arrival that any tap reaches at its fastest, and each tap then takes
+# the choice that comes nearest to it without passing it by more than 5 ps.
+# Taps with an inverter pair as their delay keep it and may add a cell.
 set tap_cells {
   sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4
   sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s15_2
@@ -172,42 +179,6 @@ proc tap_pad_add {tap master} {
   return $pad
 }
 
-# an inverter pair (clkinv_8, then clkinv_16) ahead of a tap inverter, as
-# cts.tcl builds it, named so that tap_pad does not take it for a cell
-proc tap_pair_add {tap} {
-  global block
-  set net [[$tap findITerm A] getNet]
-  [$tap findITerm A] disconnect
-  set stage 0
-  foreach master {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16} {
-    set name [$tap getName]_delay_$stage
-    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    $cell setLocation {*}[$tap getLocation]
-    $cell setPlacementStatus PLACED
-    set output [odb::dbNet_create $block $name]
-    $output setSigType CLOCK
-    [$cell findITerm A] connect $net
-    [$cell findITerm Y] connect $output
-    set net $output
-    incr stage
-  }
-  [$tap findITerm A] connect $net
-}
-
-proc tap_pair_remove {tap} {
-  global block
-  set name [$tap getName]
-  set input [[[$block findInst ${name}_delay_0] findITerm A] getNet]
-  [$tap findITerm A] disconnect
-  foreach stage {0 1} {
-    set cell [$block findInst ${name}_delay_$stage]
-    set output [[$cell findITerm Y] getNet]
-    odb::dbInst_destroy $cell
-    odb::dbNet_destroy $output
-  }
-  [$tap findITerm A] connect $input
-}
-
 # Antenna: the run that reaches a tap's delay cell ends at the cell's input
 # gate. The kit's side-area rule for met1 to met4 allows 400 times the gate
 # area without a diode and at most 11,600 times with one; on pilot
@@ -228,7 +199,7 @@ set pad_gate_area {
   sky130_fd_sc_hd__clkdlybuf4s15_2 0.213 sky130_fd_sc_hd__clkdlybuf4s18_1 0.213
   sky130_fd_sc_hd__clkdlybuf4s18_2 0.213 sky130_fd_sc_hd__clkdlybuf4s25_1 0.213
   sky130_fd_sc_hd__clkdlybuf4s25_2 0.213 sky130_fd_sc_hd__clkdlybuf4s50_1 0.213
-  sky130_fd_sc_hd__clkdlybuf4s50_2 0.213 pair 2.304
+  sky130_fd_sc_hd__clkdlybuf4s50_2 0.213
 }
 set layer_thickness {met1 0.35 met2 0.35 met3 0.8 met4 0.8}
 set pad_side_ratio_max 8000.0
@@ -268,67 +239,6 @@ foreach inst [$block getInsts] {
 }
 puts "figure eco_tap_trims_undone $untrimmed"
 
-# inverter pairs undone
-# cts.tcl gave some early taps an inverter pair (clkinv_8 and clkinv_16,
-# about 0.18 ns on placement estimates) ahead of the tap inverter. On
-# pilot 99dc1fe's routes, with the trims undone, the taps that kept a pair
-# were the latest at their fastest (tap_ingest_30 at 3.542 ns, with 0.31 ns
-# in its pair), and the latest without one reached 3.370 ns. The pairs are
-# taken out before the trials, in which a pair is one of the choices of
-# every tap. Tried alone on that pilot's routes without the pair as a
-# choice: target 3.370 ns, but tap sinks from 2.939 ns, since a tap whose
-# smallest cell passed the target stayed up to 0.37 ns early.
-set unpaired 0
-set paired_taps {}
-foreach inst [$block getInsts] {
-  if {[regexp {^(tap_[a-z_]+_[0-9]+(_split)?)_delay_0$} [$inst getName]  -> tap_name]} {
-    lappend paired_taps $tap_name
-  }
-}
-foreach tap_name $paired_taps {
-  set chain {}
-  for {set stage 0} {[set cell [$block findInst ${tap_name}_delay_$stage]] ne "NULL"} {incr stage} {
-    lappend chain $cell
-  }
-  set input [[[lindex $chain 0] findITerm A] getNet]
-  set output [[[lindex $chain end] findITerm Y] getNet]
-  set loads [lmap iterm [$output getITerms] {
-    if {[$iterm isInputSignal]} {set iterm} else continue
-  }]
-  foreach iterm $loads {
-    $iterm disconnect
-  }
-  foreach cell $chain {
-    set net [[$cell findITerm Y] getNet]
-    odb::dbInst_destroy $cell
-    odb::dbNet_destroy $net
-  }
-  foreach iterm $loads {
-    $iterm connect $input
-  }
-  incr unpaired
-}
-puts "figure eco_tap_pairs_undone $unpaired"
-
-# single delay cells undone as well, so that every choice below is timed in
-# place rather than estimated: with the cells kept and the pair estimated
-# from its delay behind a clkbuf_16, the same trial left tap sinks up to
-# 62 ps after the target (3.432 against 3.370 ns)
-set tap_original [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[regexp {^tap_[a-z_]+_[0-9]+(_split)?$} $name]} {
-    set pad [tap_pad $inst]
-    if {$pad ne "NULL"} {
-      dict set tap_original $name [[$pad getMaster] getName]
-    }
-  }
-}
-dict for {name master} $tap_original {
-  tap_pad_remove [$block findInst $name]
-}
-puts "figure eco_tap_cells_undone [dict size $tap_original]"
-
 set tap_trials [dict create]
 set tap_sinks [dict create]
 set tap_start [dict create]
@@ -340,23 +250,35 @@ foreach inst [$block getInsts] {
   }
   set sinks [eco_sinks [[$inst findITerm Y] getNet]]
   dict set tap_sinks $name $sinks
-  set original [expr {[dict exists $tap_original $name] ? [dict get $tap_original $name] : "none"}]
-  set run [[$inst findITerm A] getNet]
+  set pad [tap_pad $inst]
+  set original [expr {$pad eq "NULL" ? "none" : [[$pad getMaster] getName]}]
+  set run [expr {$pad eq "NULL" ? [[$inst findITerm A] getNet] : [[$pad findITerm A] getNet]}]
   dict set tap_start $name [list $original [eco_latest $sinks]]
-  # each choice tried with cells added for the trial and taken out again
   set trials [dict create]
-  dict set trials none [eco_latest $sinks]
-  set pad [tap_pad_add $inst sky130_fd_sc_hd__clkbuf_16]
-  foreach cell $tap_cells {
-    replace_cell [$pad getName] $cell
-    dict set trials $cell [eco_latest $sinks]
+  if {$pad eq "NULL"} {
+    # tried with a cell added for the trials and taken out again
+    dict set trials none [eco_latest $sinks]
+    set pad [tap_pad_add $inst sky130_fd_sc_hd__clkbuf_16]
+    foreach cell $tap_cells {
+      replace_cell [$pad getName] $cell
+      dict set trials $cell [eco_latest $sinks]
+    }
+    tap_pad_remove $inst
+  } else {
+    # no cell is estimated from the clkbuf_16 and its own stage delay, so
+    # that a tap that keeps its cell keeps its routes
+    foreach cell $tap_cells {
+      replace_cell [$pad getName] $cell
+      dict set trials $cell [eco_latest $sinks]
+    }
+    replace_cell [$pad getName] sky130_fd_sc_hd__clkbuf_16
+    set stage [expr {[get_property [get_pins [$pad getName]/X] arrival_max_rise] -
+                     [get_property [get_pins [$pad getName]/A] arrival_max_rise]}]
+    dict set trials none [expr {[dict get $trials sky130_fd_sc_hd__clkbuf_16] - $stage}]
+    replace_cell [$pad getName] $original
   }
-  tap_pad_remove $inst
-  tap_pair_add $inst
-  dict set trials pair [eco_latest $sinks]
-  tap_pair_remove $inst
   # choices whose input gate the run would overload
-  foreach cell [concat $tap_cells pair] {
+  foreach cell $tap_cells {
     set ratio [pad_side_ratio $run [dict get $pad_gate_area $cell]]
     if {$ratio > $pad_side_ratio_max} {
       dict unset trials $cell
@@ -384,10 +306,14 @@ dict for {name trials} $tap_trials {
   }
   set tap [$block findInst $name]
   lassign [dict get $tap_start $name] original start
-  if {$best eq "pair"} {
-    tap_pair_add $tap
-  } elseif {$best ne "none"} {
-    tap_pad_add $tap $best
+  if {$best ne $original} {
+    if {$original eq "none"} {
+      tap_pad_add $tap $best
+    } elseif {$best eq "none"} {
+      tap_pad_remove $tap
+    } else {
+      replace_cell [[tap_pad $tap] getName] $best
+    }
   }
   if {$best ne $original} {
     incr retimed
