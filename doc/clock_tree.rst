@@ -238,15 +238,10 @@ routes, before any other repair:
   delay cell (its far inverter drove 0.367 pF in 0.470 ns, its tap
   inverter took 0.704 ns after a 0.616 ns slew), and so set the target of
   every other tap.
-- Inverter pairs and delay cells undone (from ``7209c08``). The inverter
-  pairs of ``flow/cts.tcl`` and every tap's delay cell are taken out
-  before the trials, so that each choice is timed in place.
-  With the trims undone, the taps that kept a pair were the latest at
-  their fastest on "pilot 99dc1fe" (``tap_ingest_30`` at 3.542 ns, 0.31 ns
-  of it in its pair).
 - Taps. For every tap the delay ahead of its tap inverter is tried in
-  place: no cell, each of twelve ``clkbuf`` and ``clkdlybuf4s`` cells, or
-  an inverter pair (``clkinv_8``, then ``clkinv_16``). A cell is not a choice where its input gate would see a partial
+  place: no cell, or each of twelve ``clkbuf`` and ``clkdlybuf4s`` cells;
+  a tap that has a cell tries the others in its place, and a tap whose
+  delay is an inverter pair keeps it and may add a cell. A cell is not a choice where its input gate would see a partial
   side-area ratio over 8,000 on any layer of the run that ends at it (from
   ``c80b0e6``; two such runs broke the antenna rule at a ``clkbuf_2`` and
   a ``clkbuf_1`` on "pilot 99dc1fe"). The target is the latest arrival
@@ -256,7 +251,10 @@ routes, before any other repair:
   target tries a ``clkinv_8`` as tap inverter, as far inverter (unless it
   drives a split tap's two halves) and as both, and keeps whichever lands
   nearest the target without passing it by more than 5 ps.
-
+- Leaves again (from ``9b6e242``). The leaf sizing runs once more after
+  the trims: on "pilot 7a8f183" a ``clkinv_4`` leaf below the trimmed
+  ``tap_output_1`` gave 158.94 ps at its 19 clock pins at tt, against 150
+  ps.
 - Scan clock. In ``shift`` mode ``scan_clk`` reaches the ``clk_reg`` tree
   about 2.1 ns and the ``clk_hit`` tree about 0.6 ns before the ``clk_core``
   tree at the slow corner, which failed the hold of the register port's
@@ -270,18 +268,15 @@ routes, before any other repair:
   trees.
 
 Tried alone on the ``5_4_shift.odb`` of "pilot 99dc1fe" (estimates of the
-ECO's own timing, slow corner, derated):
-
-=================================== ========== ========================
-tap step                            target     tap sinks
-=================================== ========== ========================
-as on the pilot                     3.724 ns   3.246 to 3.728 ns
-trims undone and made again         3.542 ns   3.202 to 3.546 ns
-pairs undone as well, no pair       3.370 ns   2.939 to 3.374 ns
-as a choice
-pairs and cells undone, pair as a   3.362 ns   3.080 to 3.363 ns
-choice (the flow from ``7209c08``)
-=================================== ========== ========================
+ECO's own timing, slow corner, derated; ``runs/closure.rst``), the trims
+undone and made again took the target from 3.724 to 3.542 ns and the tap
+sinks from 3.246 to 3.728 ns to 3.202 to 3.546 ns. Taking out every delay
+cell and pair as well and trying each choice afresh (``7209c08``) gave an
+estimate of 3.080 to 3.363 ns, but on the layout "pilot 7a8f183" sign-off's
+parasitics put the taps whose cell had been taken out up to 0.32 ns later
+(3.685 ns late insertion, 0.837 ns derated skew): such a trial changes the
+pins of the tap's input run, whose extracted network has no node for the
+new pin. Cells and pairs in place are therefore only resized.
 
 The ECO's own figures are on its timing (slow corner, 5% derates, before
 the changed nets are routed again); ``scripts/clock_figures.tcl`` measures

@@ -666,4 +666,72 @@ of met4 is at 11,028. From ``c80b0e6`` the tap step therefore drops a
 delay cell from a tap's choices where its input gate would see a partial
 side-area ratio over 8,000 on any layer of the run, the last ECO stage has
 two antenna rounds, and SRAM nets with a detour are routed again with the
-trunk nets. The clean run "closure c80b0e6" is the first that has these.
+trunk nets.
+
+Tap step trials and pilot "pilot 7a8f183"
+-----------------------------------------
+
+The tap step of the last ECO stage was tried alone, in a session of its
+own on the ``5_4_shift.odb`` of "pilot 99dc1fe" (``eco_setup.tcl`` and
+``eco_clock.tcl``, four threads). Its figures are the ECO's own: slow
+corner, 5% derates, extracted parasitics of the routes as they stood.
+
+======================================== ========== ======================
+tap step                                 target     tap sinks
+======================================== ========== ======================
+as on the pilot (``99dc1fe``)            3.724 ns   3.246 to 3.728 ns
+trims of ``cts.tcl`` undone and made     3.542 ns   3.202 to 3.546 ns
+again (``7a7992a``)
+inverter pairs undone as well, no pair   3.370 ns   2.939 to 3.374 ns
+as a choice
+pairs and delay cells undone, a pair as  3.362 ns   3.080 to 3.363 ns
+a choice (``7209c08``)
+======================================== ========== ======================
+
+"pilot 7a8f183" took the flow of ``7209c08`` (the last row, with the
+antenna and detour steps of ``c80b0e6``) through ``5_4_eco_final`` and
+``6_final`` from the ``5_3_eco`` database of "closure dbae00c" at three
+routing threads, beside other runs. ``signoff run --only
+parasitics,antenna,slack,electrical,corners,clocks,placement`` (1.6d), the
+clock figures and the SRAM estimate ran on its final layout; DRC and LVS
+did not.
+
+================================= ==================================================
+item                              pilot 7a8f183
+================================= ==================================================
+``5_4_eco_final`` (5,483 s)       setup +0.060 ns at ss and hold +0.062 ns at ff
+                                  after the repair; 154 cells changed, 163 nets
+                                  routed again; two antenna rounds, 1 net left
+                                  after the first, none after the second; 0
+                                  router violations
+slack, both modes, 3 corners      met: worst setup +0.034 ns, worst hold +0.028 ns
+antenna                           0 nets over the ratio (the group failed only on
+                                  its pending row, which had nothing under it)
+electrical                        no slew miss; 9 capacitance pins at ss, all W1
+                                  ``dout0``, worst ``dout0[28]`` 51.32 fF against
+                                  27.56 fF; W3 ``dout0[15]`` within its limit
+                                  (its net from 394 to 36 um of wire)
+clocks                            FAIL: 19 of 9,759 clock pins over 150 ps of
+                                  slew at tt, worst 158.94 ps, all on one
+                                  ``clkinv_4`` leaf below the trimmed tap
+                                  ``tap_output_1``; the leaves had been sized
+                                  before the tap step only
+clock figures, ss                 insertion 3.509 ns nominal, 3.685 ns late;
+                                  skew 0.568 ns nominal, 0.837 ns derated; band
+                                  2.942 to 3.509 ns; clk_hit derated skew 0.636 ns
+                                  (unchanged); tt and ff pass every key
+SRAM estimate                     2 of 531 inputs over 0.5 ns at ss, worst 0.749 ns
+                                  (0.959 ns on "pilot 99dc1fe"); tightest read
+                                  capture at ss +1.976 ns (W1 port 0)
+================================= ==================================================
+
+The latest taps on sign-off's parasitics were those whose delay cell the
+tap step had taken out: ``tap_gather_7`` at 3.685 ns (estimated at 3.362 ns
+without its ``clkbuf_16``), ``tap_gather_7_split`` at 3.556 ns,
+``tap_gather_8`` at 3.553 ns (given a pair). A trial that changes the pins
+of a tap's input run is timed on that run's extracted network, which has
+no node for the new pin, so the slow edge at the end of a long run is not
+seen. From ``f58774c`` the tap step is that of ``7a7992a`` (trims undone
+and made again; delay cells and pairs in place are only resized), and the
+leaves are sized before and after it. "pilot f58774c" takes that flow
+from the same database.
