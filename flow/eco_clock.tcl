@@ -121,14 +121,16 @@ proc eco_leaf_sizes {label} {
 eco_leaf_sizes before_taps
 
 # tap delays
-# Delay cells and inverter pairs that are in place stay, and only change
-# size: a trial that changes the pins of a tap's input run is timed on that
-# run's extracted network, which has no node for the new pin. On "pilot
-# 7a8f183", whose tap step took every cell and pair out first and tried
-# each choice afresh, the taps were estimated at 3.080 to 3.363 ns and
-# measured at up to 3.685 ns after routing (tap_gather_7, estimated at
-# 3.362 ns with its clkbuf_16 taken out), and the derated skew rose from
-# 0.723 to 0.837 ns.
+# The trims of cts.tcl (a clkinv_8 as tap or far inverter) stay. Undoing
+# them before the trials (7a7992a, f58774c) took the ECO's estimate of the
+# latest tap from 3.724 to 3.542 ns, but on "pilot f58774c" sign-off's
+# parasitics put the clk_core insertion at 3.813 ns late and the derated
+# skew at 0.841 ns, against 3.761 and 0.723 ns on "closure 09522f6": the
+# taps that lost or gained a delay cell on a long input run came up to
+# 0.44 ns after their estimate (tap_gather_7, its clkbuf_16 taken out),
+# since the run's extracted network has no node for the new pin and the
+# slow edge at its end is not seen. The median error of the other taps was
+# 12 ps.
 # cts.tcl gave each early tap one delay cell ahead of its tap inverter,
 # chosen on placement estimates. On the extracted runs two taps came 0.3 to
 # 0.5 ns late and others early, so the delay of every tap is chosen again:
@@ -218,27 +220,6 @@ proc pad_side_ratio {net gate_area} {
   return $worst
 }
 
-# trims undone
-# cts.tcl gave the taps that were early on placement estimates a clkinv_8
-# as tap inverter, far inverter or both. On the routed layout of pilot
-# 99dc1fe, tap_gather_8, trimmed at both, was the latest tap even without a
-# delay cell, and so set the balance target of every other tap (3.724 ns,
-# derated): its far inverter drove 0.367 pF in 0.470 ns and its tap
-# inverter took 0.704 ns after a 0.616 ns slew at the slow corner. The
-# trims are undone before the trials, and a tap that its delay cell leaves
-# early is trimmed again after them.
-set inverter_full sky130_fd_sc_hd__clkinv_16
-set inverter_trim sky130_fd_sc_hd__clkinv_8
-set untrimmed 0
-foreach inst [$block getInsts] {
-  if {[regexp {^tap_[a-z_]+_[0-9]+(_split|_far)?$} [$inst getName]] &&
-      [[$inst getMaster] getName] eq $inverter_trim} {
-    replace_cell [$inst getName] $inverter_full
-    incr untrimmed
-  }
-}
-puts "figure eco_tap_trims_undone $untrimmed"
-
 set tap_trials [dict create]
 set tap_sinks [dict create]
 set tap_start [dict create]
@@ -294,7 +275,6 @@ set tap_target [tcl::mathfunc::max {*}[lmap {name trials} $tap_trials {tcl::math
 puts [format "figure eco_taps %d, latest before %.3f ns, target %.3f ns (slow corner, derated)" \
   [dict size $tap_trials] $before_latest $tap_target]
 set retimed 0
-set tap_best [dict create]
 dict for {name trials} $tap_trials {
   set best ""
   set best_arrival -1.0
@@ -318,60 +298,18 @@ dict for {name trials} $tap_trials {
   if {$best ne $original} {
     incr retimed
   }
-  dict set tap_best $name $best_arrival
   puts [format "tap %s delay %s -> %s, latest %.3f -> %.3f ns" $name $original $best $start $best_arrival]
 }
-
-# trims again
-# A tap that its delay cell leaves more than 30 ps before the target tries
-# a clkinv_8 as tap inverter, as far inverter and as both, and keeps
-# whichever lands nearest the target without passing it by more than 5 ps.
-# The far inverter of a split tap drives both halves and is left alone.
-set trimmed 0
-dict for {name best_arrival} $tap_best {
-  if {$tap_target - $best_arrival <= 0.03} {
-    continue
-  }
-  set options [list [list $name]]
-  if {![string match *_split $name] && [$block findInst ${name}_split] eq "NULL" &&
-      [$block findInst ${name}_far] ne "NULL"} {
-    lappend options [list ${name}_far] [list $name ${name}_far]
-  }
-  set sinks [dict get $tap_sinks $name]
-  set keep {}
-  set keep_arrival $best_arrival
-  foreach option $options {
-    foreach inst $option {
-      replace_cell $inst $inverter_trim
-    }
-    set arrival [eco_latest $sinks]
-    if {$arrival <= $tap_target + 0.005 && $arrival > $keep_arrival} {
-      set keep $option
-      set keep_arrival $arrival
-    }
-    foreach inst $option {
-      replace_cell $inst $inverter_full
-    }
-  }
-  foreach inst $keep {
-    replace_cell $inst $inverter_trim
-  }
-  if {[llength $keep] > 0} {
-    incr trimmed
-    puts [format "tap %s trimmed at %s, latest %.3f -> %.3f ns" $name $keep $best_arrival $keep_arrival]
-  }
-}
-puts "figure eco_taps_trimmed $trimmed"
-
-# leaves again
-# A trimmed tap inverter drives its leaves with a slower edge. On "pilot
-# 7a8f183", whose leaves were sized before the taps only, a clkinv_4 leaf
-# of 19 registers below the trimmed tap_output_1 gave 158.94 ps at its
-# clock pins at the typical corner, against sign-off's 150 ps.
-eco_leaf_sizes after_taps
 set after [concat {*}[lmap {name sinks} $tap_sinks {eco_arrivals $sinks}]]
 puts [format "figure eco_taps_retimed %d, clk_core tap sinks %.3f to %.3f ns" $retimed \
   [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after]]
+
+# leaves again
+# A tap whose delay cell changes drives its leaves with another edge. On
+# "pilot 7a8f183", whose leaves were sized before the taps only, a clkinv_4
+# leaf of 19 registers below the trimmed tap_output_1 gave 158.94 ps at its
+# clock pins at the typical corner, against sign-off's 150 ps.
+eco_leaf_sizes after_taps
 
 # scan clock delays
 # In shift mode scan_clk reaches the clk_reg tree about 2.1 ns and the
