@@ -231,13 +231,6 @@ routes, before any other repair:
   ``signoff`` limits the clock pin slew to 150 ps at the typical corner,
   and the slow corner is about 1.75 times slower there (the tree's mean
   arrival, 3.21 against 1.82 ns on the first final layout).
-- Trims undone (from ``7a7992a``). Every tap or far inverter that
-  ``flow/cts.tcl`` trimmed to a ``clkinv_8`` on placement estimates goes
-  back to ``clkinv_16`` first. On "pilot 99dc1fe" the tap ``tap_gather_8``,
-  trimmed at both, was the latest tap on the routed layout even without a
-  delay cell (its far inverter drove 0.367 pF in 0.470 ns, its tap
-  inverter took 0.704 ns after a 0.616 ns slew), and so set the target of
-  every other tap.
 - Taps. For every tap the delay ahead of its tap inverter is tried in
   place: no cell, or each of twelve ``clkbuf`` and ``clkdlybuf4s`` cells;
   a tap that has a cell tries the others in its place, and a tap whose
@@ -247,12 +240,8 @@ routes, before any other repair:
   a ``clkbuf_1`` on "pilot 99dc1fe"). The target is the latest arrival
   that any tap reaches at its fastest, and each tap takes the choice that
   comes nearest to the target without passing it by more than 5 ps.
-- Trims again. A tap that its delay cell leaves more than 30 ps before the
-  target tries a ``clkinv_8`` as tap inverter, as far inverter (unless it
-  drives a split tap's two halves) and as both, and keeps whichever lands
-  nearest the target without passing it by more than 5 ps.
 - Leaves again (from ``9b6e242``). The leaf sizing runs once more after
-  the trims: on "pilot 7a8f183" a ``clkinv_4`` leaf below the trimmed
+  the taps: on "pilot 7a8f183" a ``clkinv_4`` leaf below the trimmed
   ``tap_output_1`` gave 158.94 ps at its 19 clock pins at tt, against 150
   ps.
 - Scan clock. In ``shift`` mode ``scan_clk`` reaches the ``clk_reg`` tree
@@ -267,16 +256,19 @@ routes, before any other repair:
   up to 0.31 ns at the slow corner. The functional clocks keep their
   trees.
 
-Tried alone on the ``5_4_shift.odb`` of "pilot 99dc1fe" (estimates of the
-ECO's own timing, slow corner, derated; ``runs/closure.rst``), the trims
-undone and made again took the target from 3.724 to 3.542 ns and the tap
-sinks from 3.246 to 3.728 ns to 3.202 to 3.546 ns. Taking out every delay
-cell and pair as well and trying each choice afresh (``7209c08``) gave an
-estimate of 3.080 to 3.363 ns, but on the layout "pilot 7a8f183" sign-off's
-parasitics put the taps whose cell had been taken out up to 0.32 ns later
-(3.685 ns late insertion, 0.837 ns derated skew): such a trial changes the
-pins of the tap's input run, whose extracted network has no node for the
-new pin. Cells and pairs in place are therefore only resized.
+Two changes to the tap step were tried and taken out again
+(``runs/closure.rst``). Undoing the trims of ``flow/cts.tcl`` before the
+trials and trimming again after them (``7a7992a``) took the ECO's estimate
+of the balance target from 3.724 to 3.542 ns; taking out every delay cell
+and pair as well (``7209c08``) took it to 3.362 ns. On the final layouts
+sign-off's parasitics gave 3.813 ns ("pilot f58774c") and 3.685 ns
+("pilot 7a8f183") of late insertion and 0.841 and 0.837 ns of derated
+skew, against 3.761 and 0.723 ns on "closure 09522f6": the taps that lost
+or gained a delay cell on a long input run came up to 0.44 ns after their
+estimate, since the run's extracted network has no node for the new pin
+and the slow edge at its end is not seen (median error of the other taps
+12 ps). The tap step is therefore that of ``c80b0e6`` again, with the
+leaves sized before and after it (``2421ea4``).
 
 The ECO's own figures are on its timing (slow corner, 5% derates, before
 the changed nets are routed again); ``scripts/clock_figures.tcl`` measures
