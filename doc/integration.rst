@@ -5,12 +5,12 @@ The trigger chip carries four copies of ``rich_pid``, one per detector
 quadrant. Each copy is a hard block of one flat level in sky130hd, with its
 own clocks, resets, register port and scan chains, and one supply pair. This
 manual gives what the chip top must provide and what it gets back. Figures
-come from the run named beside them. "pilot 4029c83" is the closure flow's
-own layout (``runs/closure.rst``) and the one that the committed views come
-from; the clean run "closure 9f88bbd" gave the same layout, byte for byte,
-and SIGNOFF FAIL. Its placement (tap distance), timing, electrical and
-antenna groups fail, so the block is not signed off (see `Open items`_). "trial c0263d8" is the layout before it,
-kept for the figures that were not measured on the pilot.
+come from the run named beside them. "closure 09522f6" is the last clean
+``make signoff``, in one piece, and the run that the committed views come
+from; it gave SIGNOFF FAIL: its antenna and electrical groups are open and
+its rebuilt check failed on the views then committed, so the block is not
+signed off (see `Open items`_). "final 95561f4" and "trial c0263d8" are
+earlier layouts, kept for the figures that were not measured again.
 
 Outline and layers
 ------------------
@@ -66,12 +66,12 @@ with the same net, y position and width, to tie in. Any other met5 of the
 chip over the block must keep clear of these straps, so no chip met5 may cross
 the block from north to south.
 
-Power at full load was 73.20 mW at the typical corner, in functional mode
-with the activity of the testbench's workload run (closure 9f88bbd,
+Power at full load was 73.27 mW at the typical corner, in functional mode
+with the activity of the testbench's workload run (closure 09522f6,
 sign-off). It counts 6 mW for each SRAM at full rate, since the SRAM has no
 characterized power. Static IR drop was 0.050% (0.893 mV) on VSS and 0.040%
 (0.721 mV) on VDD, with the grid fed at its 46 met5 pins of each net
-(closure 9f88bbd, sign-off). Both
+(closure 09522f6, sign-off). Both
 rest on the SRAM's typical-only model and are estimates. The chip's own drop
 to the straps adds to the block's, and the two together must stay within the
 specification's 3% per rail.
@@ -106,24 +106,24 @@ layout misses it at the slow corner:
 =================== ============= ============= =============
 figure              ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 =================== ============= ============= =============
-clk_core insertion  4.341 ns      2.487 ns      1.646 ns
-clk_core skew       1.315 ns      0.798 ns      0.505 ns
+clk_core insertion  3.582 ns      2.051 ns      1.388 ns
+clk_core skew       0.440 ns      0.236 ns      0.157 ns
 gates from the port 0.606 ns      0.332 ns      0.224 ns
-clk_hit insertion   2.772 ns      1.540 ns      1.026 ns
+clk_hit insertion   2.803 ns      1.559 ns      1.038 ns
 =================== ============= ============= =============
 
 These come from ``scripts/clock_figures.tcl`` on the parasitics that
-``signoff`` extracted (pilot 4029c83); the gate row is the late arrival.
-With the derates, the late insertion at the slow corner is 4.558 ns and the
-skew 1.631 ns, against 3.5 and 0.6 ns. The latest 102 sinks are the port-0
-capture registers of W0 to W2; without them the tree ends at 3.432 ns at
-the slow corner (``runs/closure.rst``).
+``signoff`` extracted ("closure 09522f6"); the gate row is the late arrival.
+With the derates, the late insertion at the slow corner is 3.761 ns and the
+skew 0.723 ns, against 3.5 and 0.6 ns; the tt and ff figures meet them.
+The last ECO stage balances every tap to the earliest arrival of its
+slowest tap, ``tap_gather_8`` (``runs/closure.rst``).
 
 Clock latency by gate and region
 --------------------------------
 
 Nominal propagated rise arrivals in ns from the clock port, without the 5%
-derates, on the layout "pilot 4029c83" with the parasitics that ``signoff``
+derates, on the layout "closure 09522f6" with the parasitics that ``signoff``
 extracted from it for each corner (``make clock-figures``, one session per
 corner and mode, ``scripts/clock_figures.tcl``). A region gives its
 earliest to latest sink, with the mean in parentheses. In ``func``:
@@ -135,14 +135,14 @@ gate dense (CLK)       clk_core  1     0.577                  0.316             
 gate gather (CLK)      clk_core  1     0.577                  0.316                  0.213
 gate ingest (CLK)      clk_core  1     0.577                  0.316                  0.213
 gate output (CLK)      clk_core  1     0.577                  0.316                  0.213
-region dense           clk_core  1653  3.189 to 3.401 (3.343) 1.767 to 1.926 (1.881) 1.194 to 1.312 (1.268)
-region gather          clk_core  1127  3.059 to 4.341 (3.393) 1.698 to 2.487 (1.914) 1.142 to 1.646 (1.287)
-region ingest          clk_core  4954  3.157 to 3.425 (3.325) 1.780 to 1.976 (1.887) 1.209 to 1.335 (1.280)
-region output          clk_core  359   3.179 to 3.404 (3.336) 1.778 to 1.902 (1.864) 1.201 to 1.282 (1.260)
-always-on branch       clk_core  379   3.026 to 3.432 (3.311) 1.689 to 2.001 (1.900) 1.142 to 1.375 (1.284)
-clk_core tree          clk_core  8472  3.026 to 4.341 (3.338) 1.689 to 2.487 (1.889) 1.142 to 1.646 (1.278)
-clk_hit tree           clk_hit   1214  2.316 to 2.772 (2.632) 1.302 to 1.540 (1.461) 0.874 to 1.026 (0.975)
-clk_reg tree           clk_reg   91    1.157 to 1.173 (1.167) 0.651 to 0.662 (0.658) 0.438 to 0.446 (0.443)
+region dense           clk_core  1653  3.304 to 3.544 (3.487) 1.855 to 2.017 (1.958) 1.241 to 1.358 (1.318)
+region gather          clk_core  1127  3.330 to 3.564 (3.481) 1.857 to 2.051 (1.963) 1.252 to 1.388 (1.322)
+region ingest          clk_core  4954  3.272 to 3.582 (3.459) 1.855 to 2.035 (1.957) 1.259 to 1.385 (1.327)
+region output          clk_core  359   3.287 to 3.547 (3.464) 1.823 to 1.968 (1.924) 1.231 to 1.323 (1.299)
+always-on branch       clk_core  379   3.143 to 3.559 (3.456) 1.814 to 2.022 (1.964) 1.236 to 1.363 (1.328)
+clk_core tree          clk_core  8472  3.143 to 3.582 (3.467) 1.814 to 2.051 (1.957) 1.231 to 1.388 (1.323)
+clk_hit tree           clk_hit   1214  2.344 to 2.803 (2.658) 1.319 to 1.559 (1.476) 0.883 to 1.038 (0.984)
+clk_reg tree           clk_reg   91    1.131 to 1.146 (1.139) 0.632 to 0.643 (0.638) 0.426 to 0.433 (0.430)
 ====================== ========= ===== ====================== ====================== ======================
 
 In ``shift``, where ``scan_clk`` drives every tree through the clock muxes:
@@ -150,19 +150,19 @@ In ``shift``, where ``scan_clk`` drives every tree through the clock muxes:
 ====================== ========= ===== ====================== ====================== ======================
 point                  clock     pins  ss_100C_1v60           tt_025C_1v80           ff_n40C_1v95
 ====================== ========= ===== ====================== ====================== ======================
-gate dense (CLK)       scan_clk  1     3.355                  1.865                  1.165
-gate gather (CLK)      scan_clk  1     3.355                  1.865                  1.165
-gate ingest (CLK)      scan_clk  1     3.355                  1.864                  1.165
-gate output (CLK)      scan_clk  1     3.355                  1.864                  1.165
-region dense           scan_clk  1653  5.967 to 6.179 (6.122) 3.316 to 3.475 (3.430) 2.145 to 2.263 (2.220)
-region gather          scan_clk  1127  5.837 to 7.119 (6.171) 3.247 to 4.035 (3.463) 2.093 to 2.598 (2.239)
-region ingest          scan_clk  4954  5.935 to 6.203 (6.104) 3.329 to 3.525 (3.435) 2.161 to 2.286 (2.232)
-region output          scan_clk  359   5.957 to 6.182 (6.115) 3.327 to 3.451 (3.412) 2.153 to 2.234 (2.211)
-always-on branch       scan_clk  379   5.805 to 6.211 (6.089) 3.238 to 3.550 (3.449) 2.094 to 2.326 (2.236)
-clk_core tree          scan_clk  8472  5.805 to 7.119 (6.116) 3.238 to 4.035 (3.437) 2.093 to 2.598 (2.230)
-clk_hit tree           scan_clk  1214  5.994 to 6.450 (6.310) 3.397 to 3.635 (3.556) 2.205 to 2.358 (2.306)
-clk_reg tree           scan_clk  91    6.111 to 6.128 (6.121) 3.421 to 3.432 (3.428) 2.280 to 2.289 (2.285)
-scan_clk, every tree   scan_clk  9777  5.805 to 7.119 (6.140) 3.238 to 4.035 (3.452) 2.093 to 2.598 (2.240)
+gate dense (CLK)       scan_clk  1     2.857                  1.602                  1.037
+gate gather (CLK)      scan_clk  1     2.856                  1.602                  1.037
+gate ingest (CLK)      scan_clk  1     2.856                  1.601                  1.037
+gate output (CLK)      scan_clk  1     2.856                  1.602                  1.037
+region dense           scan_clk  1653  5.584 to 5.823 (5.767) 3.141 to 3.303 (3.243) 2.065 to 2.182 (2.141)
+region gather          scan_clk  1127  5.609 to 5.843 (5.761) 3.143 to 3.337 (3.249) 2.076 to 2.211 (2.145)
+region ingest          scan_clk  4954  5.551 to 5.862 (5.738) 3.141 to 3.321 (3.242) 2.083 to 2.208 (2.151)
+region output          scan_clk  359   5.567 to 5.827 (5.743) 3.109 to 3.254 (3.210) 2.054 to 2.147 (2.122)
+always-on branch       scan_clk  379   5.422 to 5.839 (5.736) 3.100 to 3.308 (3.250) 2.059 to 2.186 (2.151)
+clk_core tree          scan_clk  8472  5.422 to 5.862 (5.747) 3.100 to 3.337 (3.242) 2.054 to 2.211 (2.147)
+clk_hit tree           scan_clk  1214  5.981 to 6.440 (6.295) 3.343 to 3.583 (3.500) 2.207 to 2.361 (2.308)
+clk_reg tree           scan_clk  91    6.000 to 6.015 (6.008) 3.330 to 3.340 (3.336) 2.218 to 2.226 (2.223)
+scan_clk, every tree   scan_clk  9777  5.422 to 6.440 (5.817) 3.100 to 3.583 (3.275) 2.054 to 2.361 (2.168)
 ====================== ========= ===== ====================== ====================== ======================
 
 Gate enable slack
@@ -171,22 +171,21 @@ Gate enable slack
 Each regional gate (``sdlclkp_4``) takes its enable from a register of
 ``pid_clocks`` on the always-on branch. The slack is that of the clock
 gating check at the gate's ``GATE`` pin in ``func``, with the 5% derates,
-on "pilot 4029c83" (``make gate-enables``, ``scripts/gate_enables.tcl``).
+on "closure 09522f6" (``make gate-enables``, ``scripts/gate_enables.tcl``).
 In ``shift`` the gate's ``SCE`` is 1 through ``scan_en`` and ``GCLK``
 carries both edges of ``scan_clk`` on every gate.
 
 ======= =============================== ===== ========== ========= ========== =========
 gate    launch register                 cells setup ss   hold ss   setup ff   hold ff
 ======= =============================== ===== ========== ========= ========== =========
-ingest  ``u_clocks/ingest_enable``      0     8.749 ns   3.383 ns  11.420 ns  1.233 ns
-gather  ``u_clocks/gather_enable``      0     8.441 ns   3.716 ns  11.325 ns  1.345 ns
-dense   ``u_clocks/dense_enable``       0     8.496 ns   3.659 ns  11.338 ns  1.332 ns
-output  ``u_clocks/output_enable``      2     7.519 ns   4.716 ns  10.969 ns  1.675 ns
+ingest  ``u_clocks/ingest_enable``      0     8.748 ns   3.385 ns  11.419 ns  1.235 ns
+gather  ``u_clocks/gather_enable``      0     8.429 ns   3.732 ns  11.321 ns  1.349 ns
+dense   ``u_clocks/dense_enable``       0     8.465 ns   3.695 ns  11.328 ns  1.344 ns
+output  ``u_clocks/output_enable``      2     7.545 ns   4.694 ns  10.997 ns  1.651 ns
 ======= =============================== ===== ========== ========= ========== =========
 
 The cells between register and gate are buffers only; no enable has a logic
-gate after its register. The output enable passes two repeaters
-(``u_clocks/u_gate_output/wire3836`` and ``wire3837``).
+gate after its register. The output enable passes two repeaters.
 
 Port timing
 -----------
@@ -200,13 +199,13 @@ head, since a Liberty arc cannot:
 =========== ========= ============= ============= =============
 mode        clock     ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 =========== ========= ============= ============= =============
-func        clk_core  3.260 ns      1.848 ns      1.252 ns
-func        clk_hit   2.524 ns      1.401 ns      0.936 ns
-func        clk_reg   0.891 ns      0.503 ns      0.343 ns
-shift       scan_clk  6.017 ns      3.383 ns      2.196 ns
+func        clk_core  3.391 ns      1.916 ns      1.297 ns
+func        clk_hit   2.547 ns      1.416 ns      0.945 ns
+func        clk_reg   0.890 ns      0.502 ns      0.342 ns
+shift       scan_clk  5.688 ns      3.204 ns      2.122 ns
 =========== ========= ============= ============= =============
 
-These are the views of pilot 4029c83 (``make views``). They leave out the
+These are the views of "closure 09522f6" (``make views``). They leave out the
 delay of a driver at the clock port.
 
 Budgets on the chip side, as input or output delay at the block's pins:
@@ -240,11 +239,11 @@ and port slack moves by about the insertion delay.
 ``make top-check`` reads the committed LEF and models in a small top, one mode
 and corner a session, with the budgets above against the mean arrival, and
 fails on a port with negative slack, with no timed path, or missing from the
-model. On the views of pilot 4029c83 it passes in both modes at ss and ff,
-with worst slacks of 0.912 ns setup and 0.792 ns hold at ss and 4.579 ns
-setup and 0.182 ns hold at ff in func (``result_ready`` and
-``seed_data[34]``); in shift 14.154 and 0.817 ns at ss, 17.836 and 0.192 ns
-at ff. The comparison with the block's own
+model. On the views of "closure 09522f6" it passes in both modes at ss and
+ff, with worst slacks of 0.839 ns setup and 1.011 ns hold at ss and 4.582 ns
+setup and 0.279 ns hold at ff in func (``result_ready`` and
+``result_data[43]``); in shift 14.036 and 0.941 ns at ss, 17.828 and 0.258
+ns at ff. The comparison with the block's own
 timing at its ports below was made on the views of final 95561f4:
 
 ====== ============== ===================== ===================== ====================
@@ -401,22 +400,18 @@ command                             result
 Open items
 ----------
 
-- On closure 9f88bbd, 10 cells lie more than 15 um from a tap, because the
-  ECO stages released the tap cells' lock (fixed in ``7c735b9``, not yet
-  run).
-- On pilot 4029c83, sign-off's timing, electrical and antenna groups fail:
-  func setup -0.035 ns at ss (one endpoint); hold -0.066 ns at tt and
-  -0.049 ns at ff in both modes (15 and 16 endpoints, ``bus_wdata`` into W1
-  ``din0`` and into late-clocked capture registers); 17 pins over 1.5 ns of
-  slew at ss on two scan clock nets loaded by antenna diodes; W1's ``dout0``
-  load (52.56 fF against 27.56 fF); 4 nets over the antenna ratio. DRC and
-  LVS passed.
-- The ``clk_core`` tree misses insertion and skew at the slow corner (4.341
-  ns and 1.315 ns nominal, 4.558 ns and 1.631 ns derated), from 102
-  port-0 capture registers of W0 to W2 behind one tap whose trunk net runs
-  on met1 and met2; the derated ``clk_hit`` skew is 0.633 ns against 0.5 ns.
-- 59 SRAM ``din0`` and ``csb`` inputs are over 0.5 ns of transition at ss,
-  which the flow does not limit (``scripts/sram_estimate.tcl``).
+- On "closure 09522f6", sign-off's antenna and electrical groups are open:
+  2 clock trunk nets over the antenna ratio at a tap delay cell's small
+  input, and 8 SRAM read data pins over their 27.56 fF limit (W3
+  ``dout0[15]`` 99.46 fF, W1 ``dout0`` up to 59.88 fF). Timing, slew, DRC,
+  LVS and every other group pass. On the later "pilot f58774c" no net
+  breaks the antenna rule and only 8 W1 ``dout0`` pins remain (54.87 fF),
+  since no row lies beside W1's port-0 pins.
+- The ``clk_core`` tree misses insertion and skew at the slow corner (3.582
+  ns and 0.440 ns nominal, 3.761 ns and 0.723 ns derated); the derated
+  ``clk_hit`` skew is 0.636 ns against 0.5 ns.
+- 2 SRAM inputs are over 0.5 ns of transition at ss (W3 ``din0[5]`` 0.959
+  ns, W2 ``din0[31]`` 0.650 ns; ``scripts/sram_estimate.tcl``).
 - The models read more slack than the block at the inputs and in output
   hold, so a top that reads them can pass a port that the block misses (see
   `Port timing`_).
