@@ -9,8 +9,8 @@ come from the run named beside them. "closure 09522f6" is the last clean
 ``make signoff``, in one piece, and the run that the committed views come
 from; it gave SIGNOFF FAIL: its antenna and electrical groups are open and
 its rebuilt check failed on the views then committed, so the block is not
-signed off (see `Open items`_). "final 95561f4" and "trial c0263d8" are
-earlier layouts, kept for the figures that were not measured again.
+signed off (see `Open items`_). "final 95561f4" is an
+earlier layout, kept for the figures that were not measured again.
 
 Outline and layers
 ------------------
