@@ -146,50 +146,57 @@ flow. "pilot 4029c83" is the closure flow's own layout, from synthesis on,
 in the same record (section "Closure flow to the final layout").
 "closure dbae00c" is the next clean run, stopped in its last ECO stage, and
 "pilot 99dc1fe" that run's ``5_3_eco`` database taken to a final layout by
-the flow of ``99dc1fe`` (sections "Clean run" and "Pilot").
+the flow of ``99dc1fe`` (sections "Clean run" and "Pilot"). "closure
+09522f6" is the clean run of that flow in one piece, and "pilot f58774c"
+the same ``5_3_eco`` database taken through a later flow (sections of the
+same names).
 
 ==== ======================================== ======== ======================================== =========================== ==============================
 id   failing case                             severity fix                                      covered by                  status
 ==== ======================================== ======== ======================================== =========================== ==============================
-F1   Shift mode is never timed or repaired by serious  The first part of 5_4_eco_final repairs  signoff slack in shift at   met on pilot 99dc1fe: hold in
-     the flow: shift hold fails at tt and ff           hold under the shift SDC at ss, tt and   ss, tt and ff               both modes at ss, tt and ff
-     on scan_in[0] into u_regs/bus_wdata[16],          ff with 0.05 ns of margin, once the scan                             (worst +0.045 ns at ff) after
-     a clk_core register, and the pending row          clock delays are in (a stage after the                               the shift session took tt from
-     blamed the clk_reg tree                           tree put 8.4 ns on a FIFO crossing and                               -0.337 to +0.123 ns; not yet
-                                                       was removed); both SDCs are in every                                 on a clean run in one piece
-                                                       stage stamp                                                          (pilot 4029c83: -0.066 ns at
-                                                                                                                            tt, -0.049 ns at ff)
-F2   Antenna diodes go in after the last      serious  5_4_eco_final repairs slew, capacitance, signoff electrical and      open: on pilot 99dc1fe no slew
-     design and timing repair: the worst slew          setup and hold on parasitics extracted   antenna                     miss is left and the clock
-     at ss (3.074 ns) is on a scan net with            after the antenna rounds, and chooses                                trunks stay on met3 and met4
-     44 diodes behind a buffer 1.8 mm away,            the tap delays on the same parasitics;                               through the antenna rounds,
-     and clock nets got diodes                         from dbae00c each antenna round routes                               with their diodes; 2 antenna
-                                                       the clock trunk nets that left met3 and                              nets (trunks at a delay cell's
-                                                       met4 again on those layers alone, with                               input) and 8 capacitance pins
-                                                       their diodes (flow/clock_layers.tcl)                                 on SRAM read data remain
-F3   The SRAM timing basis is kind: inputs    serious  Inputs held to 0.5 ns through the        scripts/sram_estimate.tcl,  open: on pilot 99dc1fe 2 SRAM
-     held to 1.5 ns against the view's 0.5             run-time view, written out on every      make check-floorplan        inputs over 0.5 ns (59 on
-     ns, no derate on the macro's checks,              input but the clocks from dbae00c; setup                             pilot 4029c83), W3 dout0[15]
-     port-1 capture registers far from their           checks derated by 10%; the capture cells                             at 99.46 fF and W1 dout0 up to
-     macros (W1 dout0 36 fF)                           of both ports placed in front of their                               59.88 fF (no row within reach
-                                                       pins by script                                                       of W1's pins), tightest read
-                                                                                                                            capture estimate +2.131 ns at
-                                                                                                                            ss
+F1   Shift mode is never timed or repaired by serious  The first part of 5_4_eco_final repairs  signoff slack in shift at   met on the clean run closure
+     the flow: shift hold fails at tt and ff           hold under the shift SDC at ss, tt and   ss, tt and ff               09522f6: hold in both modes at
+     on scan_in[0] into u_regs/bus_wdata[16],          ff with 0.05 ns of margin, once the scan                             ss, tt and ff (worst +0.045 ns
+     a clk_core register, and the pending row          clock delays are in (a stage after the                               at ff); pilot 4029c83 had
+     blamed the clk_reg tree                           tree put 8.4 ns on a FIFO crossing and                               -0.066 ns at tt and -0.049 ns
+                                                       was removed); both SDCs are in every                                 at ff
+                                                       stage stamp
+F2   Antenna diodes go in after the last      serious  5_4_eco_final repairs slew, capacitance, signoff electrical and      open: on closure 09522f6 no
+     design and timing repair: the worst slew          setup and hold on parasitics extracted   antenna                     slew miss, trunks on met3 and
+     at ss (3.074 ns) is on a scan net with            after the antenna rounds, and chooses                                met4 with their diodes; 2
+     44 diodes behind a buffer 1.8 mm away,            the tap delays on the same parasitics;                               antenna nets at a delay cell's
+     and clock nets got diodes                         from dbae00c each antenna round routes                               small input and 8 read data
+                                                       the clock trunk nets that left met3 and                              pins over their capacitance
+                                                       met4 again on those layers alone, with                               limit remain; on pilot f58774c
+                                                       their diodes (flow/clock_layers.tcl);                                (c80b0e6 steps) 0 antenna nets
+                                                       from c80b0e6 a tap delay cell is not                                 and 8 W1 pins
+                                                       chosen where its input gate would break
+                                                       the side-area rule, SRAM nets with a
+                                                       detour are routed again, and the last
+                                                       ECO stage has two antenna rounds
+F3   The SRAM timing basis is kind: inputs    serious  Inputs held to 0.5 ns through the        scripts/sram_estimate.tcl,  open: on closure 09522f6 2
+     held to 1.5 ns against the view's 0.5             run-time view, written out on every      make check-floorplan        SRAM inputs over 0.5 ns (59 on
+     ns, no derate on the macro's checks,              input but the clocks from dbae00c; setup                             pilot 4029c83), W1 dout0 up to
+     port-1 capture registers far from their           checks derated by 10%; the capture cells                             59.88 fF (no row within reach
+     macros (W1 dout0 36 fF)                           of both ports placed in front of their                               of W1's port-0 pins), tightest
+                                                       pins by script                                                       read capture estimate +2.131
+                                                                                                                            ns at ss; W3 dout0[15] within
+                                                                                                                            its limit on pilot f58774c
 F4   The routed layout loses about 1.3 ns of  serious  Wire and layer RC fitted to extraction   runs/estimates.rst,         open: no overflow (f87151d);
      setup against placement, which the ECO            for every estimate (flow/wire_rc.tcl);   runs/clock_layers.rst       on closure dbae00c setup at ss
      wins back with moves that damage slew             global-route reductions that leave no                                -1.155 ns before the first ECO
      and antennas                                      overflow (flow/route_layers.tcl); clock                              against -0.314 ns after the
                                                        trunk runs on met1 and met2 found and                                tree; sign-off setup +0.075 ns
-                                                       recorded                                                             on pilot 99dc1fe
+                                                       recorded                                                             on closure 09522f6
 F5   Pending rows and README claims do not    minor    One row per failing key of the own       signoff/pending, README     met, this commit
      match the records: nominal against                scripts, with the script's figure and a
      derated clock figures, row keys unlike            cause that a record shows; README
      the script's, a capacitance figure in no          figures name their run
      record, a cause that was not traced
-F6   Hold at ff is +0.002 ns and clock        minor    Stages shown to repeat byte for byte at  runs/determinism.rst        met, 2d34d10; scan chain stage
-     arrivals move by about 50 ps between              12 and 1 threads; the kit, the SDC                                   fixed in 5c57b8f; pilot and
-     runs                                              helper and the tool version joined the                               clean run byte-identical
-                                                       stamps; the 50 ps came from ECO script                               (runs/determinism.rst)
-                                                       changes
+F6   Hold at ff is +0.002 ns and clock        minor    Stages shown to repeat byte for byte at  runs/determinism.rst        met, 2d34d10; the clean run
+     arrivals move by about 50 ps between              12 and 1 threads; the kit, the SDC                                   closure 09522f6 repeated every
+     runs                                              helper and the tool version joined the                               figure of pilot 99dc1fe
+                                                       stamps; the 50 ps came from ECO script                               (runs/determinism.rst,
+                                                       changes                                                              runs/closure.rst)
 ==== ======================================== ======== ======================================== =========================== ==============================
 
