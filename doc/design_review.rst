@@ -40,9 +40,9 @@ R7   A clk_reg reset clears the core side of a port  serious  A reset blocks its
                                                               SRAM access
 R8   Input clkbuf_8, mux2_4 and a root clkbuf_16     serious  Port buffer into one mux2_8 that drives the     gate arrival at every        met, final  
      reach the gates in 0.92 to 1.01 ns                       four gates directly: 0.61 to 0.70 ns derated    corner, first clock tree
-R9   The south of the west strip is 3.1 mm from the  serious  1.25 to 1.5 mm trunk stages on double-width     insertion and skew of every  missed, pilot
+R9   The south of the west strip is 3.1 mm from the  serious  1.25 to 1.5 mm trunk stages on double-width     insertion and skew of every  missed, closure
      pin (3.95 ns); a 2.4 to 3.0 ns band gives                met4, no sink beyond 3.0 mm, a band of 2.85 to  clk_core sink, first clock
-     0.78 ns of skew with OCV                                 3.2 ns (0.35 ns, see :doc:`clocking`)           tree                         4029c83
+     0.78 ns of skew with OCV                                 3.2 ns (0.35 ns, see :doc:`clocking`)           tree                         09522f6
 R10  H with pins on both vertical edges needs        minor    West strip about 810 um, east about 610 um,     first floorplan and          met, dc20   
      803 um against a 740 um strip; 40 um halos fill          column gap 80 um, halos 10 um                   ``make check-floorplan``
      the 60 um column gap
@@ -83,7 +83,12 @@ met2 and took an antenna diode after the last balancing
 trunk is built of ``clkinv_16`` stages at default width on met3 and met4,
 because a ``clkbuf_16`` stage took twice the delay at the slow corner and
 double-width trunks did not route in the column gap below the root
-(``runs/cts1.rst`` to ``runs/cts3.rst``, ``doc/clock_tree.rst``).
+(``runs/cts1.rst`` to ``runs/cts3.rst``, ``doc/clock_tree.rst``). On the clean run "closure 09522f6" (the flow of ``99dc1fe``,
+whose antenna rounds keep the trunks on met3 and met4) the sinks lie
+between 3.143 and 3.582 ns (0.440 ns of skew; 3.761 ns of late insertion
+and 0.723 ns of derated skew), so R9 is still missed: the last ECO stage
+balances every tap to 3.724 ns (derated estimate), the fastest that
+``tap_gather_8`` reaches (``runs/closure.rst``).
 
 The R9 fix was checked once more while the clocking was written down. With
 the derates counted on the unshared 2.2 to 2.55 ns of each path, a 0.4 ns
@@ -130,7 +135,10 @@ removal checks. On "trial c0263d8" sign-off reads, as the worst of its
 reports, recovery +3.608 ns at ss and removal +0.226 ns at ff in ``func``,
 and recovery +1.351 ns at ss in ``shift``. On "pilot 4029c83" its slack
 group reads recovery +3.794 ns at ss and removal +0.100 ns at ff in
-``func``, and recovery +1.552 ns at ss in ``shift``, where the reset pins reach every
+``func``, and recovery +1.552 ns at ss in ``shift``. On the clean run
+"closure 09522f6" its reports read recovery +3.704 ns at ss and removal
++0.096 ns at ff in ``func``; the ``shift`` reports print no recovery path
+among their worst paths. In ``shift`` the reset pins reach every
 flop through the bypass under the 10 ns bound and removal is not timed
 (``set_false_path -hold`` from the reset pins, :doc:`constraints`).
 
