@@ -173,8 +173,8 @@ on the placed database. CI runs it through `.ci/run`.
     make signoff
 
 This runs every stage from synthesis to the final layout (`make final`,
-about four and a half hours on this machine at eight and twelve threads
-beside other runs ("closure 09522f6")),
+4 h 14 min on this machine at eight and twelve threads beside other runs,
+and 41 min of sign-off, on "closure 09522f6"),
 builds the views, tries them at a top, runs `signoff run
 signoff/rich_pid.toml --record`, and then the project's own checks: clock
 figures, gate enables, the SRAM estimate, scan flush, the four-state reset
