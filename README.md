@@ -11,7 +11,8 @@ layers. It is built in sky130hd (`sky130_fd_sc_hd`) at 75 MHz with nine
 ![final layout](runs/final.png)
 
 The picture is the final layout of the clean run "closure 09522f6" (drawn
-by `make final-picture` from "pilot 99dc1fe", whose layout it repeats): the
+by `make final-picture` from "pilot 99dc1fe", whose final database is
+byte-identical to the clean run's): the
 hit store H and the binner in the west strip, the weight bank of eight
 SRAMs in two columns, and the dense stage in the east strip.
 
