@@ -185,6 +185,17 @@ views are too, except for the SPEF files' ``*DATE`` line; the GDS files
 are of equal size and differ only in the date fields of their ``BGNLIB``
 and 361 ``BGNSTR`` records (a record-by-record comparison).
 
+Clean run against pilot at other thread counts
+----------------------------------------------
+
+The clean run "closure 09522f6" (twelve routing threads) and "pilot
+99dc1fe" (the same flow's last ECO stage at eight routing threads, from
+the ``5_3_eco`` database of the clean run "closure dbae00c") were compared
+with ``md5sum``: ``5_3_eco.odb`` of "closure 09522f6" equals that of
+"closure dbae00c", and its ``6_final.odb`` equals the pilot's, although the
+last ECO stage ran at twelve threads in one and eight in the other. The
+GDS files differ; they were not compared record by record.
+
 Not checked
 -----------
 
