@@ -37,7 +37,10 @@ come from these runs (`runs/closure.rst`, `runs/README.rst`):
   SRAM detour reroute and the two final antenna rounds of `c80b0e6`); the
   clk_core tree came out later and wider (3.813 ns late, 0.841 ns derated
   skew on "pilot f58774c"), so the tap-step change behind that was taken
-  out again at `2421ea4`.
+  out again at `2421ea4`. "pilot 7a8f183" also failed sign-off's clock pin
+  slew at tt on one leaf below a trimmed tap (158.94 ps against 150 ps),
+  which the leaf sizing after the tap step of `9b6e242` cleared on "pilot
+  f58774c".
 - The current flow, `2421ea4`, has not been run: it is the flow of
   "closure 09522f6" with the antenna and detour steps of `c80b0e6` and the
   leaves sized again after the tap step.
