@@ -221,6 +221,7 @@ proc pad_side_ratio {net gate_area} {
 }
 
 set tap_trials [dict create]
+set tap_all_trials [dict create]
 set tap_sinks [dict create]
 set tap_start [dict create]
 set pads_barred 0
@@ -259,6 +260,7 @@ foreach inst [$block getInsts] {
     replace_cell [$pad getName] $original
   }
   # choices whose input gate the run would overload
+  dict set tap_all_trials $name $trials
   foreach cell $tap_cells {
     set ratio [pad_side_ratio $run [dict get $pad_gate_area $cell]]
     if {$ratio > $pad_side_ratio_max} {
@@ -272,6 +274,29 @@ foreach inst [$block getInsts] {
 puts "figure eco_tap_choices_barred_by_antenna $pads_barred"
 set before_latest [tcl::mathfunc::max {*}[lmap {name start} $tap_start {lindex $start 1}]]
 set tap_target [tcl::mathfunc::max {*}[lmap {name trials} $tap_trials {tcl::mathfunc::min {*}[dict values $trials]}]]
+# A tap whose allowed choices all leave it more than 0.3 ns before the
+# target gets its barred choices back, and the antenna rounds give its run
+# diodes. (tap_gather_5, whose run a second round did not bring within the
+# ratio, reaches to within 0.23 ns with a clkbuf_8 and stays barred.) On "pilot 2421ea4" the barred tap_always_on_1 took a clkbuf_8 and
+# came 0.66 ns early (estimate), and sign-off failed the port skew of
+# clk_core (u_regs/bus_wdata[7] at 2.876 ns against a mean of 3.463 ns) with
+# a derated skew of 1.046 ns; a second antenna round had brought that same
+# run within the ratio on "pilot 99dc1fe" (runs/closure.rst).
+set unbarred 0
+dict for {name trials} $tap_trials {
+  set reach -1.0
+  dict for {choice arrival} $trials {
+    if {$arrival <= $tap_target + 0.005 && $arrival > $reach} {
+      set reach $arrival
+    }
+  }
+  if {$tap_target - $reach > 0.3 && [dict size $trials] < [dict size [dict get $tap_all_trials $name]]} {
+    dict set tap_trials $name [dict get $tap_all_trials $name]
+    incr unbarred
+    puts [format "tap %s unbarred: its allowed choices reach %.3f ns against %.3f ns" $name $reach $tap_target]
+  }
+}
+puts "figure eco_taps_unbarred $unbarred"
 puts [format "figure eco_taps %d, latest before %.3f ns, target %.3f ns (slow corner, derated)" \
   [dict size $tap_trials] $before_latest $tap_target]
 set retimed 0
