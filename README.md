@@ -41,9 +41,16 @@ come from these runs (`runs/closure.rst`, `runs/README.rst`):
   slew at tt on one leaf below a trimmed tap (158.94 ps against 150 ps),
   which the leaf sizing after the tap step of `9b6e242` cleared on "pilot
   f58774c".
-- The current flow, `2421ea4`, has not been run: it is the flow of
-  "closure 09522f6" with the antenna and detour steps of `c80b0e6` and the
-  leaves sized again after the tap step.
+- "pilot 2421ea4": the flow of "closure 09522f6" with the antenna and
+  detour steps of `c80b0e6` and the leaves sized again after the tap step,
+  run the same way: antenna, slack (+0.076 ns setup, +0.045 ns hold),
+  placement, parasitics and corners pass; electrical open on 9 W1 `dout0`
+  pins (60.25 fF); clocks failed on the clk_core port skew (0.587 ns
+  against 0.5 ns), because the antenna rule left `tap_always_on_1` 0.66 ns
+  early (derated skew 1.046 ns).
+- The current flow, `f505d64`, gives such a tap its barred choices back;
+  it was tried only in the tap step alone and has not been routed or run
+  clean.
 
 The RTL was frozen at
 `af61b71`; the one change since (`ef99849`) is logically equivalent and
@@ -131,7 +138,7 @@ Open (figures of "closure 09522f6" unless named otherwise):
   input of a tap's delay cell; 0 on both later pilots;
 - 2 SRAM inputs over 0.5 ns at ss (W3 `din0[5]` 0.959 ns, W2 `din0[31]`
   0.650 ns; 0.749 ns at worst on "pilot 7a8f183");
-- the current flow `2421ea4` has not been run in a clean `make signoff`;
+- the current flow `f505d64` has not been run in a clean `make signoff`;
   the views under `views/` are those of "closure 09522f6", so sign-off's
   rebuilt check fails until a clean run of one commit builds and commits
   its own (`make release-views`);
