@@ -237,7 +237,11 @@ routes, before any other repair:
   delay is an inverter pair keeps it and may add a cell. A cell is not a choice where its input gate would see a partial
   side-area ratio over 8,000 on any layer of the run that ends at it (from
   ``c80b0e6``; two such runs broke the antenna rule at a ``clkbuf_2`` and
-  a ``clkbuf_1`` on "pilot 99dc1fe"). The target is the latest arrival
+  a ``clkbuf_1`` on "pilot 99dc1fe"), unless the allowed choices leave the
+  tap more than 0.3 ns before the target (from ``f505d64``: on "pilot
+  2421ea4" the barred ``tap_always_on_1`` came 0.66 ns early and failed
+  the port skew of ``clk_core``); its run then gets diodes in the antenna
+  rounds. The target is the latest arrival
   that any tap reaches at its fastest, and each tap takes the choice that
   comes nearest to the target without passing it by more than 5 ps.
 - Leaves again (from ``9b6e242``). The leaf sizing runs once more after

@@ -68,6 +68,8 @@ pilot   7a8f183     final layout,      +0.034    0         +0.028   0           
                     sign-off groups                        at ff
 pilot   f58774c     final layout,      +0.030    0         +0.043   0             0      844,010           ``closure.rst``
                     sign-off groups                        at ff
+pilot   2421ea4     final layout,      +0.076    0         +0.045   0             0      844,230           ``closure.rst``
+                    sign-off groups                        at ff
 ======= =========== ================== ========= ========= ======== ============= ====== ================= ===============================
 
 On the routed rows the DRC column gives the detailed router's violations,
@@ -92,7 +94,7 @@ that run's ``5_3_eco`` database taken through the last ECO stage and
 ``6_final`` of ``99dc1fe``; it gives sign-off's slack figures, and its
 overflow is that of the closure run's global route. "closure 09522f6" is a
 clean ``make signoff`` in one piece; the two pilots take its flow's later
-tap-step trials (``7a8f183``, ``f58774c``) from the same ``5_3_eco``
+tap-step trials (``7a8f183``, ``f58774c``, ``2421ea4``) from the same ``5_3_eco``
 database as "pilot 99dc1fe", and their DRC column is the router's count.
 
 Synthesis runs for the choice of ``DENSE_COLUMNS`` are in ``synthesis.rst``.
