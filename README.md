@@ -75,7 +75,7 @@ rests on a setup report. The die is 3,041.06 x 2,537.76 um
 | regional gates from the clk_core port | <= 0.8 ns | 0.606 ns late at ss, 0.332 ns at tt, 0.224 ns at ff | closure 09522f6 |
 | gate enables | slack >= 0 at ss and ff | every gate met | closure 09522f6, `make gate-enables` |
 | clk_hit insertion, skew | <= 3.0 ns, <= 0.5 ns | 2.803 ns, 0.459 ns (0.636 ns derated) at ss; met at tt and ff | closure 09522f6 |
-| idle standard-cell power | <= 15% of full load | 5.37% (4.64 of 86.30 mW, typical corner, extracted parasitics) | pilot 4029c83, `scripts/idle_power.sh` |
+| idle standard-cell power | <= 15% of full load | 5.46% (4.71 of 86.25 mW, typical corner, extracted parasitics) | closure 09522f6, `scripts/idle_power.sh` |
 | scan shift | every chain flushes | eight chains flush in simulation of the final netlist (2,882 cycles) | closure 09522f6, `scripts/scan_flush.sh` |
 | static IR drop | <= 3% per rail | passed (`ir`, 2 of 2 items), estimate on the typical-only SRAM model | closure 09522f6, `make signoff` |
 | full-load power | | 73.27 mW at tt, estimate (SRAMs at 6 mW each) | closure 09522f6, `make signoff` |
