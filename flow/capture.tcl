@@ -48,3 +48,26 @@ proc capture_cells {block sram} {
   }
   return $cells
 }
+
+# the read buffer row (made by macros.tcl) in front of a pin of a macro
+# edge, or "" where there is none
+proc read_front_row {block outline top pin_x} {
+  global dbu read_front_rows macro_halo
+  set row_height [expr {round(2.72 * $dbu)}]
+  set halo [expr {round($macro_halo * $dbu)}]
+  foreach row [$block getRows] {
+    if {![string match READ_FRONT_* [$row getName]]} {
+      continue
+    }
+    set box [$row getBBox]
+    if {$top} {
+      set front [expr {[$box yMin] - [$outline yMax] - $halo}]
+    } else {
+      set front [expr {[$outline yMin] - $halo - [$box yMax]}]
+    }
+    if {$front >= 0 && $front < $read_front_rows * $row_height && $pin_x >= [$box xMin] && $pin_x <= [$box xMax]} {
+      return $row
+    }
+  }
+  return ""
+}

@@ -9,6 +9,9 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # halo, in front of the pin, and fixed until detailed placement. Without
 # this the placer pulled port-1 registers of W1 some 450 um away, across
 # the macro, and dout0 drove 36 fF against its 27.56 fF limit.
+# Where macros.tcl made read buffer rows in front of a pin, the pin's first
+# cell goes there instead, in front of the pin, and the rest of the cone
+# goes to the nearest other row.
 source [file join [file dirname [info script]] capture.tcl]
 set site_width [expr {round(0.46 * $dbu)}]
 set halo [expr {round($macro_halo * $dbu)}]
@@ -21,6 +24,8 @@ foreach inst [$block getInsts] {
 }
 set placed_cells 0
 set farthest 0.0
+set front_cells 0
+set front_farthest 0.0
 foreach macro [$block getInsts] {
   if {[[$macro getMaster] getName] ne $sram} {
     continue
@@ -32,74 +37,104 @@ foreach macro [$block getInsts] {
     if {$registers != 1 || [llength $cone] > 4} {
       error "[$macro getName]/[[$iterm getMTerm] getName] has [llength $cone] cells and $registers registers in its capture cone"
     }
-    set width 0
-    foreach inst $cone {
-      incr width [[$inst getMaster] getWidth]
-    }
     set pin [$iterm getBBox]
     set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
     set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
     set top [expr {$pin_y > ([$outline yMin] + [$outline yMax]) / 2}]
+    set first [lindex $cone 0]
+    set groups [list 0 $cone]
+    if {![[$first getMaster] isSequential] && [read_front_row $block $outline $top $pin_x] ne ""} {
+      set groups [list 1 [list $first] 0 [lrange $cone 1 end]]
+      incr front_cells
+    }
+    foreach {front cells} $groups {
+      set width 0
+      foreach inst $cells {
+        incr width [[$inst getMaster] getWidth]
+      }
 
-    # the free stretch of a row clear of the halo that lies nearest the pin
-    set best ""
-    set best_distance Inf
-    foreach row [$block getRows] {
-      set box [$row getBBox]
-      if {$top && [$box yMin] >= [$outline yMax] + $halo} {
-        set dy [expr {[$box yMin] - $pin_y}]
-      } elseif {!$top && [$box yMax] <= [$outline yMin] - $halo} {
-        set dy [expr {$pin_y - [$box yMax]}]
+      # the free stretch of a row clear of the halo that lies nearest the pin
+      set best ""
+      set best_distance Inf
+      foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[string match READ_FRONT_* [$row getName]] != $front} {
+          continue
+        }
+        if {$top && [$box yMin] >= [$outline yMax] + $halo} {
+          set dy [expr {[$box yMin] - $pin_y}]
+        } elseif {!$top && [$box yMax] <= [$outline yMin] - $halo} {
+          set dy [expr {$pin_y - [$box yMax]}]
+        } else {
+          continue
+        }
+        if {$dy >= $best_distance} {
+          continue
+        }
+        set start [$box xMin]
+        set gaps {}
+        set spans [expr {[dict exists $occupied [$box yMin]] ? [dict get $occupied [$box yMin]] : {}}]
+        foreach span [lsort -integer -index 0 $spans] {
+          if {[lindex $span 1] <= $start || [lindex $span 0] >= [$box xMax]} {
+            continue
+          }
+          lappend gaps [list $start [lindex $span 0]]
+          set start [expr {max($start, [lindex $span 1])}]
+        }
+        lappend gaps [list $start [$box xMax]]
+        foreach gap $gaps {
+          lassign $gap from to
+          if {$to - $from < $width} {
+            continue
+          }
+          set x [expr {min(max($pin_x - $width / 2, $from), $to - $width)}]
+          set x [expr {[$box xMin] + ($x - [$box xMin] + $site_width - 1) / $site_width * $site_width}]
+          if {$x + $width > $to} {
+            incr x -$site_width
+          }
+          set distance [expr {$dy + abs($x + $width / 2 - $pin_x)}]
+          if {$x >= $from && $distance < $best_distance} {
+            set best [list $row $x]
+            set best_distance $distance
+          }
+        }
+      }
+      if {$best eq ""} {
+        error "no row in front of [$macro getName]/[[$iterm getMTerm] getName]"
+      }
+      lassign $best row x
+      dict lappend occupied [[$row getBBox] yMin] [list [expr {$x - $front * 2 * $site_width}] [expr {$x + $width + (1 + $front * 2) * $site_width}]]
+      if {$front} {
+        set front_farthest [expr {max($front_farthest, $best_distance / double($dbu))}]
       } else {
-        continue
+        set farthest [expr {max($farthest, $best_distance / double($dbu))}]
       }
-      if {$dy >= $best_distance} {
-        continue
+      foreach inst $cells {
+        # a fixed cell that repair resized could overlap a tap cell
+        if {$front} {
+          $inst setDoNotTouch 1
+        }
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x [[$row getBBox] yMin]
+        $inst setPlacementStatus FIRM
+        incr x [[$inst getMaster] getWidth]
+        incr placed_cells
       }
-      set start [$box xMin]
-      set gaps {}
-      set spans [expr {[dict exists $occupied [$box yMin]] ? [dict get $occupied [$box yMin]] : {}}]
-      foreach span [lsort -integer -index 0 $spans] {
-        if {[lindex $span 1] <= $start || [lindex $span 0] >= [$box xMax]} {
-          continue
-        }
-        lappend gaps [list $start [lindex $span 0]]
-        set start [expr {max($start, [lindex $span 1])}]
-      }
-      lappend gaps [list $start [$box xMax]]
-      foreach gap $gaps {
-        lassign $gap from to
-        if {$to - $from < $width} {
-          continue
-        }
-        set x [expr {min(max($pin_x - $width / 2, $from), $to - $width)}]
-        set x [expr {[$box xMin] + ($x - [$box xMin] + $site_width - 1) / $site_width * $site_width}]
-        if {$x + $width > $to} {
-          incr x -$site_width
-        }
-        set distance [expr {$dy + abs($x + $width / 2 - $pin_x)}]
-        if {$x >= $from && $distance < $best_distance} {
-          set best [list $row $x]
-          set best_distance $distance
-        }
-      }
-    }
-    if {$best eq ""} {
-      error "no row in front of [$macro getName]/[[$iterm getMTerm] getName]"
-    }
-    lassign $best row x
-    dict lappend occupied [[$row getBBox] yMin] [list $x [expr {$x + $width + $site_width}]]
-    set farthest [expr {max($farthest, $best_distance / double($dbu))}]
-    foreach inst $cone {
-      $inst setOrient [$row getOrient]
-      $inst setLocation $x [[$row getBBox] yMin]
-      $inst setPlacementStatus FIRM
-      incr x [[$inst getMaster] getWidth]
-      incr placed_cells
     }
   }
 }
 puts [format "figure capture_cells_placed %d, farthest %.1f um from its pin" $placed_cells $farthest]
+puts [format "figure read_front_cells %d, farthest %.1f um from its pin" $front_cells $front_farthest]
+
+# Every other cell is kept out of the read buffer rows. The blockage goes
+# in only now, since tapcell would have cut the rows beneath it; finish.tcl
+# takes it out before the fillers.
+foreach row [$block getRows] {
+  if {[string match READ_FRONT_* [$row getName]]} {
+    set box [$row getBBox]
+    odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
 
 
 global_placement -density $place_density

@@ -177,6 +177,104 @@ foreach row [$block getRows] {
 }
 puts "figure trimmed_rows $trimmed"
 
+# read buffer rows in front of uncovered dout pins
+# The trim leaves some dout pins with no row in front of them: W1's port-0
+# pins lie up to 190 um beyond the rows, and with the capture register at
+# the row end each such pin drove up to 60 fF against its 27.56 fF limit.
+# Rows in front of those pins, at most $read_front_rows deep, carry only
+# each pin's first capture cell, which global_place.tcl puts in front of
+# its pin and fixes there. Global placement keeps every other cell out of
+# them by a hard blockage, and no register goes there, so no clk_core sink
+# lies beyond the reach.
+set row_height_dbu [expr {round(2.72 * $dbu)}]
+set halo_dbu [expr {round($macro_halo * $dbu)}]
+set front_rows 0
+set front_pins 0
+set macros [concat [lmap index [lsort [array names weight]] {set weight($index)}] [list $hit_store]]
+foreach macro $macros {
+  set outline [$macro getBBox]
+  foreach side {bottom top} {
+    # the rows in front of this edge, by level
+    set levels [dict create]
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box xMax] <= [$outline xMin] || [$box xMin] >= [$outline xMax]} {
+        if {[$box xMax] <= [$outline xMin] - 200 * $dbu || [$box xMin] >= [$outline xMax] + 200 * $dbu} {
+          continue
+        }
+      }
+      if {$side eq "bottom"} {
+        set front [expr {[$outline yMin] - $halo_dbu - [$box yMax]}]
+      } else {
+        set front [expr {[$box yMin] - [$outline yMax] - $halo_dbu}]
+      }
+      if {$front >= 0 && $front < $read_front_rows * $row_height_dbu} {
+        dict lappend levels [$box yMin] $row
+      }
+    }
+    # pins on this edge that no row in front covers
+    set far {}
+    foreach iterm [$macro getITerms] {
+      if {![regexp {^dout[01]\[\d+\]$} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      set pin_top [expr {[$pin yMin] > ([$outline yMin] + [$outline yMax]) / 2}]
+      if {$pin_top != ($side eq "top")} {
+        continue
+      }
+      set covered 0
+      dict for {y rows} $levels {
+        foreach row $rows {
+          if {$pin_x >= [[$row getBBox] xMin] && $pin_x <= [[$row getBBox] xMax]} {
+            set covered 1
+          }
+        }
+      }
+      if {!$covered} {
+        lappend far $pin_x
+      }
+    }
+    if {[llength $far] == 0 || [dict size $levels] == 0} {
+      continue
+    }
+    incr front_pins [llength $far]
+    set low [expr {max([$outline xMin], [tcl::mathfunc::min {*}$far] - round(10.0 * $dbu))}]
+    set high [expr {min([$outline xMax], [tcl::mathfunc::max {*}$far] + round(10.0 * $dbu))}]
+    # fill each level's gaps within the span
+    dict for {y rows} $levels {
+      set site [[lindex $rows 0] getSite]
+      set site_width [$site getWidth]
+      set orientation [[lindex $rows 0] getOrient]
+      set start $low
+      set gaps {}
+      foreach row [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $rows] {
+        set box [$row getBBox]
+        if {[$box xMax] <= $start || [$box xMin] >= $high} {
+          continue
+        }
+        lappend gaps [list $start [$box xMin]]
+        set start [expr {max($start, [$box xMax])}]
+      }
+      lappend gaps [list $start $high]
+      foreach gap $gaps {
+        lassign $gap from to
+        set from [expr {[$core xMin] + (($from - [$core xMin] + $site_width - 1) / $site_width) * $site_width}]
+        set sites [expr {($to - $from) / $site_width}]
+        if {$sites * $site_width < $minimum_row * $dbu} {
+          continue
+        }
+        odb::dbRow_create $block READ_FRONT_$front_rows $site $from $y $orientation HORIZONTAL $sites $site_width
+        puts [format "figure read_front_row READ_FRONT_%d %s %.2f to %.2f at %.2f" $front_rows [$macro getName] \
+          [microns $from] [microns [expr {$from + $sites * $site_width}]] [microns $y]]
+        incr front_rows
+      }
+    }
+  }
+}
+puts "figure read_front_rows $front_rows for $front_pins dout pins"
+
 # soft blockages over the column gap and beside H
 # These channels carry the gather trunk, the broadcast buses and the port
 # pins of H, and global routing overflowed at their mouths once the placer

@@ -50,6 +50,9 @@ set tap_distance 14.0
 
 # read capture registers, from their macro's dout pin
 set capture_reach 80.0
+# rows in front of a dout pin that the clk_core reach leaves uncovered,
+# for the pin's first capture cell only
+set read_front_rows 3
 
 # scan
 set scan_chains 8

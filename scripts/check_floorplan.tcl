@@ -435,6 +435,12 @@ set capture_far 0
 set capture_missing 0
 set capture_worst 0.0
 set capture_uncovered 0.0
+set front_pins 0
+set front_far 0
+set front_worst 0.0
+# the first cell in a read buffer row lies at most two rows and the halo
+# in front of its pin
+set read_front_reach 30.0
 set row_height [expr {round(2.72 * $dbu)}]
 foreach macro $macros {
   set outline [$macro getBBox]
@@ -448,6 +454,9 @@ foreach macro $macros {
     set uncovered Inf
     foreach row [$block getRows] {
       set box [$row getBBox]
+      if {[string match READ_FRONT_* [$row getName]]} {
+        continue
+      }
       if {$top} {
         set front [expr {[$box yMin] - [$outline yMax] - round($macro_halo * $dbu)}]
       } else {
@@ -461,6 +470,42 @@ foreach macro $macros {
     }
     set uncovered [microns $uncovered]
     set capture_uncovered [expr {max($capture_uncovered, $uncovered)}]
+
+    # a pin with a read buffer row in front has its nearest load there
+    set front_row 0
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {![string match READ_FRONT_* [$row getName]] || $pin_x < [$box xMin] || $pin_x > [$box xMax]} {
+        continue
+      }
+      if {$top} {
+        set front [expr {[$box yMin] - [$outline yMax] - round($macro_halo * $dbu)}]
+      } else {
+        set front [expr {[$outline yMin] - round($macro_halo * $dbu) - [$box yMax]}]
+      }
+      if {$front >= 0 && $front <= 3 * $row_height} {
+        set front_row 1
+      }
+    }
+    if {$front_row} {
+      incr front_pins
+      set nearest Inf
+      foreach load [$net getITerms] {
+        if {[$load getInst] eq $macro || ![$load isInputSignal]} {
+          continue
+        }
+        set box [[$load getInst] getBBox]
+        set nearest [expr {min($nearest, abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) \
+          + abs(([$box yMin] + [$box yMax]) / 2 - ([$pin yMin] + [$pin yMax]) / 2))}]
+      }
+      set nearest [microns $nearest]
+      set front_worst [expr {max($front_worst, $nearest)}]
+      if {$nearest > $read_front_reach} {
+        incr front_far
+        puts [format "far   %s/%s has its nearest load %.1f um away, with a read buffer row in front" \
+          [$macro getName] [[$iterm getMTerm] getName] $nearest]
+      }
+    }
 
     # buffers that repair added do not count among the cells
     set register ""
@@ -508,6 +553,35 @@ foreach macro $macros {
   }
 }
 figure capture_register_distance_max_um [format %.1f $capture_worst]
+figure read_front_pins $front_pins
+figure read_front_load_distance_max_um [format %.1f $front_worst]
+expect {$front_far == 0} "every dout pin with a read buffer row in front has a load within $read_front_reach um ($front_far further)"
+
+# read buffer rows carry no register, so no clk_core sink lies beyond the reach
+set front_registers 0
+set front_cells 0
+foreach row [$block getRows] {
+  if {![string match READ_FRONT_* [$row getName]]} {
+    continue
+  }
+  set row_box [$row getBBox]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$box yMin] != [$row_box yMin] || [$box xMax] <= [$row_box xMin] || [$box xMin] >= [$row_box xMax]} {
+      continue
+    }
+    if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+      continue
+    }
+    incr front_cells
+    if {[[$inst getMaster] isSequential]} {
+      incr front_registers
+      puts "in front row [$row getName]: register [$inst getName]"
+    }
+  }
+}
+figure read_front_cells $front_cells
+expect {$front_registers == 0} "no register in a read buffer row ($front_registers found)"
 figure capture_pin_outside_rows_max_um [format %.1f $capture_uncovered]
 expect {$capture_missing == 0} "every dout pin reaches a register within four cells ($capture_missing do not)"
 expect {$capture_far == 0} "every read capture register within $capture_reach um of its dout pin or of the nearest row in front ($capture_far further)"
