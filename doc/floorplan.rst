@@ -160,6 +160,16 @@ Two kinds of guide steer the placer:
   1,140 um on each side empty (740 rows trimmed). Rows rather than blockages
   are removed, because the global placer also takes hard blockages off the
   free area of the fence and then diverges (GPL-0307).
+- Read buffer rows (from ``aa86798``): where the trim leaves a ``dout`` pin
+  with no row in front of it, up to three rows are added in front of the
+  pin, from the end of the trimmed rows to 10 um past the last such pin.
+  They hold only the first capture cell of each such pin (see "Capture
+  registers") and lie under hard placement blockages, which go in after
+  the tap cells and come out before the fillers; these six blockages, 1,900
+  um\ :sup:`2` in all, did not stop global placement from converging. Six
+  rows are added, three under W1 from x = 1,999.6 to 2,203.9 um for its
+  ``dout0[17]`` to ``dout0[31]`` and three under W0 from x = 1,004.6 to
+  1,036.8 um for its ``dout0[30]`` and ``dout0[31]``.
 - Soft blockages cover the column gap and the two channels beside H, which
   carry the gather trunk, the broadcast buses and the port pins of H.
 
@@ -374,7 +384,18 @@ legalizes them with the rest. This covers both ports of all nine macros,
 1,728 cells. The rows that the clk_core reach leaves end at x = 2,005 um in
 front of W1's port 0, so the registers of its pins to the east of that
 point lie along the row, up to 252 um from their pins (189 um of it beyond
-the rows) on the trial placement of ``runs/closure.rst``.
+the rows) on the trial placement of ``runs/closure.rst``. On the clean run
+"closure 09522f6" those pins drove up to 59.88 fF against the macro's
+27.56 fF limit.
+
+From ``aa86798`` the first cell of each such pin's cone (a ``nand2_1`` of
+the hold mux) goes into the read buffer row in front of its pin instead,
+fixed, marked dont-touch so that no repair resizes it into a tap cell, and
+the rest of the cone to the nearest other row as before. The ``nand2_1``
+then drives the long run to the rest of its cone, and the pin drives only
+a few microns. No register goes into those rows, so every ``clk_core`` sink
+stays within the reach. On the placement trial of ``runs/closure.rst`` the
+18 first cells lie at most 12.1 um from their pins.
 
 Before this, in ``dc20`` at ``eb3fcc6``, nothing held the capture registers:
 those of port 1 of W0, W2, W4 and W6 lay a median of 715 to 862 um east of
@@ -394,7 +415,10 @@ read:
 - the orientation of each SRAM, every ``clk0`` on the column gap, the 120 um
   gap and the row order of the bank;
 - every read capture register within 80 um of its ``dout`` pin, or of the
-  nearest row in front of it where the rows do not reach the pin;
+  nearest row in front of it where the rows do not reach the pin (read
+  buffer rows do not count);
+- every ``dout`` pin with a read buffer row in front of it has a load within
+  30 um, and no register lies in a read buffer row;
 - at least 60 um of channel on every edge of every SRAM, no row inside a
   10 um halo and, once the cells are legalized, no cell either, every macro
   on the site and row grid, no row under 14 um;

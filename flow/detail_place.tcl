@@ -4,8 +4,8 @@ source [file join [file dirname [info script]] setup.tcl]
 # the rest: some overlap a tap cell or a neighbour that repair has resized.
 # They are found as the fixed cells that are not part of the clock root,
 # since repair may have put buffers between a pin and its register.
-# Cells in the read buffer rows stay fixed: the rows lie under a hard
-# blockage, and legalizing would move them out.
+# Cells in the read buffer rows stay fixed, and so do the fillers that
+# keep other cells out of those rows.
 set front_boxes [lmap row [$block getRows] {
   if {![string match READ_FRONT_* [$row getName]]} continue
   set row

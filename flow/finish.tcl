@@ -15,16 +15,6 @@ foreach net [$block getNets] {
 puts "figure nets_renamed $renamed"
 
 # fill
-# The hard blockages over the read buffer rows (global_place.tcl) have kept
-# other cells out until now; the rows are filled like the rest.
-set blockages 0
-foreach blockage [$block getBlockages] {
-  if {![$blockage isSoft]} {
-    odb::dbBlockage_destroy $blockage
-    incr blockages
-  }
-}
-puts "figure hard_blockages_removed $blockages"
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect
 check_placement -verbose

@@ -126,16 +126,48 @@ foreach macro [$block getInsts] {
 puts [format "figure capture_cells_placed %d, farthest %.1f um from its pin" $placed_cells $farthest]
 puts [format "figure read_front_cells %d, farthest %.1f um from its pin" $front_cells $front_farthest]
 
-# Every other cell is kept out of the read buffer rows. The blockage goes
-# in only now, since tapcell would have cut the rows beneath it; finish.tcl
-# takes it out before the fillers.
+# Every other cell is kept out of the read buffer rows by fixed filler
+# cells in the rest of their sites. A hard blockage did that too, but the
+# detailed placer's own check then counts the cells beneath it as outside
+# the rows (DPL-0004).
+set fill_masters {}
+foreach name {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1} {
+  lappend fill_masters [[ord::get_db] findMaster $name]
+}
+set front_fills 0
 foreach row [$block getRows] {
-  if {[string match READ_FRONT_* [$row getName]]} {
-    set box [$row getBBox]
-    odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  if {![string match READ_FRONT_* [$row getName]]} {
+    continue
+  }
+  set box [$row getBBox]
+  set site_width [[$row getSite] getWidth]
+  set spans {}
+  foreach inst [$block getInsts] {
+    set cell [$inst getBBox]
+    if {[$inst isPlaced] && [$cell yMin] < [$box yMax] && [$cell yMax] > [$box yMin] &&
+        [$cell xMin] < [$box xMax] && [$cell xMax] > [$box xMin]} {
+      lappend spans [list [$cell xMin] [$cell xMax]]
+    }
+  }
+  set x [$box xMin]
+  foreach span [concat [lsort -integer -index 0 $spans] [list [list [$box xMax] [$box xMax]]]] {
+    while {$x < [lindex $span 0]} {
+      foreach master $fill_masters {
+        if {$x + [$master getWidth] <= [lindex $span 0]} {
+          break
+        }
+      }
+      set fill [odb::dbInst_create $block $master read_front_fill_$front_fills]
+      $fill setOrient [$row getOrient]
+      $fill setLocation $x [$box yMin]
+      $fill setPlacementStatus FIRM
+      incr x [$master getWidth]
+      incr front_fills
+    }
+    set x [expr {max($x, [lindex $span 1])}]
   }
 }
-
+puts "figure read_front_fills $front_fills"
 
 global_placement -density $place_density
 write_db $::env(OUTPUT)

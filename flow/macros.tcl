@@ -183,9 +183,9 @@ puts "figure trimmed_rows $trimmed"
 # the row end each such pin drove up to 60 fF against its 27.56 fF limit.
 # Rows in front of those pins, at most $read_front_rows deep, carry only
 # each pin's first capture cell, which global_place.tcl puts in front of
-# its pin and fixes there. Global placement keeps every other cell out of
-# them by a hard blockage, and no register goes there, so no clk_core sink
-# lies beyond the reach.
+# its pin and fixes there, with fixed fillers in the rest of their sites,
+# so that no other cell goes there and no clk_core sink lies beyond the
+# reach.
 set row_height_dbu [expr {round(2.72 * $dbu)}]
 set halo_dbu [expr {round($macro_halo * $dbu)}]
 set front_rows 0

@@ -570,7 +570,7 @@ foreach row [$block getRows] {
     if {[$box yMin] != [$row_box yMin] || [$box xMax] <= [$row_box xMin] || [$box xMin] >= [$row_box xMax]} {
       continue
     }
-    if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+    if {[[$inst getMaster] getType] in {CORE_WELLTAP CORE_SPACER}} {
       continue
     }
     incr front_cells
