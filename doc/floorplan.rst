@@ -164,12 +164,13 @@ Two kinds of guide steer the placer:
   with no row in front of it, up to three rows are added in front of the
   pin, from the end of the trimmed rows to 10 um past the last such pin.
   They hold only the first capture cell of each such pin (see "Capture
-  registers") and lie under hard placement blockages, which go in after
-  the tap cells and come out before the fillers; these six blockages, 1,900
-  um\ :sup:`2` in all, did not stop global placement from converging. Six
-  rows are added, three under W1 from x = 1,999.6 to 2,203.9 um for its
-  ``dout0[17]`` to ``dout0[31]`` and three under W0 from x = 1,004.6 to
-  1,036.8 um for its ``dout0[30]`` and ``dout0[31]``.
+  registers"); before global placement the rest of their sites get fixed
+  fillers (from ``8d3523b``), so that no other cell is placed or legalized
+  there. Hard placement blockages, tried first, stopped detailed placement:
+  its own check counts every cell under a hard blockage as outside the rows
+  (DPL-0004). Six rows are added, three under W1 from x = 1,999.6 to
+  2,203.9 um for its ``dout0[17]`` to ``dout0[31]`` and three under W0 from
+  x = 1,004.6 to 1,036.8 um for its ``dout0[30]`` and ``dout0[31]``.
 - Soft blockages cover the column gap and the two channels beside H, which
   carry the gather trunk, the broadcast buses and the port pins of H.
 
@@ -418,7 +419,9 @@ read:
   nearest row in front of it where the rows do not reach the pin (read
   buffer rows do not count);
 - every ``dout`` pin with a read buffer row in front of it has a load within
-  30 um, and no register lies in a read buffer row;
+  30 um, and no register lies in a read buffer row (both seen to fail on a
+  scratch copy of a placed trial database with a first cell moved 243 um
+  away and a register moved into a read buffer row);
 - at least 60 um of channel on every edge of every SRAM, no row inside a
   10 um halo and, once the cells are legalized, no cell either, every macro
   on the site and row grid, no row under 14 um;
