@@ -129,7 +129,13 @@ puts [format "figure read_front_cells %d, farthest %.1f um from its pin" $front_
 # Every other cell is kept out of the read buffer rows by fixed filler
 # cells in the rest of their sites. A hard blockage did that too, but the
 # detailed placer's own check then counts the cells beneath it as outside
-# the rows (DPL-0004).
+# the rows (DPL-0004). Six sites on each side of a first cell stay free
+# for the diodes of its input nets, and also for a repair buffer of up to
+# that width, but not for a register (20 sites or more): with every site
+# filled, 11 diodes that global routing put on the hold-mux select net,
+# whose gates are the first cells, could not be legalized (DPL-0036 at
+# 8d3523b).
+set front_gap [expr {6 * $site_width}]
 set fill_masters {}
 foreach name {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1} {
   lappend fill_masters [[ord::get_db] findMaster $name]
@@ -146,7 +152,11 @@ foreach row [$block getRows] {
     set cell [$inst getBBox]
     if {[$inst isPlaced] && [$cell yMin] < [$box yMax] && [$cell yMax] > [$box yMin] &&
         [$cell xMin] < [$box xMax] && [$cell xMax] > [$box xMin]} {
-      lappend spans [list [$cell xMin] [$cell xMax]]
+      if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+        lappend spans [list [$cell xMin] [$cell xMax]]
+      } else {
+        lappend spans [list [expr {[$cell xMin] - $front_gap}] [expr {[$cell xMax] + $front_gap}]]
+      }
     }
   }
   set x [$box xMin]
