@@ -166,7 +166,9 @@ Two kinds of guide steer the placer:
   They hold only the first capture cell of each such pin (see "Capture
   registers"); before global placement the rest of their sites get fixed
   fillers (from ``8d3523b``), so that no other cell is placed or legalized
-  there. Hard placement blockages, tried first, stopped detailed placement:
+  there, except in six free sites on each side of each first cell (from
+  ``e035752``), which take diodes and small repair buffers but no register
+  (20 sites or more). Hard placement blockages, tried first, stopped detailed placement:
   its own check counts every cell under a hard blockage as outside the rows
   (DPL-0004). Six rows are added, three under W1 from x = 1,999.6 to
   2,203.9 um for its ``dout0[17]`` to ``dout0[31]`` and three under W0 from
