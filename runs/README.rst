@@ -72,6 +72,9 @@ pilot   2421ea4     final layout,      +0.076    0         +0.045   0           
                     sign-off groups                        at ff
 pilot   6067fb2     final layout,      +0.080    0         +0.001   0             0      844,047           ``closure.rst``
                     sign-off groups                        at ff
+pilot   21dc1cb     final layout,      +0.075    0         -0.065   0             0      844,287           ``closure.rst``
+                    sign-off groups                        at ff
+                                                           (shift)
 ======= =========== ================== ========= ========= ======== ============= ====== ================= ===============================
 
 On the routed rows the DRC column gives the detailed router's violations,
@@ -96,8 +99,8 @@ that run's ``5_3_eco`` database taken through the last ECO stage and
 ``6_final`` of ``99dc1fe``; it gives sign-off's slack figures, and its
 overflow is that of the closure run's global route. "closure 09522f6" is a
 clean ``make signoff`` in one piece; the two pilots take its flow's later
-tap-step trials (``7a8f183``, ``f58774c``, ``2421ea4``, and ``6067fb2`` on
-its own branch) from the same ``5_3_eco`` database as "pilot 99dc1fe", and
+tap-step trials (``7a8f183``, ``f58774c``, ``2421ea4``, and ``6067fb2`` and
+``21dc1cb`` on branches of their own) from the same ``5_3_eco`` database as "pilot 99dc1fe", and
 their DRC column is the router's count.
 
 Synthesis runs for the choice of ``DENSE_COLUMNS`` are in ``synthesis.rst``.
