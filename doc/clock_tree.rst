@@ -274,6 +274,19 @@ and the slow edge at its end is not seen (median error of the other taps
 12 ps). The tap step is therefore that of ``c80b0e6`` again, with the
 leaves sized before and after it (``2421ea4``).
 
+Two further steps were piloted on branches of their own and are not in
+the flow (``runs/closure.rst``). Undoing the trims only on the taps that
+set the target (``6067fb2``) took the target from 3.724 to 3.542 ns on the
+ECO's estimate, but sign-off measured 3.769 ns of late insertion: per tap,
+a swapped delay cell was timed to within 0.05 ns, while the 14 taps whose
+cell was added or taken out came a median 0.155 ns and up to 0.345 ns
+after their estimate. A swap-only step on that pilot's routed database
+found a floor of 3.715 ns, set by ``tap_gather_7`` and its inverter pair.
+Choosing the ``clk_hit`` branch delay again by swap on the extracted
+parasitics (``21dc1cb``) took the ``clk_hit`` derated skew at ss from
+0.636 to 0.343 ns; that pilot's ``shift`` hold missed because its start
+database had its scan clock delays set for the old branch.
+
 The ECO's own figures are on its timing (slow corner, 5% derates, before
 the changed nets are routed again); ``scripts/clock_figures.tcl`` measures
 the result on the final layout.
