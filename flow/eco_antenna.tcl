@@ -107,7 +107,15 @@ foreach entry [macro_detour_nets $block $dbu] {
   puts [format "figure macro_net_detour_left round %s %s box_um %.0f wire_um %d" $::env(ROUND) [$net getName] $box $length]
 }
 check_antennas -report_file $::env(RUN_DIR)/eco_antennas.rpt
-puts [format "figure router_violations %d" [detailed_route_num_drvs]]
+# A round with no diode to add and no net to route again routes nothing,
+# and the router then has no count to give (DRT-0002, which stopped the
+# second round of 5_4_eco_final on the clean run at e035752): the routes
+# and their violations are those of INPUT, as the round before reported.
+if {$repaired || $restored} {
+  puts [format "figure router_violations %d" [detailed_route_num_drvs]]
+} else {
+  puts "figure router_violations round $::env(ROUND) nothing routed, as INPUT"
+}
 
 # The diodes are placed without the tie cells' padding, and a diode beside a
 # tie cell failed the padding check of check_placement. The padding serves
