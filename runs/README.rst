@@ -75,6 +75,10 @@ pilot   6067fb2     final layout,      +0.080    0         +0.001   0           
 pilot   21dc1cb     final layout,      +0.075    0         -0.065   0             0      844,287           ``closure.rst``
                     sign-off groups                        at ff
                                                            (shift)
+closure e035752     last ECO stage,    -0.244    -1.402    no run   0             0      not measured      ``closure.rst``
+                    stopped
+pilot   ac338bb     final layout,      +0.073    0         -0.009   0             0      849,834           ``closure.rst``
+                    sign-off groups                        at ff
 ======= =========== ================== ========= ========= ======== ============= ====== ================= ===============================
 
 On the routed rows the DRC column gives the detailed router's violations,
@@ -101,6 +105,10 @@ overflow is that of the closure run's global route. "closure 09522f6" is a
 clean ``make signoff`` in one piece; the two pilots take its flow's later
 tap-step trials (``7a8f183``, ``f58774c``, ``2421ea4``, and ``6067fb2`` and
 ``21dc1cb`` on branches of their own) from the same ``5_3_eco`` database as "pilot 99dc1fe", and
-their DRC column is the router's count.
+their DRC column is the router's count. "closure e035752" is a clean
+``make signoff`` that stopped in the second antenna round of its last ECO
+stage; its WNS and TNS are those of its placement, and its DRC column the
+router's count after ``5_3_eco``. "pilot ac338bb" is that run's database
+taken on from there through the fixed round and ``6_final``.
 
 Synthesis runs for the choice of ``DENSE_COLUMNS`` are in ``synthesis.rst``.
