@@ -21,36 +21,44 @@ SRAMs in two columns, and the dense stage in the east strip.
 The block is **not signed off**, and release 1.0 is not made. The figures
 come from these runs (`runs/closure.rst`, `runs/README.rst`):
 
-- "closure 09522f6", the last clean `make signoff`: a clean checkout of
+- "closure 09522f6", the last clean `make signoff` that ran to its end: a
+  clean checkout of
   `09522f6` in one piece, **SIGNOFF FAIL** with `signoff` 1.6d, 26 checks
   passed; failed: rebuilt (the views then committed were an older
   layout's); open: antenna (2 nets) and electrical (8 SRAM read data pins).
   Slack in both modes at every corner, clocks, DRC, LVS, IR and every other
   group pass. Its figures equal those of "pilot 99dc1fe", and its LEF and
   Liberty models are the ones under `views/`.
-- "pilot 7a8f183" and "pilot f58774c": later flows run for their last ECO
-  stage and final layout from the `5_3_eco` database of the earlier clean
-  run "closure dbae00c", with `signoff run --only
-  parasitics,antenna,slack,electrical,corners,clocks,placement` and the
-  clock figures. On both, no net breaks the antenna rule and W3's read data
-  pin is within its limit (the antenna rule on the taps' delay cells, the
-  SRAM detour reroute and the two final antenna rounds of `c80b0e6`); the
-  clk_core tree came out later and wider (3.813 ns late, 0.841 ns derated
-  skew on "pilot f58774c"), so the tap-step change behind that was taken
-  out again at `2421ea4`. "pilot 7a8f183" also failed sign-off's clock pin
-  slew at tt on one leaf below a trimmed tap (158.94 ps against 150 ps),
-  which the leaf sizing after the tap step of `9b6e242` cleared on "pilot
-  f58774c".
-- "pilot 2421ea4": the flow of "closure 09522f6" with the antenna and
-  detour steps of `c80b0e6` and the leaves sized again after the tap step,
-  run the same way: antenna, slack (+0.076 ns setup, +0.045 ns hold),
-  placement, parasitics and corners pass; electrical open on 9 W1 `dout0`
-  pins (60.25 fF); clocks failed on the clk_core port skew (0.587 ns
-  against 0.5 ns), because the antenna rule left `tap_always_on_1` 0.66 ns
-  early (derated skew 1.046 ns).
-- The current flow, `f505d64`, gives such a tap its barred choices back;
-  it was tried only in the tap step alone and has not been routed or run
-  clean.
+- "pilot 7a8f183", "pilot f58774c" and "pilot 2421ea4": later tap steps,
+  each run for its last ECO stage and final layout from the `5_3_eco`
+  database of the earlier clean run "closure dbae00c" with `signoff run
+  --only parasitics,antenna,slack,electrical,corners,clocks,placement`.
+  They cleared the antenna nets and W3's read data pin (`c80b0e6`) and the
+  clock pin slew of a leaf (`9b6e242`); undoing every trim made the tree
+  later (3.813 ns late insertion on "pilot f58774c"), and the antenna rule
+  on the taps' delay cells left one tap 0.66 ns early on "pilot 2421ea4"
+  (clk_core port skew 0.587 ns against 0.5 ns); `f505d64` gives such a tap
+  its barred choices back.
+- "closure e035752": `make signoff` from a clean checkout of `e035752`,
+  the first run with the read buffer rows that give W1's port-0 read data
+  pins a first cell in front of them. It stopped in the second antenna
+  round of `5_4_eco_final`, a round with nothing to route (DRT-0002),
+  which `ac338bb` fixes; nothing after it ran. "pilot ac338bb" takes that
+  run on through the fixed round, `6_final` and the same sign-off groups:
+  no W1 pin over its capacitance limit any more, antenna, placement,
+  parasitics and corners pass; but hold at ff misses by 0.009 ns (one
+  endpoint), the clk_core port skew is 0.523 ns against 0.5 ns, 88 pins
+  miss the slew limit at ss (worst 3.358 ns) and 8 their capacitance limit,
+  none traced yet, and the clk_core tree is later (4.180 ns late
+  insertion). That layout is therefore not a better hand-off than "closure
+  09522f6".
+- "pilot 6067fb2" and "pilot 21dc1cb" (branches `tap-untrim` and
+  `hit-balance`, not merged): undoing trims on the taps that set the
+  target did not lower the insertion (3.769 ns), because a delay cell added
+  to or taken off a long run is timed a median 0.155 ns early by the ECO;
+  choosing the clk_hit branch delay again by swap took the clk_hit derated
+  skew from 0.636 to 0.343 ns, but that pilot's shift hold missed by 0.065
+  ns because its start database had scan delays set for the old branch.
 
 The RTL was frozen at
 `af61b71`; the one change since (`ef99849`) is logically equivalent and
@@ -60,7 +68,7 @@ rests on a setup report. The die is 3,041.06 x 2,537.76 um
 | target | limit | measured | run |
 |---|---|---|---|
 | clk_core 75 MHz, setup at ss_100C_1v60 | slack >= 0 | +0.075 ns, worst over both modes and three corners (+0.030 ns on pilot f58774c) | closure 09522f6, `make signoff` |
-| hold at ss, tt and ff | slack >= 0 | +0.045 ns at ff, the same in both modes; all met (+0.043 ns on pilot f58774c) | closure 09522f6, `make signoff` |
+| hold at ss, tt and ff | slack >= 0 | +0.045 ns at ff, the same in both modes; all met (+0.043 ns on pilot f58774c; -0.009 ns at ff on pilot ac338bb) | closure 09522f6, `make signoff` |
 | track interval, back-to-back 64-hit tracks | <= 64 cycles | 64 cycles | bench `workload`, closure 09522f6 |
 | latency, seed to result at 64 hits | <= 150 cycles | 145 cycles | bench `workload`, closure 09522f6 |
 | cells | about 37,000 estimated, corrected to 98,400 at DENSE_COLUMNS = 20 (`doc/specification.rst`) | 98,443 logic cells | pilot 4029c83, synthesis |
@@ -68,10 +76,10 @@ rests on a setup report. The die is 3,041.06 x 2,537.76 um
 | global routing | no overflow | 0 | closure 09522f6 |
 | detailed routing, DRC, LVS | no violations | 0 router violations, DRC and LVS passed | closure 09522f6, `make signoff` |
 | antenna | no net over the ratio | 2 nets, clock trunks at a tap delay cell's small input; 0 on pilot 7a8f183 and pilot f58774c | closure 09522f6, `make signoff` |
-| slew, capacitance | Liberty and SDC limits | no slew miss; 8 capacitance pins, all SRAM read data: W3 `dout0[15]` 99.46 fF, W1 `dout0` up to 59.88 fF, against 27.56 fF; on pilot f58774c 8 W1 pins up to 54.87 fF and W3 within its limit | closure 09522f6, `make signoff` |
+| slew, capacitance | Liberty and SDC limits | no slew miss; 8 capacitance pins, all SRAM read data: W3 `dout0[15]` 99.46 fF, W1 `dout0` up to 59.88 fF, against 27.56 fF; on pilot f58774c 8 W1 pins up to 54.87 fF and W3 within its limit; on pilot ac338bb (read buffer rows) no W1 pin over, but W2 `dout0[6]` 33.38 fF at tt and, at ss, 88 slew pins (3.358 ns) and 8 capacitance pins over | closure 09522f6, `make signoff`; pilot ac338bb |
 | clk_core flops behind a regional gate | >= 90% | 95.5% (8,075 of 8,454), `scripts/clock_figures.tcl` | closure 09522f6 |
-| clk_core insertion | <= 3.5 ns | 3.582 ns nominal, 3.761 ns late at ss; 2.051 and 2.153 ns at tt, 1.388 and 1.457 ns at ff | closure 09522f6 |
-| clk_core skew | <= 0.6 ns | 0.440 ns nominal, 0.723 ns derated at ss; 0.236 and 0.401 ns at tt, 0.157 and 0.267 ns at ff | closure 09522f6 |
+| clk_core insertion | <= 3.5 ns | 3.582 ns nominal, 3.761 ns late at ss; 2.051 and 2.153 ns at tt, 1.388 and 1.457 ns at ff (3.981 and 4.180 ns at ss on pilot ac338bb) | closure 09522f6 |
+| clk_core skew | <= 0.6 ns | 0.440 ns nominal, 0.723 ns derated at ss; 0.236 and 0.401 ns at tt, 0.157 and 0.267 ns at ff (0.863 and 1.166 ns at ss on pilot ac338bb) | closure 09522f6 |
 | regional gates from the clk_core port | <= 0.8 ns | 0.606 ns late at ss, 0.332 ns at tt, 0.224 ns at ff | closure 09522f6 |
 | gate enables | slack >= 0 at ss and ff | every gate met | closure 09522f6, `make gate-enables` |
 | clk_hit insertion, skew | <= 3.0 ns, <= 0.5 ns | 2.803 ns, 0.459 ns (0.636 ns derated) at ss; met at tt and ff | closure 09522f6 |
@@ -109,6 +117,12 @@ Closed:
 - setup and hold in both modes at every corner, every slew limit, clock
   pin slew, the tap rule, DRC and LVS: met on the clean run "closure
   09522f6";
+- read buffer rows (`aa86798` to `e035752`): where the trimmed rows leave a
+  `dout` pin uncovered, the pin's first capture cell sits in a row in
+  front of it, kept clear of other cells by fixed fillers; the floorplan
+  check holds its first load within 30 um and keeps registers out (both
+  seen to fail on a scratch database); no W1 read data pin over its limit
+  on "pilot ac338bb";
 - own scripts: clock figures with a latency table per corner and mode,
   regional gate enables, an SRAM timing estimate with input transitions,
   idle power, scan flush, four-state reset check and floorplan check with
@@ -129,19 +143,22 @@ Open (figures of "closure 09522f6" unless named otherwise):
 - the clk_hit derated skew at ss, 0.636 ns against 0.5 ns; that tree is
   balanced only on placement estimates;
 - capacitance on SRAM read data pins: seven W1 `dout0` pins up to 59.88
-  fF against 27.56 fF (54.87 fF on "pilot f58774c"): W1's port-0 pins lie
-  up to 190 um beyond the rows below W1, which are trimmed at the clk_core
-  sink reach, so no cell can sit beside them; W3 `dout0[15]` (99.46 fF, a
-  394 um detour in the crowded band above W2 and W3) is within its limit on
-  both later pilots, whose SRAM detour reroute took it to 36 um;
+  fF against 27.56 fF on "closure 09522f6" (W1's port-0 pins lie up to 190
+  um beyond the rows, which are trimmed at the clk_core sink reach); the
+  read buffer rows of `aa86798` to `e035752` took every W1 pin within its
+  limit on "pilot ac338bb", where W2 `dout0[6]` (33.38 fF at tt) is left;
+  W3 `dout0[15]` (99.46 fF) is within its limit on every later pilot;
+- on "pilot ac338bb" only: hold at ff -0.009 ns, clk_core port skew 0.523
+  ns, 88 slew and 8 capacitance pins over their limits at ss, not traced;
 - 2 antenna nets on "closure 09522f6", clock trunks that end at the small
   input of a tap's delay cell; 0 on both later pilots;
 - 2 SRAM inputs over 0.5 ns at ss (W3 `din0[5]` 0.959 ns, W2 `din0[31]`
   0.650 ns; 0.749 ns at worst on "pilot 7a8f183");
-- the current flow `f505d64` has not been run in a clean `make signoff`;
-  the views under `views/` are those of "closure 09522f6", so sign-off's
-  rebuilt check fails until a clean run of one commit builds and commits
-  its own (`make release-views`);
+- the current flow (`ac338bb`) has not been run in one piece: the clean
+  run at `e035752` stopped in its last ECO stage. The views under `views/`
+  are those of "closure 09522f6", so sign-off's rebuilt check fails until a
+  clean run of one commit builds and commits its own (`make
+  release-views`);
 - release 1.0, which needs SIGNOFF PASS from a `make signoff` of one
   commit; the last verdict, "closure 09522f6", was SIGNOFF FAIL.
 
