@@ -157,7 +157,10 @@ in the same record (section "Closure flow to the final layout").
 the flow of ``99dc1fe`` (sections "Clean run" and "Pilot"). "closure
 09522f6" is the clean run of that flow in one piece, and "pilot f58774c"
 the same ``5_3_eco`` database taken through a later flow (sections of the
-same names).
+same names). "pilot ac338bb" is the clean run at ``e035752``, which
+stopped in the last antenna round of its last ECO stage, taken on from
+there to a final layout (section "Clean run closure e035752 and pilot
+ac338bb").
 
 ==== ======================================== ======== ======================================== =========================== ==============================
 id   failing case                             severity fix                                      covered by                  status
@@ -177,9 +180,9 @@ F2   Antenna diodes go in after the last      serious  5_4_eco_final repairs sle
                                                        the clock trunk nets that left met3 and                              pins over their capacitance
                                                        met4 again on those layers alone, with                               limit remain; on pilot f58774c
                                                        their diodes (flow/clock_layers.tcl);                                (c80b0e6 steps) 0 antenna nets
-                                                       from c80b0e6 a tap delay cell is not                                 and 8 W1 pins
-                                                       chosen where its input gate would break
-                                                       the side-area rule, SRAM nets with a
+                                                       from c80b0e6 a tap delay cell is not                                 and 8 W1 pins; on pilot
+                                                       chosen where its input gate would break                              ac338bb (read buffer rows,
+                                                       the side-area rule, SRAM nets with a                                 e035752) 0 antenna nets
                                                        detour are routed again, and the last
                                                        ECO stage has two antenna rounds
 F3   The SRAM timing basis is kind: inputs    serious  Inputs held to 0.5 ns through the        scripts/sram_estimate.tcl,  open: on closure 09522f6 2
@@ -187,9 +190,13 @@ F3   The SRAM timing basis is kind: inputs    serious  Inputs held to 0.5 ns thr
      ns, no derate on the macro's checks,              input but the clocks from dbae00c; setup                             pilot 4029c83), W1 dout0 up to
      port-1 capture registers far from their           checks derated by 10%; the capture cells                             59.88 fF (no row within reach
      macros (W1 dout0 36 fF)                           of both ports placed in front of their                               of W1's port-0 pins), tightest
-                                                       pins by script                                                       read capture estimate +2.131
-                                                                                                                            ns at ss; W3 dout0[15] within
-                                                                                                                            its limit on pilot f58774c
+                                                       pins by script; from aa86798 read buffer                             read capture estimate +2.131
+                                                       rows in front of the pins that the                                   ns at ss; with the read buffer
+                                                       clk_core reach leaves uncovered carry                                rows no W1 pin over its limit
+                                                       each such pin's first capture cell                                   on pilot ac338bb (W2 dout0[6]
+                                                       (flow/macros.tcl, flow/global_place.tcl)                             33.38 fF at tt); W3 dout0[15]
+                                                                                                                            within its limit on pilot
+                                                                                                                            f58774c
 F4   The routed layout loses about 1.3 ns of  serious  Wire and layer RC fitted to extraction   runs/estimates.rst,         open: no overflow (f87151d);
      setup against placement, which the ECO            for every estimate (flow/wire_rc.tcl);   runs/clock_layers.rst       on closure dbae00c setup at ss
      wins back with moves that damage slew             global-route reductions that leave no                                -1.155 ns before the first ECO
