@@ -162,6 +162,16 @@ Open (figures of "closure 09522f6" unless named otherwise):
 - release 1.0, which needs SIGNOFF PASS from a `make signoff` of one
   commit; the last verdict, "closure 09522f6", was SIGNOFF FAIL.
 
+Next, in order: find why the last ECO stage's repair buffers land across
+W4 from their loads on the new placement ("pilot ac338bb"), then a clean
+`make signoff` of the current flow, `make release-views` from it and a
+release run at that commit. For the clk_core tree, the records point at
+`flow/cts.tcl` rather than the ECO: the ECO times a swapped delay cell to
+within 0.05 ns but a cell added or taken out a median 0.155 ns early, so a
+tree whose taps all carry a delay cell and no trims or pairs would leave
+the ECO only swaps (not tried). The clk_hit swap step (`21dc1cb`) waits
+for a full run.
+
 ## Repository
 
 | folder | contents |
