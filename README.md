@@ -162,8 +162,10 @@ Open (figures of "closure 09522f6" unless named otherwise):
 - release 1.0, which needs SIGNOFF PASS from a `make signoff` of one
   commit; the last verdict, "closure 09522f6", was SIGNOFF FAIL.
 
-Next, in order: find why the last ECO stage's repair buffers land across
-W4 from their loads on the new placement ("pilot ac338bb"), then a clean
+Next, in order: keep the placement repair's buffers out of the macros'
+outlines (on "pilot ac338bb" the worst slew miss is a buffer that
+`repair_design` put inside W4 and legalization moved above it, away from
+its loads; the other misses are not traced), then a clean
 `make signoff` of the current flow, `make release-views` from it and a
 release run at that commit. For the clk_core tree, the records point at
 `flow/cts.tcl` rather than the ECO: the ECO times a swapped delay cell to
