@@ -165,7 +165,9 @@ Open (figures of "closure 09522f6" unless named otherwise):
 Next, in order: keep the placement repair's buffers out of the macros'
 outlines (on "pilot ac338bb" the worst slew miss is a buffer that
 `repair_design` put inside W4 and legalization moved above it, away from
-its loads; the other misses are not traced), then a clean
+its loads; after `3_3_repair` about 1,100 cells lie inside a macro outline
+on both clean runs and move a median 80 to 90 um when legalized; the other
+misses are not traced), then a clean
 `make signoff` of the current flow, `make release-views` from it and a
 release run at that commit. For the clk_core tree, the records point at
 `flow/cts.tcl` rather than the ECO: the ECO times a swapped delay cell to
