@@ -22,8 +22,7 @@ The block is **not signed off**, and release 1.0 is not made. The figures
 come from these runs (`runs/closure.rst`, `runs/README.rst`):
 
 - "closure 09522f6", the last clean `make signoff` that ran to its end: a
-  clean checkout of
-  `09522f6` in one piece, **SIGNOFF FAIL** with `signoff` 1.6d, 26 checks
+  clean checkout of `09522f6` in one piece, **SIGNOFF FAIL** with `signoff` 1.6d, 26 checks
   passed; failed: rebuilt (the views then committed were an older
   layout's); open: antenna (2 nets) and electrical (8 SRAM read data pins).
   Slack in both modes at every corner, clocks, DRC, LVS, IR and every other
@@ -48,9 +47,10 @@ come from these runs (`runs/closure.rst`, `runs/README.rst`):
   no W1 pin over its capacitance limit any more, antenna, placement,
   parasitics and corners pass; but hold at ff misses by 0.009 ns (one
   endpoint), the clk_core port skew is 0.523 ns against 0.5 ns, 88 pins
-  miss the slew limit at ss (worst 3.358 ns) and 8 their capacitance limit,
-  none traced yet, and the clk_core tree is later (4.180 ns late
-  insertion). That layout is therefore not a better hand-off than "closure
+  miss the slew limit at ss (worst 3.358 ns, on the net of a placement
+  repair buffer that landed inside W4 and was legalized above it, away
+  from its loads) and 8 their capacitance limit, and the clk_core tree is
+  later (4.180 ns late insertion). That layout is therefore not a better hand-off than "closure
   09522f6".
 - "pilot 6067fb2" and "pilot 21dc1cb" (branches `tap-untrim` and
   `hit-balance`, not merged): undoing trims on the taps that set the
