@@ -407,7 +407,11 @@ Open items
   ``dout0[15]`` 99.46 fF, W1 ``dout0`` up to 59.88 fF). Timing, slew, DRC,
   LVS and every other group pass. On the later "pilot f58774c" no net
   breaks the antenna rule and only 8 W1 ``dout0`` pins remain (54.87 fF),
-  since no row lies beside W1's port-0 pins.
+  since no row lies beside W1's port-0 pins. The read buffer rows of
+  ``aa86798`` to ``e035752`` cleared every W1 pin on "pilot ac338bb"; that
+  layout has other misses (hold at ff -0.009 ns, ``clk_core`` port skew
+  0.523 ns, slew at ss) and no views were built from it
+  (``runs/closure.rst``).
 - The ``clk_core`` tree misses insertion and skew at the slow corner (3.582
   ns and 0.440 ns nominal, 3.761 ns and 0.723 ns derated); the derated
   ``clk_hit`` skew is 0.636 ns against 0.5 ns.
