@@ -336,6 +336,47 @@ puts [format "figure eco_taps_retimed %d, clk_core tap sinks %.3f to %.3f ns" $r
 # clock pins at the typical corner, against sign-off's 150 ps.
 eco_leaf_sizes after_taps
 
+# clk_hit branch delays
+# cts.tcl delays each early branch of the hit mux output by one cell
+# (clk_hit_delay), chosen on placement estimates. On "closure 09522f6" the
+# extracted tree spread from 2.344 ns (the register branch behind its
+# clkbuf_2) to 2.803 ns (FIFO entry flops of u_ingest1) at the slow corner,
+# 0.636 ns derated against 0.5 ns. Each such cell is chosen again here
+# among the tap delay cells, by swap alone, whose estimate keeps the
+# extracted network: the one that leaves the smallest spread of late
+# arrivals over all clk_hit sinks.
+set hit_mux_cell ""
+foreach inst [$block getInsts] {
+  if {[regexp {u_clocks[./]u_hit_mux[./]u_cell$} [$inst getName]]} {
+    set hit_mux_cell $inst
+  }
+}
+set hit_sinks [eco_sinks [[$hit_mux_cell findITerm X] getNet]]
+proc hit_spread {sinks} {
+  set values [eco_arrivals $sinks]
+  return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+}
+foreach inst [$block getInsts] {
+  if {![regexp {^clk_hit_delay[0-9]*$} [$inst getName]]} {
+    continue
+  }
+  set original [[$inst getMaster] getName]
+  set start [hit_spread $hit_sinks]
+  set best $original
+  set best_spread $start
+  foreach cell $tap_cells {
+    replace_cell [$inst getName] $cell
+    set spread [hit_spread $hit_sinks]
+    if {$spread < $best_spread - 0.001} {
+      set best $cell
+      set best_spread $spread
+    }
+  }
+  replace_cell [$inst getName] $best
+  puts [format "figure eco_hit_delay %s %s -> %s, clk_hit spread %.3f -> %.3f ns (slow corner, derated)" \
+    [$inst getName] $original $best $start $best_spread]
+}
+
 # scan clock delays
 # In shift mode scan_clk reaches the clk_reg tree about 2.1 ns and the
 # clk_hit tree about 0.6 ns before the clk_core tree at the slow corner, so
