@@ -52,7 +52,11 @@ report_corners repaired_design
 # of worst setup slack at the slow corner, where sign-off read -0.035 ns
 # (one endpoint, u_hit_store/window_start[1] to range_start[16]).
 repair_timing -setup -setup_margin 0.05 -skip_last_gasp -sequence sizeup,swap -verbose
-repair_timing -hold -hold_margin 0.03 -verbose
+# The hold margin covers the antenna rounds that follow, which add diodes
+# and route nets again: on "pilot ac338bb" this repair left +0.036 ns at
+# ff and sign-off read -0.009 ns (u_binner/radius_bound[609] to
+# u_gather/u_weight2/rdata0[23]/SCD) after 15 diodes.
+repair_timing -hold -hold_margin 0.06 -verbose
 report_corners repaired_timing
 
 eco_legalize_and_unroute final
