@@ -109,7 +109,7 @@ INPUT_3_1_global_place := $(RUN_DIR)/2_7_scan.odb
 INPUT_3_2_scan_chains := $(RUN_DIR)/3_1_global_place.odb
 INPUT_3_3_repair := $(RUN_DIR)/3_2_scan_chains.odb
 INPUT_3_4_detail_place := $(RUN_DIR)/3_3_repair.odb
-SHARED_TCL := flow/setup.tcl flow/settings.tcl flow/wire_rc.tcl
+SHARED_TCL := flow/setup.tcl flow/settings.tcl flow/wire_rc.tcl flow/keepout.tcl
 
 # the kit, the SDC helper and the tool version are stage inputs as well
 KIT_FILES = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \

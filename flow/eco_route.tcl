@@ -1,5 +1,7 @@
 # Routing steps of the ECO stages, sourced by eco.tcl, eco_final.tcl and
 # shift_hold.tcl.
+source [file join [file dirname [info script]] keepout.tcl]
+
 # The router stops on an off-grid jog (DRT-1010) or on a pin left without
 # an access point beside a new cell (DRT-1231). The nets that it names lose
 # their wires and it starts again, at most ten times.
@@ -94,6 +96,7 @@ proc eco_legalize_and_unroute {label} {
       lappend locked $inst
     }
   }
+  pull_out_of_macros eco_$label
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
   detailed_placement
   foreach inst $locked {
