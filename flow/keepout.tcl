@@ -6,7 +6,10 @@
 # (closure e035752: about 1,100 such cells, moved a median 80-90 um, and a
 # 0.71 pF net behind the worst slew). Each such cell is moved here to the
 # point just outside the macro and its halo that is nearest, in Manhattan
-# wire, to the pins that it connects to.
+# wire, to the pins that it connects to, and from there to the nearest row
+# place that fits it (there are no rows between W0 or W1 and the south
+# edge of the core, where a first version of this step left a buf_16 that
+# detailed placement could not place, DPL-0036).
 # Only cells with placement status PLACED whose centre lies inside a macro's
 # outline are moved, so a caller can lock the cells that must stay, and the
 # cells of the read buffer rows, which lie in the halo, are left alone.
@@ -18,6 +21,24 @@ proc pull_out_of_macros {stage} {
     $inst getBBox
   }]
   set margin [expr {round(($macro_halo + 1.0) * $dbu)}]
+  # rows within 400 um of each macro, without the read buffer rows, as
+  # lists of xMin yMin xMax
+  set reach [expr {round(400 * $dbu)}]
+  set near_rows [dict create]
+  foreach m $macro_boxes {
+    set rows {}
+    foreach row [$block getRows] {
+      if {[string match READ_FRONT_* [$row getName]]} {
+        continue
+      }
+      set b [$row getBBox]
+      if {[$b xMax] > [$m xMin] - $reach && [$b xMin] < [$m xMax] + $reach
+          && [$b yMax] > [$m yMin] - $reach && [$b yMin] < [$m yMax] + $reach} {
+        lappend rows [$b xMin] [$b yMin] [$b xMax]
+      }
+    }
+    dict set near_rows $m $rows
+  }
   set moved 0
   set total 0
   foreach inst [$block getInsts] {
@@ -75,23 +96,41 @@ proc pull_out_of_macros {stage} {
     }
     set mx [expr {min(max($mx, $left), $right)}]
     set my [expr {min(max($my, $bottom), $top)}]
+    # each candidate is taken to the nearest row place that fits the cell
+    set w [expr {[$box xMax] - [$box xMin]}]
+    set h [expr {[$box yMax] - [$box yMin]}]
     set best ""
     foreach point [list [list $left $my] [list $right $my] [list $mx $bottom] [list $mx $top]] {
       lassign $point px py
-      set cost [expr {abs($px - $cx) * 1e-9}]
+      set place ""
+      foreach {xa ya xb} [dict get $near_rows $outline] {
+        if {$xb - $xa < $w} {
+          continue
+        }
+        set lx [expr {min(max($px - $w / 2, $xa), $xb - $w)}]
+        set distance [expr {abs($lx + $w / 2 - $px) + abs($ya + $h / 2 - $py)}]
+        if {$place eq "" || $distance < [lindex $place 0]} {
+          set place [list $distance $lx $ya]
+        }
+      }
+      if {$place eq ""} {
+        continue
+      }
+      lassign $place distance lx ly
+      set qx [expr {$lx + $w / 2}]
+      set qy [expr {$ly + $h / 2}]
+      set cost [expr {abs($qx - $cx) * 1e-9}]
       foreach {x y} $pins {
-        set cost [expr {$cost + abs($x - $px) + abs($y - $py)}]
+        set cost [expr {$cost + abs($x - $qx) + abs($y - $qy)}]
       }
       if {$best eq "" || $cost < [lindex $best 0]} {
-        set best [list $cost $px $py]
+        set best [list $cost $lx $ly $qx $qy]
       }
     }
-    lassign $best cost px py
-    set core [$block getCoreArea]
-    set w [expr {[$box xMax] - [$box xMin]}]
-    set h [expr {[$box yMax] - [$box yMin]}]
-    set x [expr {min(max($px - $w / 2, [$core xMin]), [$core xMax] - $w)}]
-    set y [expr {min(max($py - $h / 2, [$core yMin]), [$core yMax] - $h)}]
+    if {$best eq ""} {
+      continue
+    }
+    lassign $best cost x y px py
     $inst setLocation $x $y
     incr moved
     set total [expr {$total + abs($px - $cx) + abs($py - $cy)}]
