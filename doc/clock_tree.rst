@@ -248,6 +248,12 @@ routes, before any other repair:
   the taps: on "pilot 7a8f183" a ``clkinv_4`` leaf below the trimmed
   ``tap_output_1`` gave 158.94 ps at its 19 clock pins at tt, against 150
   ps.
+- ``clk_hit`` branch delays (from ``788d365``). Each ``clk_hit_delay`` cell
+  that ``flow/cts.tcl`` put on an early branch of the hit mux output is
+  chosen again, by swap alone among the tap delay cells, as the one that
+  leaves the smallest spread of late arrivals over all ``clk_hit`` sinks on
+  the extracted network ("pilot 21dc1cb": derated skew at ss 0.636 to
+  0.343 ns).
 - Scan clock. In ``shift`` mode ``scan_clk`` reaches the ``clk_reg`` tree
   about 2.1 ns and the ``clk_hit`` tree about 0.6 ns before the ``clk_core``
   tree at the slow corner, which failed the hold of the register port's
@@ -274,8 +280,8 @@ and the slow edge at its end is not seen (median error of the other taps
 12 ps). The tap step is therefore that of ``c80b0e6`` again, with the
 leaves sized before and after it (``2421ea4``).
 
-Two further steps were piloted on branches of their own and are not in
-the flow (``runs/closure.rst``). Undoing the trims only on the taps that
+Two further steps were piloted on branches of their own
+(``runs/closure.rst``); the first is not in the flow. Undoing the trims only on the taps that
 set the target (``6067fb2``) took the target from 3.724 to 3.542 ns on the
 ECO's estimate, but sign-off measured 3.769 ns of late insertion: per tap,
 a swapped delay cell was timed to within 0.05 ns, while the 14 taps whose
@@ -285,7 +291,9 @@ found a floor of 3.715 ns, set by ``tap_gather_7`` and its inverter pair.
 Choosing the ``clk_hit`` branch delay again by swap on the extracted
 parasitics (``21dc1cb``) took the ``clk_hit`` derated skew at ss from
 0.636 to 0.343 ns; that pilot's ``shift`` hold missed because its start
-database had its scan clock delays set for the old branch.
+database had its scan clock delays set for the old branch. This step is in
+the flow since ``788d365``: it runs in ``5_3_eco`` and ``5_4_eco_final``
+after the taps and before the scan clock delays (``flow/eco_clock.tcl``).
 
 The ECO's own figures are on its timing (slow corner, 5% derates, before
 the changed nets are routed again); ``scripts/clock_figures.tcl`` measures

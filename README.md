@@ -53,12 +53,14 @@ come from these runs (`runs/closure.rst`, `runs/README.rst`):
   later (4.180 ns late insertion). That layout is therefore not a better hand-off than "closure
   09522f6".
 - "pilot 6067fb2" and "pilot 21dc1cb" (branches `tap-untrim` and
-  `hit-balance`, not merged): undoing trims on the taps that set the
+  `hit-balance`): undoing trims on the taps that set the
   target did not lower the insertion (3.769 ns), because a delay cell added
-  to or taken off a long run is timed a median 0.155 ns early by the ECO;
-  choosing the clk_hit branch delay again by swap took the clk_hit derated
-  skew from 0.636 to 0.343 ns, but that pilot's shift hold missed by 0.065
-  ns because its start database had scan delays set for the old branch.
+  to or taken off a long run is timed a median 0.155 ns early by the ECO
+  (not merged); choosing the clk_hit branch delay again by swap took the
+  clk_hit derated skew from 0.636 to 0.343 ns, but that pilot's shift hold
+  missed by 0.065 ns because its start database had scan delays set for
+  the old branch. That step is on main since `788d365`, where it runs in
+  `5_3_eco` before the scan delays are set; no full run has judged it yet.
 
 The RTL was frozen at
 `af61b71`; the one change since (`ef99849`) is logically equivalent and
