@@ -295,6 +295,20 @@ database had its scan clock delays set for the old branch. This step is in
 the flow since ``788d365``: it runs in ``5_3_eco`` and ``5_4_eco_final``
 after the taps and before the scan clock delays (``flow/eco_clock.tcl``).
 
+The late taps of the routed layouts come from their trunk routes rather
+than from the balancing (``runs/closure.rst``, "pilot ed8c0c5"). On the
+detailed routes of "closure cc29778" most taps land within 0.1 ns of their
+placement estimate, but seven land after 3.75 ns at ss, up to 4.871 ns
+(``tap_always_on_4``): their near or far runs lie partly on met1 and met2,
+where the global route and its antenna repair put them although clock
+nets are given met3 and met4, or take a detour of up to four times their
+box in the crowded column gap below the root. The ECO then balances every
+tap to the latest that such a tap can reach (3.926 ns). Routing those 35
+trunk nets again alone on met3 and met4 at the end of global routing
+(branch ``gr-trunk``, ``ed8c0c5``, not merged) left one tap after 3.75 ns
+(3.845 ns) and took the ECO's target to 3.738 ns; that pilot was stopped
+after the tap step, so it has no sign-off figures.
+
 The ECO's own figures are on its timing (slow corner, 5% derates, before
 the changed nets are routed again); ``scripts/clock_figures.tcl`` measures
 the result on the final layout.
