@@ -79,6 +79,10 @@ closure e035752     last ECO stage,    -0.244    -1.402    no run   0           
                     stopped
 pilot   ac338bb     final layout,      +0.073    0         -0.009   0             0      849,834           ``closure.rst``
                     sign-off groups                        at ff
+closure cc29778     final layout,      -0.159    -0.397    -0.131   0             0      855,674           ``closure.rst``
+                    signoff FAIL                           at ff
+pilot   ed8c0c5     5_3 tap step,      -6.944    -140.603  -0.064   0             0      not measured      ``closure.rst``
+                    stopped                                at ff
 ======= =========== ================== ========= ========= ======== ============= ====== ================= ===============================
 
 On the routed rows the DRC column gives the detailed router's violations,
@@ -88,7 +92,7 @@ rows' WNS, TNS and hold are ``signoff``'s ``func`` figures at
 run's global route. The first two final rows gave SIGNOFF FAIL and the later ones SIGNOFF
 OPEN, and the last SIGNOFF FAIL (a tap rule, ``closure.rst``)
 (``signoff_dc20.rst``, ``signoff_clean.rst``); ``signoff.csv`` holds the
-figures of the last run made with ``--record``, that of the last row. The
+figures of the last run made with ``--record``. The
 closure run's WNS and TNS are those of its placement, and its hold that of
 its tree stage. The trial row reuses the routed database of the clean
 checkout at ``7759872`` and adds the closure ECO stages; its overflow is
@@ -109,6 +113,12 @@ their DRC column is the router's count. "closure e035752" is a clean
 ``make signoff`` that stopped in the second antenna round of its last ECO
 stage; its WNS and TNS are those of its placement, and its DRC column the
 router's count after ``5_3_eco``. "pilot ac338bb" is that run's database
-taken on from there through the fixed round and ``6_final``.
+taken on from there through the fixed round and ``6_final``. "closure
+cc29778" is a clean ``make signoff`` in one piece; ``signoff.csv`` now
+holds its record. "pilot ed8c0c5" (branch ``gr-trunk``) takes that run's
+``4_2_cts_repair`` database through its own global route and detailed
+routing (six threads) and the ``5_3_eco`` of ``cc29778`` up to the tap
+step; its WNS, TNS and hold are that stage's figures on the extracted
+routes before any repair, and its DRC column the router's count.
 
 Synthesis runs for the choice of ``DENSE_COLUMNS`` are in ``synthesis.rst``.
