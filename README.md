@@ -21,7 +21,24 @@ SRAMs in two columns, and the dense stage in the east strip.
 The block is **not signed off**, and release 1.0 is not made. The figures
 come from these runs (`runs/closure.rst`, `runs/README.rst`):
 
-- "closure 09522f6", the last clean `make signoff` that ran to its end: a
+- "closure cc29778", the latest clean `make signoff` (a clean checkout of
+  `cc29778` in one piece, the current flow): **SIGNOFF FAIL**, 24 checks
+  passed; failed: antenna (1 net, `tap_gather_13_far_net`); open: slack
+  (setup -0.159 ns at ss on 5 endpoints, hold -0.167 ns on 3), clocks
+  (clk_core port skew 0.519 ns), electrical (124 slew and 35 capacitance
+  pins at ss), rebuilt. The clk_hit derated skew (0.341 ns) and the SRAM
+  input transitions (worst 0.385 ns) now pass, but one late tap
+  (`tap_gather_13`, 4.378 ns) fails the clock figures at ss, so this layout
+  is not a better hand-off than "closure 09522f6" and its views were not
+  committed. Its record is `runs/signoff.csv`, its picture
+  `runs/final_cc29778.png`.
+- "pilot ed8c0c5" (branch `gr-trunk`, not merged): the late taps of the
+  routed layouts were traced to trunk runs on met1 and met2 or detoured in
+  the column gap below the root; rerouting those 35 nets alone on met3 and
+  met4 at the end of global routing took the latest tap before the ECO
+  from 4.871 to 3.845 ns and the ECO's balance target from 3.926 to 3.738
+  ns. It was stopped after the ECO's tap step and has no sign-off figures.
+- "closure 09522f6", the clean `make signoff` whose views are committed: a
   clean checkout of `09522f6` in one piece, **SIGNOFF FAIL** with `signoff` 1.6d, 26 checks
   passed; failed: rebuilt (the views then committed were an older
   layout's); open: antenna (2 nets) and electrical (8 SRAM read data pins).
@@ -69,28 +86,28 @@ rests on a setup report. The die is 3,041.06 x 2,537.76 um
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk_core 75 MHz, setup at ss_100C_1v60 | slack >= 0 | +0.075 ns, worst over both modes and three corners (+0.030 ns on pilot f58774c) | closure 09522f6, `make signoff` |
-| hold at ss, tt and ff | slack >= 0 | +0.045 ns at ff, the same in both modes; all met (+0.043 ns on pilot f58774c; -0.009 ns at ff on pilot ac338bb) | closure 09522f6, `make signoff` |
+| clk_core 75 MHz, setup at ss_100C_1v60 | slack >= 0 | +0.075 ns, worst over both modes and three corners (+0.030 ns on pilot f58774c; -0.159 ns on closure cc29778) | closure 09522f6, `make signoff` |
+| hold at ss, tt and ff | slack >= 0 | +0.045 ns at ff, the same in both modes; all met (+0.043 ns on pilot f58774c; -0.009 ns at ff on pilot ac338bb; -0.167 ns at tt on closure cc29778) | closure 09522f6, `make signoff` |
 | track interval, back-to-back 64-hit tracks | <= 64 cycles | 64 cycles | bench `workload`, closure 09522f6 |
 | latency, seed to result at 64 hits | <= 150 cycles | 145 cycles | bench `workload`, closure 09522f6 |
 | cells | about 37,000 estimated, corrected to 98,400 at DENSE_COLUMNS = 20 (`doc/specification.rst`) | 98,443 logic cells | pilot 4029c83, synthesis |
 | utilization at the floorplan | 46% start, 1.2:1 | 42.0% (started at 46%, widened for routing), 3,018.98 x 2,516.00 um core | dc20, eb3fcc6 |
 | global routing | no overflow | 0 | closure 09522f6 |
 | detailed routing, DRC, LVS | no violations | 0 router violations, DRC and LVS passed | closure 09522f6, `make signoff` |
-| antenna | no net over the ratio | 2 nets, clock trunks at a tap delay cell's small input; 0 on pilot 7a8f183 and pilot f58774c | closure 09522f6, `make signoff` |
-| slew, capacitance | Liberty and SDC limits | no slew miss; 8 capacitance pins, all SRAM read data: W3 `dout0[15]` 99.46 fF, W1 `dout0` up to 59.88 fF, against 27.56 fF; on pilot f58774c 8 W1 pins up to 54.87 fF and W3 within its limit; on pilot ac338bb (read buffer rows) no W1 pin over, but W2 `dout0[6]` 33.38 fF at tt and, at ss, 88 slew pins (3.358 ns) and 8 capacitance pins over | closure 09522f6, `make signoff`; pilot ac338bb |
+| antenna | no net over the ratio | 2 nets, clock trunks at a tap delay cell's small input; 0 on pilot 7a8f183 and pilot f58774c; 1 on closure cc29778 | closure 09522f6, `make signoff` |
+| slew, capacitance | Liberty and SDC limits | no slew miss; 8 capacitance pins, all SRAM read data: W3 `dout0[15]` 99.46 fF, W1 `dout0` up to 59.88 fF, against 27.56 fF; on pilot f58774c 8 W1 pins up to 54.87 fF and W3 within its limit; on pilot ac338bb (read buffer rows) no W1 pin over, but W2 `dout0[6]` 33.38 fF at tt and, at ss, 88 slew pins (3.358 ns) and 8 capacitance pins over; on closure cc29778 124 slew pins (2.956 ns) and 35 capacitance pins at ss | closure 09522f6, `make signoff`; pilot ac338bb; closure cc29778 |
 | clk_core flops behind a regional gate | >= 90% | 95.5% (8,075 of 8,454), `scripts/clock_figures.tcl` | closure 09522f6 |
-| clk_core insertion | <= 3.5 ns | 3.582 ns nominal, 3.761 ns late at ss; 2.051 and 2.153 ns at tt, 1.388 and 1.457 ns at ff (3.981 and 4.180 ns at ss on pilot ac338bb) | closure 09522f6 |
-| clk_core skew | <= 0.6 ns | 0.440 ns nominal, 0.723 ns derated at ss; 0.236 and 0.401 ns at tt, 0.157 and 0.267 ns at ff (0.863 and 1.166 ns at ss on pilot ac338bb) | closure 09522f6 |
+| clk_core insertion | <= 3.5 ns | 3.582 ns nominal, 3.761 ns late at ss; 2.051 and 2.153 ns at tt, 1.388 and 1.457 ns at ff (3.981 and 4.180 ns at ss on pilot ac338bb, 4.378 and 4.597 ns on closure cc29778) | closure 09522f6 |
+| clk_core skew | <= 0.6 ns | 0.440 ns nominal, 0.723 ns derated at ss; 0.236 and 0.401 ns at tt, 0.157 and 0.267 ns at ff (0.863 and 1.166 ns at ss on pilot ac338bb, 1.257 and 1.580 ns on closure cc29778) | closure 09522f6 |
 | regional gates from the clk_core port | <= 0.8 ns | 0.606 ns late at ss, 0.332 ns at tt, 0.224 ns at ff | closure 09522f6 |
 | gate enables | slack >= 0 at ss and ff | every gate met | closure 09522f6, `make gate-enables` |
-| clk_hit insertion, skew | <= 3.0 ns, <= 0.5 ns | 2.803 ns, 0.459 ns (0.636 ns derated) at ss; met at tt and ff | closure 09522f6 |
+| clk_hit insertion, skew | <= 3.0 ns, <= 0.5 ns | 2.803 ns, 0.459 ns (0.636 ns derated) at ss; met at tt and ff; 2.834 ns and 0.341 ns derated on closure cc29778 | closure 09522f6 |
 | idle standard-cell power | <= 15% of full load | 5.46% (4.71 of 86.25 mW, typical corner, extracted parasitics) | closure 09522f6, `scripts/idle_power.sh` |
 | scan shift | every chain flushes | eight chains flush in simulation of the final netlist (2,882 cycles) | closure 09522f6, `scripts/scan_flush.sh` |
 | static IR drop | <= 3% per rail | passed (`ir`, 2 of 2 items), estimate on the typical-only SRAM model | closure 09522f6, `make signoff` |
 | full-load power | | 73.27 mW at tt, estimate (SRAMs at 6 mW each) | closure 09522f6, `make signoff` |
 | top check of the views | port slack at ss and ff in both modes agrees with the block | passed | closure 09522f6, `make top-check` |
-| sign-off in both modes | SIGNOFF PASS | SIGNOFF FAIL, 26 passed; failed: rebuilt; open: antenna, electrical | closure 09522f6, `make signoff` |
+| sign-off in both modes | SIGNOFF PASS | SIGNOFF FAIL, 26 passed; failed: rebuilt; open: antenna, electrical (closure cc29778: SIGNOFF FAIL, 24 passed; failed: antenna; open: slack, clocks, electrical, rebuilt) | closure 09522f6, `make signoff` |
 | bench, coverage, mutants | all runs pass; 90% lines and branches | 17 of 17 bench items, coverage passed, mutants passed; gate-level runs on the final netlist passed | closure 09522f6, `signoff` |
 
 ## Status
@@ -141,42 +158,54 @@ Open (figures of "closure 09522f6" unless named otherwise):
   trims in the ECO stage was tried twice ("pilot 7a8f183", "pilot
   f58774c") and made the tree later and wider (3.813 ns, 0.841 ns), since
   the ECO's estimate misses the slow edge of a long run whose end pin
-  changes; tt and ff pass every clock key;
-- the clk_hit derated skew at ss, 0.636 ns against 0.5 ns; that tree is
-  balanced only on placement estimates;
+  changes; tt and ff pass every clock key. On "closure cc29778" 4.378 ns
+  nominal, 4.597 ns late and 1.580 ns derated skew, from one tap
+  (`tap_gather_13`, see below), with every region but gather ending by
+  3.809 ns; there the derated skew at tt (0.821 ns) and the nominal skew
+  (1.257 ns at ss, 0.637 ns at tt) miss as well;
+- the clk_hit derated skew at ss, 0.636 ns against 0.5 ns on "closure
+  09522f6"; with the branch swap of `788d365` it passes on "closure
+  cc29778" (0.341 ns);
 - capacitance on SRAM read data pins: seven W1 `dout0` pins up to 59.88
   fF against 27.56 fF on "closure 09522f6" (W1's port-0 pins lie up to 190
   um beyond the rows, which are trimmed at the clk_core sink reach); the
   read buffer rows of `aa86798` to `e035752` took every W1 pin within its
   limit on "pilot ac338bb", where W2 `dout0[6]` (33.38 fF at tt) is left;
   W3 `dout0[15]` (99.46 fF) is within its limit on every later pilot;
-- on "pilot ac338bb" only: hold at ff -0.009 ns, clk_core port skew 0.523
-  ns, 88 slew and 8 capacitance pins over their limits at ss, not traced;
-- 2 antenna nets on "closure 09522f6", clock trunks that end at the small
-  input of a tap's delay cell; 0 on both later pilots;
-- 2 SRAM inputs over 0.5 ns at ss (W3 `din0[5]` 0.959 ns, W2 `din0[31]`
-  0.650 ns; 0.749 ns at worst on "pilot 7a8f183");
-- the current flow (`ac338bb`) has not been run in one piece: the clean
-  run at `e035752` stopped in its last ECO stage. The views under `views/`
-  are those of "closure 09522f6", so sign-off's rebuilt check fails until a
-  clean run of one commit builds and commits its own (`make
-  release-views`);
+- on the layouts of the current flow ("pilot ac338bb", "closure
+  cc29778"): setup -0.159 ns at ss (5 endpoints) and hold -0.167 ns (3
+  endpoints, both modes) on "closure cc29778", -0.009 ns hold on "pilot
+  ac338bb"; clk_core port skew 0.519 and 0.523 ns; 124 slew and 35
+  capacitance pins over at ss on "closure cc29778" (88 and 8 on "pilot
+  ac338bb"). The placement repair cells that lay inside macro outlines
+  are moved out since `227f95d` and `cc29778`, but the misses lie on nets
+  whose driver and repeater sit on two sides of a macro or along the
+  crowded band above W4, which placement takes as straight runs and the
+  ECO repair did not clear (`runs/closure.rst`);
+- antenna: 2 nets on "closure 09522f6", clock trunks that end at the small
+  input of a tap's delay cell; 0 on its later pilots; 1 on "closure
+  cc29778" (`tap_gather_13_far_net`, at a delay cell that the last ECO
+  stage added);
+- 2 SRAM inputs over 0.5 ns at ss on "closure 09522f6" (W3 `din0[5]`
+  0.959 ns, W2 `din0[31]` 0.650 ns); 0 on "closure cc29778" (worst 0.385
+  ns);
+- rebuilt: the views under `views/` are those of "closure 09522f6"; the
+  clean run of the current flow, "closure cc29778", built its own, but its
+  layout misses more, so they were not committed;
 - release 1.0, which needs SIGNOFF PASS from a `make signoff` of one
   commit; the last verdict, "closure 09522f6", was SIGNOFF FAIL.
 
-Next, in order: keep the placement repair's buffers out of the macros'
-outlines (on "pilot ac338bb" the worst slew miss is a buffer that
-`repair_design` put inside W4 and legalization moved above it, away from
-its loads; after `3_3_repair` about 1,100 cells lie inside a macro outline
-on both clean runs and move a median 80 to 90 um when legalized; the other
-misses are not traced), then a clean
-`make signoff` of the current flow, `make release-views` from it and a
-release run at that commit. For the clk_core tree, the records point at
-`flow/cts.tcl` rather than the ECO: the ECO times a swapped delay cell to
-within 0.05 ns but a cell added or taken out a median 0.155 ns early, so a
-tree whose taps all carry a delay cell and no trims or pairs would leave
-the ECO only swaps (not tried). The clk_hit swap step (`21dc1cb`) waits
-for a full run.
+Next, in order: merge the trunk reroute of "pilot ed8c0c5" once a full run
+has judged it; let the last ECO stage only swap tap delay cells on long
+runs, not add them (on "closure cc29778" the one added cell, on
+`tap_gather_13`, came 0.51 ns after its estimate and broke the antenna
+rule); repair slew and capacitance where a net crosses a macro or the
+crowded band above W4 before the ECO stages, e.g. a design repair on the
+global-route parasitics now that global routing has no overflow (the
+estimate from global routes read 0.809 pF, and extraction 0.785 pF, on
+`u_binner/r2[7]`, which placement takes as a straight 450 um run); then a clean `make signoff`,
+`make release-views` from it if it is the better hand-off, and a release
+run at that commit.
 
 ## Repository
 
