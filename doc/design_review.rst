@@ -160,7 +160,10 @@ the same ``5_3_eco`` database taken through a later flow (sections of the
 same names). "pilot ac338bb" is the clean run at ``e035752``, which
 stopped in the last antenna round of its last ECO stage, taken on from
 there to a final layout (section "Clean run closure e035752 and pilot
-ac338bb").
+ac338bb"). "closure cc29778" is the clean run of ``cc29778`` in one piece,
+and "pilot ed8c0c5" that run's ``4_2_cts_repair`` database taken through
+the trunk reroute of global routing and detailed routing (sections of the
+same names).
 
 ==== ======================================== ======== ======================================== =========================== ==============================
 id   failing case                             severity fix                                      covered by                  status
@@ -182,9 +185,15 @@ F2   Antenna diodes go in after the last      serious  5_4_eco_final repairs sle
                                                        their diodes (flow/clock_layers.tcl);                                (c80b0e6 steps) 0 antenna nets
                                                        from c80b0e6 a tap delay cell is not                                 and 8 W1 pins; on pilot
                                                        chosen where its input gate would break                              ac338bb (read buffer rows,
-                                                       the side-area rule, SRAM nets with a                                 e035752) 0 antenna nets
-                                                       detour are routed again, and the last
-                                                       ECO stage has two antenna rounds
+                                                       the side-area rule, SRAM nets with a                                 e035752) 0 antenna nets; on
+                                                       detour are routed again, and the last                                closure cc29778 (clean run of
+                                                       ECO stage has two antenna rounds                                     cc29778) 1 antenna net at a
+                                                                                                                            tap delay cell that the last
+                                                                                                                            ECO stage added, and 124 slew
+                                                                                                                            and 35 capacitance pins over
+                                                                                                                            at ss on nets that cross a
+                                                                                                                            macro or the band above W4
+                                                                                                                            (runs/closure.rst)
 F3   The SRAM timing basis is kind: inputs    serious  Inputs held to 0.5 ns through the        scripts/sram_estimate.tcl,  open: on closure 09522f6 2
      held to 1.5 ns against the view's 0.5             run-time view, written out on every      make check-floorplan        SRAM inputs over 0.5 ns (59 on
      ns, no derate on the macro's checks,              input but the clocks from dbae00c; setup                             pilot 4029c83), W1 dout0 up to
@@ -196,13 +205,27 @@ F3   The SRAM timing basis is kind: inputs    serious  Inputs held to 0.5 ns thr
                                                        each such pin's first capture cell                                   on pilot ac338bb (W2 dout0[6]
                                                        (flow/macros.tcl, flow/global_place.tcl)                             33.38 fF at tt); W3 dout0[15]
                                                                                                                             within its limit on pilot
-                                                                                                                            f58774c
+                                                                                                                            f58774c; on closure cc29778 0
+                                                                                                                            SRAM inputs over 0.5 ns (worst
+                                                                                                                            0.385 ns)
 F4   The routed layout loses about 1.3 ns of  serious  Wire and layer RC fitted to extraction   runs/estimates.rst,         open: no overflow (f87151d);
      setup against placement, which the ECO            for every estimate (flow/wire_rc.tcl);   runs/clock_layers.rst       on closure dbae00c setup at ss
      wins back with moves that damage slew             global-route reductions that leave no                                -1.155 ns before the first ECO
      and antennas                                      overflow (flow/route_layers.tcl); clock                              against -0.314 ns after the
                                                        trunk runs on met1 and met2 found and                                tree; sign-off setup +0.075 ns
-                                                       recorded                                                             on closure 09522f6
+                                                       recorded                                                             on closure 09522f6; on closure
+                                                                                                                            cc29778 the late taps were
+                                                                                                                            traced to trunk runs on met1
+                                                                                                                            and met2 or detoured, put
+                                                                                                                            there by global routing and
+                                                                                                                            its antenna repair; pilot
+                                                                                                                            ed8c0c5 reroutes them in
+                                                                                                                            global routing (ECO target
+                                                                                                                            3.926 to 3.738 ns); setup
+                                                                                                                            -0.159 ns at sign-off on
+                                                                                                                            closure cc29778, on a read
+                                                                                                                            data net along the band above
+                                                                                                                            W4
 F5   Pending rows and README claims do not    minor    One row per failing key of the own       signoff/pending, README     met, this commit
      match the records: nominal against                scripts, with the script's figure and a
      derated clock figures, row keys unlike            cause that a record shows; README
