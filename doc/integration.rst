@@ -411,7 +411,11 @@ Open items
   ``aa86798`` to ``e035752`` cleared every W1 pin on "pilot ac338bb"; that
   layout has other misses (hold at ff -0.009 ns, ``clk_core`` port skew
   0.523 ns, slew at ss) and no views were built from it
-  (``runs/closure.rst``).
+  (``runs/closure.rst``). The clean run of the current flow, "closure
+  cc29778", built views, but its layout misses more (setup -0.159 ns and
+  hold -0.167 ns at sign-off, 1 antenna net, 124 slew and 35 capacitance
+  pins at ss, a late ``clk_core`` tap), so the views of "closure 09522f6"
+  stay the hand-off.
 - The ``clk_core`` tree misses insertion and skew at the slow corner (3.582
   ns and 0.440 ns nominal, 3.761 ns and 0.723 ns derated); the derated
   ``clk_hit`` skew is 0.636 ns against 0.5 ns.
