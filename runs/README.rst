@@ -83,6 +83,8 @@ closure cc29778     final layout,      -0.159    -0.397    -0.131   0           
                     signoff FAIL                           at ff
 pilot   ed8c0c5     5_3 tap step,      -6.944    -140.603  -0.064   0             0      not measured      ``closure.rst``
                     stopped                                at ff
+pilot   3972979     detailed route     -1.089    -4.912    +0.256   0             0      not measured      ``closure.rst``
+                                                           at ss
 ======= =========== ================== ========= ========= ======== ============= ====== ================= ===============================
 
 On the routed rows the DRC column gives the detailed router's violations,
@@ -119,6 +121,8 @@ holds its record. "pilot ed8c0c5" (branch ``gr-trunk``) takes that run's
 ``4_2_cts_repair`` database through its own global route and detailed
 routing (six threads) and the ``5_3_eco`` of ``cc29778`` up to the tap
 step; its WNS, TNS and hold are that stage's figures on the extracted
-routes before any repair, and its DRC column the router's count.
+routes before any repair, and its DRC column the router's count. "pilot
+3972979" adds a design repair on global-route parasitics to it and was
+timed on its extracted detailed routes only (hold at ss).
 
 Synthesis runs for the choice of ``DENSE_COLUMNS`` are in ``synthesis.rst``.

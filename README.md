@@ -200,10 +200,12 @@ has judged it; let the last ECO stage only swap tap delay cells on long
 runs, not add them (on "closure cc29778" the one added cell, on
 `tap_gather_13`, came 0.51 ns after its estimate and broke the antenna
 rule); repair slew and capacitance where a net crosses a macro or the
-crowded band above W4 before the ECO stages, e.g. a design repair on the
-global-route parasitics now that global routing has no overflow (the
-estimate from global routes read 0.809 pF, and extraction 0.785 pF, on
-`u_binner/r2[7]`, which placement takes as a straight 450 um run); then a clean `make signoff`,
+crowded band above W4 before the ECO stages: "pilot 3972979" (same
+branch) repairs the design on the global-route parasitics, which see those
+runs (0.809 pF on `u_binner/r2[7]`, which placement takes as a straight
+450 um run), and took setup on the extracted detailed routes, before any
+ECO, from -7.179 to -1.089 ns (TNS -160.2 to -4.9 ns) and hold at ss from
+-0.659 to +0.256 ns, with no ECO run on it yet; then a clean `make signoff`,
 `make release-views` from it if it is the better hand-off, and a release
 run at that commit.
 
