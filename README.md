@@ -84,6 +84,9 @@ The RTL was frozen at
 rests on a setup report. The die is 3,041.06 x 2,537.76 um
 (7,717,480 um2).
 
+The table gives "closure 09522f6" (commit `09522f6`), the layout whose
+views are committed, with figures of later runs in parentheses.
+
 | target | limit | measured | run |
 |---|---|---|---|
 | clk_core 75 MHz, setup at ss_100C_1v60 | slack >= 0 | +0.075 ns, worst over both modes and three corners (+0.030 ns on pilot f58774c; -0.159 ns on closure cc29778) | closure 09522f6, `make signoff` |
