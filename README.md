@@ -77,7 +77,8 @@ come from these runs (`runs/closure.rst`, `runs/README.rst`):
   clk_hit derated skew from 0.636 to 0.343 ns, but that pilot's shift hold
   missed by 0.065 ns because its start database had scan delays set for
   the old branch. That step is on main since `788d365`, where it runs in
-  `5_3_eco` before the scan delays are set; no full run has judged it yet.
+  `5_3_eco` before the scan delays are set; on "closure cc29778" the
+  clk_hit derated skew is 0.341 ns, which passes.
 
 The RTL was frozen at
 `af61b71`; the one change since (`ef99849`) is logically equivalent and
