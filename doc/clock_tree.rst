@@ -294,6 +294,10 @@ parasitics (``21dc1cb``) took the ``clk_hit`` derated skew at ss from
 database had its scan clock delays set for the old branch. This step is in
 the flow since ``788d365``: it runs in ``5_3_eco`` and ``5_4_eco_final``
 after the taps and before the scan clock delays (``flow/eco_clock.tcl``).
+On the clean run "closure cc29778" it swapped ``clk_hit_delay4604`` from
+``clkbuf_2`` to ``clkdlybuf4s25_2`` in ``5_3_eco`` (spread 0.405 to 0.158
+ns on its estimate), and ``scripts/clock_figures.tcl`` read a derated
+``clk_hit`` skew of 0.341 ns at ss, which passes.
 
 The late taps of the routed layouts come from their trunk routes rather
 than from the balancing (``runs/closure.rst``, "pilot ed8c0c5"). On the
