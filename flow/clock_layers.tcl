@@ -184,3 +184,80 @@ proc restore_clock_trunk_layers {label} {
   return [expr {[llength $restore] + [llength $detours]}]
 }
 set clock_layers_dir [file dirname [info script]]
+
+# Trunk nets on met1 and met2 already in global routing. The global route
+# of 5_1_global_route gives some trunk nets guides on met1 and met2, and
+# its antenna repair more: on the 4_2 database of "closure cc29778", 17
+# trunk nets had over 300 um of met1 and met2 guides after the route and 24
+# after the antenna repair, and on "closure e035752" such runs
+# (tap_always_on_4_near: 758 um of met1 and 557 um of met2 after detailed
+# routing) put four taps 0.5 to 1.4 ns after their placement estimate on
+# the routed layout, which then set the ECO's balance target. Others take a
+# detour on met3 and met4 in the crowded column gap below the root
+# (tap_gather_7_near: 2,518 um of guides for a box of 583 um). Each trunk
+# net whose guides longer than 20 um (pin access is shorter) add up to over
+# 100 um on met1 and met2, and each trunk net with a single load (diodes
+# aside) whose guides add up to over twice its box and 100 um, is routed
+# again here, alone, on met3 and met4, before detailed routing. Routed
+# alone after the rest, tap_gather_7_near took 600 um of guides.
+proc trunk_low_guides {net dbu} {
+  set low 0.0
+  foreach guide [$net getGuides] {
+    if {[[$guide getLayer] getName] ni {met1 met2}} {
+      continue
+    }
+    set box [$guide getBox]
+    set length [expr {max([$box xMax] - [$box xMin], [$box yMax] - [$box yMin]) / double($dbu)}]
+    if {$length > 20} {
+      set low [expr {$low + $length}]
+    }
+  }
+  return $low
+}
+
+proc trunk_guide_length {net dbu} {
+  set total 0.0
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set length [expr {max([$box xMax] - [$box xMin], [$box yMax] - [$box yMin]) / double($dbu)}]
+    if {$length > 20} {
+      set total [expr {$total + $length}]
+    }
+  }
+  return $total
+}
+
+proc restore_clock_trunk_guides {label} {
+  global block dbu top_signal_layer
+  set nets {}
+  foreach net [clock_trunk_nets $block] {
+    set low [trunk_low_guides $net $dbu]
+    set total [trunk_guide_length $net $dbu]
+    set box [net_box_um $net $dbu]
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![string match *diode* [[[$iterm getInst] getMaster] getName]]} {
+        incr loads
+      }
+    }
+    if {$low > 100 || ($loads == 1 && $total > 2 * $box + 100)} {
+      lappend nets $net
+      puts [format "figure clock_trunk_guides_rerouted %s %s met1_met2_um %.0f guides_um %.0f box_um %.0f" $label [$net getName] $low $total $box]
+    }
+  }
+  puts "figure clock_trunk_guides_rerouted $label [llength $nets] nets"
+  if {[llength $nets] == 0} {
+    return 0
+  }
+  foreach net $nets {
+    grt::add_net_to_route $net
+  }
+  set_routing_layers -signal met3-$top_signal_layer -clock met3-$top_signal_layer
+  global_route -allow_congestion -congestion_report_file $::env(RUN_DIR)/congestion_clock_guides.rpt
+  source [file join $::clock_layers_dir route_layers.tcl]
+  foreach net $nets {
+    puts [format "figure clock_trunk_guides_after %s %s met1_met2_um %.0f guides_um %.0f" $label [$net getName] \
+      [trunk_low_guides $net $dbu] [trunk_guide_length $net $dbu]]
+  }
+  return [llength $nets]
+}

@@ -42,4 +42,12 @@ puts [format "figure wns_ns %.3f" [sta::worst_slack -max]]
 puts [format "figure tns_ns %.3f" [sta::total_negative_slack -max]]
 puts [format "figure hold_wns_ns %.3f" [sta::worst_slack -min]]
 
+# clock trunk nets back on met3 and met4, and without detours
+# (clock_layers.tcl). This comes after the timing report: the estimate
+# from global routes reads the router's own routes, and after a route of
+# only these nets it read +1.773 ns of setup slack, against -7.698 ns
+# before, on the same guides of every other net.
+source [file join [file dirname [info script]] clock_layers.tcl]
+restore_clock_trunk_guides global_route
+
 write_db $::env(OUTPUT)
