@@ -33,6 +33,25 @@ global_route -verbose -congestion_iterations 30 -allow_congestion \
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 check_placement -verbose
 
+# slew and capacitance on global-route parasitics
+# Placement estimates take a net that crosses a macro, or the crowded band
+# above W4, as a straight run: on closure cc29778 u_binner/r2[7] (450 um
+# across W4) read 0.809 pF here and 0.785 pF after detailed routing, and
+# u_gather/u_weight4/rdata1[21] drove a repeater about 600 um away, 502 fF
+# at sign-off. With no overflow left the estimate from global routes sees
+# those runs, so the design is repaired here, on both modes' nets, and the
+# changed nets are routed again incrementally.
+source [file join [file dirname [info script]] keepout.tcl]
+global_route -start_incremental
+unset_case_analysis [get_ports {scan_mode scan_en}]
+estimate_parasitics -global_routing
+repair_design -verbose
+pull_out_of_macros global_route
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $::env(RUN_DIR)/congestion_repair.rpt
+set_case_analysis 0 [get_ports {scan_mode scan_en}]
+
 # timing on global routes, slow corner
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
