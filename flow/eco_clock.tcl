@@ -259,9 +259,26 @@ foreach inst [$block getInsts] {
     dict set trials none [expr {[dict get $trials sky130_fd_sc_hd__clkbuf_16] - $stage}]
     replace_cell [$pad getName] $original
   }
+  # In the last ECO stage a tap keeps the structure of its delay: a cell
+  # that is there is swapped only, and no cell is added where there is
+  # none. On closure cc29778 that stage added a clkbuf ahead of
+  # tap_gather_13 on its long input run; the antenna rounds after it routed
+  # the run again and the tap came 0.51 ns after its estimate (sign-off
+  # clk_core insertion 4.597 ns late), since the new pin has no node in the
+  # extracted network that the estimate used (runs/closure.rst).
+  if {[info exists tap_swap_only] && $tap_swap_only} {
+    if {$original eq "none"} {
+      set trials [dict create none [dict get $trials none]]
+    } else {
+      dict unset trials none
+    }
+  }
   # choices whose input gate the run would overload
   dict set tap_all_trials $name $trials
   foreach cell $tap_cells {
+    if {![dict exists $trials $cell]} {
+      continue
+    }
     set ratio [pad_side_ratio $run [dict get $pad_gate_area $cell]]
     if {$ratio > $pad_side_ratio_max} {
       dict unset trials $cell

@@ -21,7 +21,8 @@ eco_snapshot
 source $flow/route_layers.tcl
 global_route -start_incremental
 
-# tap delays and leaf sizes on the final routes
+# tap delays and leaf sizes on the final routes, delay cells by swap only
+set tap_swap_only 1
 source $flow/eco_clock.tcl
 
 # design repair
