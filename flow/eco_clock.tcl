@@ -286,6 +286,11 @@ foreach inst [$block getInsts] {
       puts [format "tap %s bars %s: side-area ratio %.0f on %s" $name $cell $ratio [$run getName]]
     }
   }
+  # a tap that swaps only and whose every cell is barred keeps its choices
+  if {[dict size $trials] == 0} {
+    set trials [dict get $tap_all_trials $name]
+    puts "tap $name: every choice barred, choices kept"
+  }
   dict set tap_trials $name $trials
 }
 puts "figure eco_tap_choices_barred_by_antenna $pads_barred"
