@@ -1,13 +1,18 @@
 # The last repair of the routed layout, after the antenna rounds of
-# eco.tcl: shift-mode hold in a session of its own, then the clock taps,
-# slew, capacitance, setup and hold of functional mode, all on parasitics
-# extracted from the routes as they stand.
+# eco.tcl: the clock taps (eco_taps.tcl) and shift-mode hold, each in a
+# session of its own, then slew, capacitance, setup and hold of functional
+# mode, all on parasitics extracted from the routes as they stand.
 set flow [file dirname [info script]]
 set run_dir $::env(RUN_DIR)
 
+# tap delays, leaves and scan clock delays on the final routes, delay cells
+# by swap only, before shift hold is repaired on the tree that they leave
+exec env INPUT=$::env(INPUT) OUTPUT=$run_dir/5_4_taps.odb \
+  openroad -exit -no_init -threads [ord::thread_count] $flow/eco_taps.tcl >@ stdout 2>@ stderr
+
 # shift mode
-exec env INPUT=$::env(INPUT) openroad -exit -no_init -threads 4 $flow/extract.tcl >@ stdout 2>@ stderr
-exec env INPUT=$::env(INPUT) OUTPUT=$run_dir/5_4_shift.odb \
+exec env INPUT=$run_dir/5_4_taps.odb openroad -exit -no_init -threads 4 $flow/extract.tcl >@ stdout 2>@ stderr
+exec env INPUT=$run_dir/5_4_taps.odb OUTPUT=$run_dir/5_4_shift.odb \
   openroad -exit -no_init -threads [ord::thread_count] $flow/shift_hold.tcl >@ stdout 2>@ stderr
 
 # functional mode
@@ -20,10 +25,6 @@ source $flow/eco_route.tcl
 eco_snapshot
 source $flow/route_layers.tcl
 global_route -start_incremental
-
-# tap delays and leaf sizes on the final routes, delay cells by swap only
-set tap_swap_only 1
-source $flow/eco_clock.tcl
 
 # design repair
 # The diodes of the antenna rounds and the rerouted nets of eco.tcl are

@@ -14,7 +14,7 @@ SCRIPT_5_2_detail_route := flow/detail_route.tcl
 SCRIPT_5_3_eco := flow/eco.tcl
 EXTRA_5_3_eco := flow/route_layers.tcl flow/eco_setup.tcl flow/extract.tcl flow/eco_clock.tcl flow/eco_route.tcl flow/eco_antenna.tcl flow/clock_layers.tcl
 SCRIPT_5_4_eco_final := flow/eco_final.tcl
-EXTRA_5_4_eco_final := flow/route_layers.tcl flow/eco_setup.tcl flow/extract.tcl flow/eco_clock.tcl flow/eco_route.tcl flow/eco_antenna.tcl flow/clock_layers.tcl flow/shift_hold.tcl
+EXTRA_5_4_eco_final := flow/eco_taps.tcl flow/route_layers.tcl flow/eco_setup.tcl flow/extract.tcl flow/eco_clock.tcl flow/eco_route.tcl flow/eco_antenna.tcl flow/clock_layers.tcl flow/shift_hold.tcl
 SCRIPT_6_final := flow/finish.tcl
 
 INPUT_4_1_cts := $(PLACED_DB)
