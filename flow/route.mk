@@ -5,7 +5,7 @@ PLACED_DB ?= $(RUN_DIR)/3_4_detail_place.odb
 FAST_LIB ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 export FAST_LIB
 
-ROUTE_STAGES := 4_1_cts 4_2_cts_repair 5_1_global_route 5_2_detail_route 5_3_eco 5_4_eco_final 6_final
+ROUTE_STAGES := 4_1_cts 4_2_cts_repair 5_1_global_route 5_2_detail_route 5_3_eco 5_4_eco_final 5_5_eco_electrical 6_final
 SCRIPT_4_1_cts := flow/cts.tcl
 SCRIPT_4_2_cts_repair := flow/cts_repair.tcl
 SCRIPT_5_1_global_route := flow/global_route.tcl
@@ -15,6 +15,8 @@ SCRIPT_5_3_eco := flow/eco.tcl
 EXTRA_5_3_eco := flow/route_layers.tcl flow/eco_setup.tcl flow/extract.tcl flow/eco_clock.tcl flow/eco_route.tcl flow/eco_antenna.tcl flow/clock_layers.tcl
 SCRIPT_5_4_eco_final := flow/eco_final.tcl
 EXTRA_5_4_eco_final := flow/eco_taps.tcl flow/route_layers.tcl flow/eco_setup.tcl flow/extract.tcl flow/eco_clock.tcl flow/eco_route.tcl flow/eco_antenna.tcl flow/clock_layers.tcl flow/shift_hold.tcl
+SCRIPT_5_5_eco_electrical := flow/eco_electrical.tcl
+EXTRA_5_5_eco_electrical := flow/route_layers.tcl flow/eco_setup.tcl flow/extract.tcl flow/eco_route.tcl flow/eco_antenna.tcl flow/clock_layers.tcl
 SCRIPT_6_final := flow/finish.tcl
 
 INPUT_4_1_cts := $(PLACED_DB)
@@ -23,7 +25,8 @@ INPUT_5_1_global_route := $(RUN_DIR)/4_2_cts_repair.odb
 INPUT_5_2_detail_route := $(RUN_DIR)/5_1_global_route.odb
 INPUT_5_3_eco := $(RUN_DIR)/5_2_detail_route.odb
 INPUT_5_4_eco_final := $(RUN_DIR)/5_3_eco.odb
-INPUT_6_final := $(RUN_DIR)/5_4_eco_final.odb
+INPUT_5_5_eco_electrical := $(RUN_DIR)/5_4_eco_final.odb
+INPUT_6_final := $(RUN_DIR)/5_5_eco_electrical.odb
 
 define route_stage_rule
 $(STAMPS)/$(1).stamp: $(INPUT_$(1)) $(FUNC_SDC) $(SHIFT_SDC) FORCE
