@@ -43,7 +43,11 @@ report_checks -path_delay min -group_path_count 3 -digits 3
 # repair put seven dlygate4sd3_1 cells (8.4 ns) on a clk_hit to clk_core
 # FIFO crossing, whose D path shift mode also times, and broke its 10 ns
 # bound in func by 1.86 ns.
-set hold_margin 0.05
+# The margin covers the functional repair, the antenna rounds and the
+# electrical stage that follow: with 0.05 ns, sign-off read +0.004 ns at
+# ff on "pilot 903fb01" and -0.0015 ns on "pilot 951b707" (shift,
+# u_ingest1/write_pointer[4] to u_ingest1/u_hit_to_core/stage1[21]).
+set hold_margin 0.1
 # the worst over the corners, since sta::worst_slack without a scene gave
 # no usable figure in this session (4,957,368 ns)
 set worst Inf
