@@ -309,9 +309,21 @@ nets are given met3 and met4, or take a detour of up to four times their
 box in the crowded column gap below the root. The ECO then balances every
 tap to the latest that such a tap can reach (3.926 ns). Routing those 35
 trunk nets again alone on met3 and met4 at the end of global routing
-(branch ``gr-trunk``, ``ed8c0c5``, not merged) left one tap after 3.75 ns
-(3.845 ns) and took the ECO's target to 3.738 ns; that pilot was stopped
-after the tap step, so it has no sign-off figures.
+(``ed8c0c5``, in the flow since ``16e1556``) left one tap after 3.75 ns
+(3.845 ns) and took the ECO's target to 3.738 ns on that pilot.
+
+In the last ECO stage the taps' delay cells are chosen by swap alone
+(``022f90d``): on "closure cc29778" that stage added a cell ahead of
+``tap_gather_13`` on a long run, and the tap came 0.51 ns after its
+estimate. From ``903fb01`` the clock steps of that stage run in a session
+of their own (``flow/eco_taps.tcl``) before the shift hold repair, whose
+paths they move. A swap still routes the run again, since the delay cells'
+pins differ in shape: on "pilot ffa31bb" the first ECO stage's swap on
+``tap_gather_5`` took its far run from 1,353 to 1,826 um (its ECO route
+put 583 um on met1 and met2, which the antenna round's trunk reroute took
+back to met3 and met4 by a longer way), the tap came 0.19 ns after its
+estimate, and the last stage's target rose from 3.783 to 3.943 ns, which
+the always-on taps with their slowest delay cell (3.43 ns) do not reach.
 
 The ECO's own figures are on its timing (slow corner, 5% derates, before
 the changed nets are routed again); ``scripts/clock_figures.tcl`` measures
@@ -425,7 +437,9 @@ Open items
   latest taps have no delay cell left to take out; a shorter insertion
   needs faster runs to them (a repeater in the centre channel, or trunks
   of lower resistance), and a tighter spread a second cell on taps whose
-  largest cell still leaves them early.
+  largest cell still leaves them early. On the current flow a swap of a
+  delay cell routes its whole run again, and a long run routed again in
+  the ECO comes out longer (see above).
 - The ``clk_hit`` tree was not balanced again on the routed layout.
 - The slew at the clock pins against the 1.5 ns limit is judged only by
   ``signoff``'s own slew check.

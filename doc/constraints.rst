@@ -183,15 +183,19 @@ stage                          mode   corners                   margin
 ============================== ====== ========================= ==========
 ``4_2_cts_repair``             func   ss, ff                    0.05 ns
 ``5_3_eco``                    func   ss, ff                    0.03 ns
-``5_4_eco_final``, first part  shift  ss, tt, ff                0.05 ns
-``5_4_eco_final``, second part func   ss, ff                    0.06 ns
+``5_4_eco_final``, after taps  shift  ss, tt, ff                0.1 ns
+``5_4_eco_final``, last part   func   ss, ff                    0.06 ns
 ============================== ====== ========================= ==========
 
 The routed stages time on parasitics extracted from their input, so the
 margin there covers only the routes of the cells that they add, and in the
 last stage also the antenna rounds after it: on "pilot ac338bb" its repair
 at 0.03 ns left +0.036 ns at ff, and sign-off read -0.009 ns after the
-rounds had added 15 diodes and routed their nets again. Shift hold
+rounds had added 15 diodes and routed their nets again. The shift repair
+runs after the last stage's clock steps and before its functional repair,
+antenna rounds and the electrical stage ``5_5_eco_electrical``; with 0.05
+ns it left +0.004 ns at ff on "pilot 903fb01" and -0.0015 ns on "pilot
+951b707" (``runs/closure.rst``), hence 0.1 ns. Shift hold
 is repaired only on the routed layout, after the ECO has brought the scan
 clock of the ``clk_reg`` and ``clk_hit`` trees to that of ``clk_core``.
 Before that the trees reach their flops up to 2.1 ns apart in shift, and a

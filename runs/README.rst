@@ -85,6 +85,20 @@ pilot   ed8c0c5     5_3 tap step,      -6.944    -140.603  -0.064   0           
                     stopped                                at ff
 pilot   3972979     detailed route     -1.089    -4.912    +0.256   0             0      not measured      ``closure.rst``
                                                            at ss
+closure ffa31bb     last ECO stage,    no run    no run    no run   0             0      not measured      ``closure.rst``
+                    stopped
+pilot   ffa31bb     final layout,      +0.089    0         -0.075   0             0      856,560           ``closure.rst``
+                    sign-off groups                        at ff
+                                                           (shift)
+pilot   903fb01     final layout,      +0.094    0         +0.004   0             0      856,770           ``closure.rst``
+                    sign-off groups                        at ff
+                                                           (shift)
+pilot   951b707     final layout,      +0.093    0         -0.001   0             0      856,990           ``closure.rst``
+                    sign-off groups                        at ff
+                                                           (shift)
+pilot   81d8361     final layout,      +0.092    0         +0.039   0             0      858,050           ``closure.rst``
+                    sign-off groups                        at ff
+                                                           (shift)
 ======= =========== ================== ========= ========= ======== ============= ====== ================= ===============================
 
 On the routed rows the DRC column gives the detailed router's violations,
@@ -123,6 +137,13 @@ routing (six threads) and the ``5_3_eco`` of ``cc29778`` up to the tap
 step; its WNS, TNS and hold are that stage's figures on the extracted
 routes before any repair, and its DRC column the router's count. "pilot
 3972979" adds a design repair on global-route parasitics to it and was
-timed on its extracted detailed routes only (hold at ss).
+timed on its extracted detailed routes only (hold at ss). "closure ffa31bb" is a
+clean ``make signoff`` of the merged flow, stopped after ``5_4_shift``
+once its databases were seen to be byte-identical to those of "pilot
+ffa31bb", which takes the same flow from "pilot 3972979"'s ``5_2``
+database to the final layout and sign-off's groups; "pilot 903fb01",
+"pilot 951b707" and "pilot 81d8361" take that flow's ``5_3_eco`` and ``5_4_eco_final``
+databases on with their own last stages. Their hold column is the worst
+over both modes, in ``shift``.
 
 Synthesis runs for the choice of ``DENSE_COLUMNS`` are in ``synthesis.rst``.
