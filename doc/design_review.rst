@@ -163,18 +163,27 @@ there to a final layout (section "Clean run closure e035752 and pilot
 ac338bb"). "closure cc29778" is the clean run of ``cc29778`` in one piece,
 and "pilot ed8c0c5" that run's ``4_2_cts_repair`` database taken through
 the trunk reroute of global routing and detailed routing (sections of the
-same names).
+same names). "pilot ffa31bb" is the merged flow of ``ffa31bb`` from the
+``5_2`` database of "pilot 3972979" to a final layout, and "pilot 81d8361"
+the flow of ``81d8361`` from its ``5_3_eco`` database (sections of the same
+names). Release 1.0 is the layout of "closure 09522f6".
 
 ==== ======================================== ======== ======================================== =========================== ==============================
 id   failing case                             severity fix                                      covered by                  status
 ==== ======================================== ======== ======================================== =========================== ==============================
-F1   Shift mode is never timed or repaired by serious  The first part of 5_4_eco_final repairs  signoff slack in shift at   met on the clean run closure
-     the flow: shift hold fails at tt and ff           hold under the shift SDC at ss, tt and   ss, tt and ff               09522f6: hold in both modes at
-     on scan_in[0] into u_regs/bus_wdata[16],          ff with 0.05 ns of margin, once the scan                             ss, tt and ff (worst +0.045 ns
-     a clk_core register, and the pending row          clock delays are in (a stage after the                               at ff); pilot 4029c83 had
-     blamed the clk_reg tree                           tree put 8.4 ns on a FIFO crossing and                               -0.066 ns at tt and -0.049 ns
-                                                       was removed); both SDCs are in every                                 at ff
-                                                       stage stamp
+F1   Shift mode is never timed or repaired by serious  5_4_eco_final repairs hold under the     signoff slack in shift at   met on release 1.0 (closure
+     the flow: shift hold fails at tt and ff           shift SDC at ss, tt and ff with 0.1 ns   ss, tt and ff               09522f6, worst hold +0.045 ns
+     on scan_in[0] into u_regs/bus_wdata[16],          of margin, after its clock steps                                     at ff); on pilot ffa31bb the
+     a clk_core register, and the pending row          (flow/eco_taps.tcl) and before its                                   last stage's taps, chosen
+     blamed the clk_reg tree                           functional repair, once the scan clock                               after its shift repair, moved
+                                                       delays are in (a stage after the tree                                clk_core 0.16 ns later and
+                                                       put 8.4 ns on a FIFO crossing and was                                shift hold failed by 0.075 ns
+                                                       removed); both SDCs are in every stage                               at ff; from 903fb01 the taps
+                                                       stamp                                                                run first, and with 0.1 ns of
+                                                                                                                            margin (81d8361) pilot 81d8361
+                                                                                                                            meets hold in both modes at
+                                                                                                                            every corner (+0.039 ns,
+                                                                                                                            shift, ff)
 F2   Antenna diodes go in after the last      serious  5_4_eco_final repairs slew, capacitance, signoff electrical and      open: on closure 09522f6 no
      design and timing repair: the worst slew          setup and hold on parasitics extracted   antenna                     slew miss, trunks on met3 and
      at ss (3.074 ns) is on a scan net with            after the antenna rounds, and chooses                                met4 with their diodes; 2
@@ -187,13 +196,21 @@ F2   Antenna diodes go in after the last      serious  5_4_eco_final repairs sle
                                                        chosen where its input gate would break                              ac338bb (read buffer rows,
                                                        the side-area rule, SRAM nets with a                                 e035752) 0 antenna nets; on
                                                        detour are routed again, and the last                                closure cc29778 (clean run of
-                                                       ECO stage has two antenna rounds                                     cc29778) 1 antenna net at a
-                                                                                                                            tap delay cell that the last
-                                                                                                                            ECO stage added, and 124 slew
-                                                                                                                            and 35 capacitance pins over
-                                                                                                                            at ss on nets that cross a
-                                                                                                                            macro or the band above W4
-                                                                                                                            (runs/closure.rst)
+                                                       ECO stage has two antenna rounds; from                               cc29778) 1 antenna net at a
+                                                       3972979 slew and capacitance are                                     tap delay cell that the last
+                                                       repaired on global-route parasitics in                               ECO stage added, and 124 slew
+                                                       5_1, and from 951b707 the stage                                      and 35 capacitance pins over
+                                                       5_5_eco_electrical buffers at its driver                             at ss on nets that cross a
+                                                       every net left over a limit after the                                macro or the band above W4
+                                                       antenna rounds                                                       (runs/closure.rst); on pilot
+                                                                                                                            ffa31bb (global-route repair,
+                                                                                                                            3972979) 0 antenna nets, 47
+                                                                                                                            slew and 2 capacitance pins at
+                                                                                                                            ss; the electrical stage 5_5
+                                                                                                                            (951b707) leaves one net on
+                                                                                                                            pilot 81d8361 (34 pins, 1.560
+                                                                                                                            ns against 1.5 ns), with 0
+                                                                                                                            antenna nets
 F3   The SRAM timing basis is kind: inputs    serious  Inputs held to 0.5 ns through the        scripts/sram_estimate.tcl,  open: on closure 09522f6 2
      held to 1.5 ns against the view's 0.5             run-time view, written out on every      make check-floorplan        SRAM inputs over 0.5 ns (59 on
      ns, no derate on the macro's checks,              input but the clocks from dbae00c; setup                             pilot 4029c83), W1 dout0 up to
@@ -212,10 +229,10 @@ F4   The routed layout loses about 1.3 ns of  serious  Wire and layer RC fitted 
      setup against placement, which the ECO            for every estimate (flow/wire_rc.tcl);   runs/clock_layers.rst       on closure dbae00c setup at ss
      wins back with moves that damage slew             global-route reductions that leave no                                -1.155 ns before the first ECO
      and antennas                                      overflow (flow/route_layers.tcl); clock                              against -0.314 ns after the
-                                                       trunk runs on met1 and met2 found and                                tree; sign-off setup +0.075 ns
-                                                       recorded                                                             on closure 09522f6; on closure
-                                                                                                                            cc29778 the late taps were
-                                                                                                                            traced to trunk runs on met1
+                                                       trunk nets with met1 or met2 guides                                  tree; sign-off setup +0.075 ns
+                                                       routed again on met3 and met4 in 5_1                                 on closure 09522f6; on closure
+                                                       (ed8c0c5); design repair on global-route                             cc29778 the late taps were
+                                                       parasitics (3972979)                                                 traced to trunk runs on met1
                                                                                                                             and met2 or detoured, put
                                                                                                                             there by global routing and
                                                                                                                             its antenna repair; pilot
@@ -225,7 +242,13 @@ F4   The routed layout loses about 1.3 ns of  serious  Wire and layer RC fitted 
                                                                                                                             -0.159 ns at sign-off on
                                                                                                                             closure cc29778, on a read
                                                                                                                             data net along the band above
-                                                                                                                            W4
+                                                                                                                            W4; the design repair on
+                                                                                                                            global-route parasitics
+                                                                                                                            (3972979, merged in 16e1556)
+                                                                                                                            took setup before any ECO from
+                                                                                                                            -7.179 to -1.089 ns, and
+                                                                                                                            sign-off setup is +0.092 ns on
+                                                                                                                            pilot 81d8361
 F5   Pending rows and README claims do not    minor    One row per failing key of the own       signoff/pending, README     met, this commit
      match the records: nominal against                scripts, with the script's figure and a
      derated clock figures, row keys unlike            cause that a record shows; README
