@@ -5,12 +5,12 @@ The trigger chip carries four copies of ``rich_pid``, one per detector
 quadrant. Each copy is a hard block of one flat level in sky130hd, with its
 own clocks, resets, register port and scan chains, and one supply pair. This
 manual gives what the chip top must provide and what it gets back. Figures
-come from the run named beside them. "closure 09522f6" is the last clean
-``make signoff`` that ran to its end, in one piece, and the run that the
-committed views come from (the later clean run at ``e035752`` stopped in
-its last ECO stage, ``runs/closure.rst``); it gave SIGNOFF FAIL: its antenna and electrical groups are open and
-its rebuilt check failed on the views then committed, so the block is not
-signed off (see `Open items`_). "final 95561f4" is an
+come from the run named beside them. "closure 09522f6" is the clean
+``make signoff`` of release 1.0 (branch ``release-1.0``, the flow of
+``09522f6``) and the run that the committed views come from; it gave
+SIGNOFF FAIL: its antenna and electrical groups are open and its rebuilt
+check failed on the views then committed, so the block is not signed off
+(see `Open items`_). "final 95561f4" is an
 earlier layout, kept for the figures that were not measured again.
 
 Outline and layers
@@ -411,11 +411,11 @@ Open items
   ``aa86798`` to ``e035752`` cleared every W1 pin on "pilot ac338bb"; that
   layout has other misses (hold at ff -0.009 ns, ``clk_core`` port skew
   0.523 ns, slew at ss) and no views were built from it
-  (``runs/closure.rst``). The clean run of the current flow, "closure
-  cc29778", built views, but its layout misses more (setup -0.159 ns and
-  hold -0.167 ns at sign-off, 1 antenna net, 124 slew and 35 capacitance
-  pins at ss, a late ``clk_core`` tap), so the views of "closure 09522f6"
-  stay the hand-off.
+  (``runs/closure.rst``). The flow on ``main`` has changed since; its best
+  layout, "pilot 81d8361", meets slack and the antenna rule but misses
+  the ``clk_core`` port skew at ss (0.538 ns against 0.5 ns) and one slew
+  net, and has not been through a full sign-off run, so the views of
+  "closure 09522f6" stay the hand-off (release 1.0).
 - The ``clk_core`` tree misses insertion and skew at the slow corner (3.582
   ns and 0.440 ns nominal, 3.761 ns and 0.723 ns derated); the derated
   ``clk_hit`` skew is 0.636 ns against 0.5 ns.
