@@ -27,8 +27,11 @@ The block is **not signed off**. Two layouts are kept:
   **SIGNOFF FAIL**, 26 checks passed; it failed `rebuilt` only because the
   views then committed were an earlier layout's, and left antenna (2 nets)
   and electrical (8 SRAM read data pins) open. The
-  release run, one `make signoff` from a clean checkout of `fcbac1b`, was
-  started on this machine; its verdict is to be recorded here.
+  release run, one `make signoff` from a clean checkout of `fcbac1b` in
+  one piece, gave **SIGNOFF OPEN** (27 passed, `rebuilt` among them; open:
+  antenna and electrical on their pending rows): not signed off. Its
+  final database is byte-identical to that of "closure 09522f6", so the
+  first figure column below is the release run's as well.
 - **The current flow** on `main` has changed since (global-route repair
   and trunk reroute, keep-out of repair cells, tap steps, the electrical
   stage; `runs/closure.rst`). Its best layout so far is "pilot 81d8361"
@@ -82,7 +85,7 @@ not run.
 | static IR drop | <= 3% per rail | passed (`ir`, 2 of 2 items), estimate on the typical-only SRAM model | not run |
 | full-load power | | 73.27 mW at tt, estimate (SRAMs at 6 mW each) | not run |
 | top check of the views | port slack at ss and ff in both modes agrees with the block | passed, `make top-check` | not run |
-| sign-off in both modes | SIGNOFF PASS | SIGNOFF FAIL, 26 passed; failed: rebuilt; open: antenna, electrical | groups only: slack, antenna, placement, parasitics, corners pass; open: clocks, electrical |
+| sign-off in both modes | SIGNOFF PASS | release run at `fcbac1b`: SIGNOFF OPEN, 27 passed; open: antenna, electrical | groups only: slack, antenna, placement, parasitics, corners pass; open: clocks, electrical |
 | bench, coverage, mutants | all runs pass; 90% lines and branches | 17 of 17 bench items, coverage passed, mutants passed; gate-level runs on the final netlist passed | same RTL and bench; CI runs them |
 
 ## Status
@@ -137,7 +140,6 @@ release 1.0's in that of its branch):
 - antenna on release 1.0 (2 clock trunk nets); 0 on the current flow;
 - rebuilt: `views/` holds release 1.0's views, not those of the current
   flow;
-- the release run of release 1.0 and its verdict.
 
 Next: a second delay cell (or a smaller tap inverter) for always-on taps
 that end early, and an ECO route that keeps a swapped tap's run on its
