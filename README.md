@@ -20,7 +20,8 @@ and the dense stage in the east strip.
 
 The block is **not signed off**. Two layouts are kept:
 
-- **Release 1.0** is the branch `release-1.0` at commit `fcbac1b`: the
+- **Release 1.0** is the branch `release-1.0`, release commit `fcbac1b`
+  (its next commit records the verdict): the
   RTL, constraints and flow of `09522f6`, the LEF and Liberty views of its
   clean run "closure 09522f6" (the same files as `views/` here), that run's
   record, and the integration notes written on those views. That run gave
