@@ -6,8 +6,7 @@ quadrant. Each copy is a hard block of one flat level in sky130hd, with its
 own clocks, resets, register port and scan chains, and one supply pair. This
 manual gives what the chip top must provide and what it gets back. Figures
 come from the run named beside them. "closure 09522f6" is the clean
-``make signoff`` of release 1.0 (branch ``release-1.0``, the flow of
-``09522f6``) and the run that the committed views come from; it gave
+``make signoff`` of release 1.0 (the flow of ``09522f6``) and the run that the committed views come from; it gave
 SIGNOFF FAIL: its antenna and electrical groups are open and its rebuilt
 check failed on the views then committed, so the block is not signed off
 (see `Open items`_). "final 95561f4" is an

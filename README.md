@@ -20,19 +20,21 @@ and the dense stage in the east strip.
 
 The block is **not signed off**. Two layouts are kept:
 
-- **Release 1.0** is the branch `release-1.0`, release commit `fcbac1b`
-  (its next commit records the verdict): the
-  RTL, constraints and flow of `09522f6`, the LEF and Liberty views of its
-  clean run "closure 09522f6" (the same files as `views/` here), that run's
-  record, and the integration notes written on those views. That run gave
-  **SIGNOFF FAIL**, 26 checks passed; it failed `rebuilt` only because the
-  views then committed were an earlier layout's, and left antenna (2 nets)
-  and electrical (8 SRAM read data pins) open. The
-  release run, one `make signoff` from a clean checkout of `fcbac1b` in
-  one piece, gave **SIGNOFF OPEN** (27 passed, `rebuilt` among them; open:
-  antenna and electrical on their pending rows): not signed off. Its
-  final database is byte-identical to that of "closure 09522f6", so the
-  first figure column below is the release run's as well.
+- **Release 1.0** is the layout of the flow at `09522f6`: its clean run
+  "closure 09522f6" built the LEF and Liberty views that are under
+  `views/` here, and `git checkout 09522f6 && make signoff` builds that
+  layout again. The release was cut on a branch of its own (release
+  commit `fcbac1b`, verdict recorded in `955718f`) that is not part of
+  this repository; what is kept here is its flow commit, its views and
+  its records. The clean run "closure 09522f6" gave **SIGNOFF FAIL**, 26
+  checks passed; it failed `rebuilt` only because the views then
+  committed were an earlier layout's, and left antenna (2 nets) and
+  electrical (8 SRAM read data pins) open. The release run, one `make
+  signoff` from a clean checkout of the release commit in one piece, gave
+  **SIGNOFF OPEN** (27 passed, `rebuilt` among them; open: antenna and
+  electrical): not signed off. Its final database was byte-identical to
+  that of "closure 09522f6", so the first figure column below is the
+  release run's as well.
 - **The current flow** on `main` has changed since (global-route repair
   and trunk reroute, keep-out of repair cells, tap steps, the electrical
   stage; `runs/closure.rst`). Its best layout so far is "pilot 81d8361"
@@ -86,7 +88,7 @@ not run.
 | static IR drop | <= 3% per rail | passed (`ir`, 2 of 2 items), estimate on the typical-only SRAM model | not run |
 | full-load power | | 73.27 mW at tt, estimate (SRAMs at 6 mW each) | not run |
 | top check of the views | port slack at ss and ff in both modes agrees with the block | passed, `make top-check` | not run |
-| sign-off in both modes | SIGNOFF PASS | release run at `fcbac1b`: SIGNOFF OPEN, 27 passed; open: antenna, electrical | groups only: slack, antenna, placement, parasitics, corners pass; open: clocks, electrical |
+| sign-off in both modes | SIGNOFF PASS | release run: SIGNOFF OPEN, 27 passed; open: antenna, electrical | groups only: slack, antenna, placement, parasitics, corners pass; open: clocks, electrical |
 | bench, coverage, mutants | all runs pass; 90% lines and branches | 17 of 17 bench items, coverage passed, mutants passed; gate-level runs on the final netlist passed | same RTL and bench; CI runs them |
 
 ## Status
@@ -111,7 +113,7 @@ Closed:
   (`runs/determinism.rst`; the clean run "closure ffa31bb" was byte-identical
   to its pilot at every stage compared);
 - hand-off views (`make views`), the LEF and Liberty models of release 1.0
-  under `views/` and on the branch `release-1.0`, and a top check of them
+  under `views/`, and a top check of them
   (`make top-check`);
 - on release 1.0: setup and hold in both modes at every corner, every slew
   limit, clock pin slew and port skews, the tap rule, DRC, LVS and IR;
@@ -123,7 +125,7 @@ Closed:
   the read capture placement; each was seen to fail on a bad input.
 
 Open (the current flow's misses each have a row in `signoff/pending`,
-release 1.0's in that of its branch):
+release 1.0's below with their figures):
 
 - the clk_core tree at ss: insertion 3.980 ns late against 3.5 ns,
   derated skew 0.959 ns against 0.6 ns, nominal skew 0.665 ns, band high
