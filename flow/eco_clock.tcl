@@ -220,136 +220,128 @@ proc pad_side_ratio {net gate_area} {
   return $worst
 }
 
-set tap_trials [dict create]
-set tap_all_trials [dict create]
-set tap_sinks [dict create]
-set tap_start [dict create]
-set pads_barred 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![regexp {^tap_[a-z_]+_[0-9]+(_split)?$} $name]} {
-    continue
-  }
-  set sinks [eco_sinks [[$inst findITerm Y] getNet]]
-  dict set tap_sinks $name $sinks
-  set pad [tap_pad $inst]
-  set original [expr {$pad eq "NULL" ? "none" : [[$pad getMaster] getName]}]
-  set run [expr {$pad eq "NULL" ? [[$inst findITerm A] getNet] : [[$pad findITerm A] getNet]}]
-  dict set tap_start $name [list $original [eco_latest $sinks]]
-  set trials [dict create]
-  if {$pad eq "NULL"} {
-    # tried with a cell added for the trials and taken out again
-    dict set trials none [eco_latest $sinks]
-    set pad [tap_pad_add $inst sky130_fd_sc_hd__clkbuf_16]
-    foreach cell $tap_cells {
-      replace_cell [$pad getName] $cell
-      dict set trials $cell [eco_latest $sinks]
-    }
-    tap_pad_remove $inst
-  } else {
-    # no cell is estimated from the clkbuf_16 and its own stage delay, so
-    # that a tap that keeps its cell keeps its routes
-    foreach cell $tap_cells {
-      replace_cell [$pad getName] $cell
-      dict set trials $cell [eco_latest $sinks]
-    }
-    replace_cell [$pad getName] sky130_fd_sc_hd__clkbuf_16
-    set stage [expr {[get_property [get_pins [$pad getName]/X] arrival_max_rise] -
-                     [get_property [get_pins [$pad getName]/A] arrival_max_rise]}]
-    dict set trials none [expr {[dict get $trials sky130_fd_sc_hd__clkbuf_16] - $stage}]
-    replace_cell [$pad getName] $original
-  }
-  # In the last ECO stage a tap keeps the structure of its delay: a cell
-  # that is there is swapped only, and no cell is added where there is
-  # none. On closure cc29778 that stage added a clkbuf ahead of
-  # tap_gather_13 on its long input run; the antenna rounds after it routed
-  # the run again and the tap came 0.51 ns after its estimate (sign-off
-  # clk_core insertion 4.597 ns late), since the new pin has no node in the
-  # extracted network that the estimate used (runs/closure.rst).
-  if {[info exists tap_swap_only] && $tap_swap_only} {
-    if {$original eq "none"} {
-      set trials [dict create none [dict get $trials none]]
-    } else {
-      dict unset trials none
-    }
-  }
-  # choices whose input gate the run would overload
-  dict set tap_all_trials $name $trials
-  foreach cell $tap_cells {
-    if {![dict exists $trials $cell]} {
+# The first ECO stage chooses each tap's delay cell; the last one adds
+# trim cells behind it (eco_trim.tcl, tap_trim_only).
+if {![info exists tap_trim_only] || !$tap_trim_only} {
+  set tap_trials [dict create]
+  set tap_all_trials [dict create]
+  set tap_sinks [dict create]
+  set tap_start [dict create]
+  set pads_barred 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^tap_[a-z_]+_[0-9]+(_split)?$} $name]} {
       continue
     }
-    set ratio [pad_side_ratio $run [dict get $pad_gate_area $cell]]
-    if {$ratio > $pad_side_ratio_max} {
-      dict unset trials $cell
-      incr pads_barred
-      puts [format "tap %s bars %s: side-area ratio %.0f on %s" $name $cell $ratio [$run getName]]
-    }
-  }
-  # a tap that swaps only and whose every cell is barred keeps its choices
-  if {[dict size $trials] == 0} {
-    set trials [dict get $tap_all_trials $name]
-    puts "tap $name: every choice barred, choices kept"
-  }
-  dict set tap_trials $name $trials
-}
-puts "figure eco_tap_choices_barred_by_antenna $pads_barred"
-set before_latest [tcl::mathfunc::max {*}[lmap {name start} $tap_start {lindex $start 1}]]
-set tap_target [tcl::mathfunc::max {*}[lmap {name trials} $tap_trials {tcl::mathfunc::min {*}[dict values $trials]}]]
-# A tap whose allowed choices all leave it more than 0.3 ns before the
-# target gets its barred choices back, and the antenna rounds give its run
-# diodes. (tap_gather_5, whose run a second round did not bring within the
-# ratio, reaches to within 0.23 ns with a clkbuf_8 and stays barred.) On "pilot 2421ea4" the barred tap_always_on_1 took a clkbuf_8 and
-# came 0.66 ns early (estimate), and sign-off failed the port skew of
-# clk_core (u_regs/bus_wdata[7] at 2.876 ns against a mean of 3.463 ns) with
-# a derated skew of 1.046 ns; a second antenna round had brought that same
-# run within the ratio on "pilot 99dc1fe" (runs/closure.rst).
-set unbarred 0
-dict for {name trials} $tap_trials {
-  set reach -1.0
-  dict for {choice arrival} $trials {
-    if {$arrival <= $tap_target + 0.005 && $arrival > $reach} {
-      set reach $arrival
-    }
-  }
-  if {$tap_target - $reach > 0.3 && [dict size $trials] < [dict size [dict get $tap_all_trials $name]]} {
-    dict set tap_trials $name [dict get $tap_all_trials $name]
-    incr unbarred
-    puts [format "tap %s unbarred: its allowed choices reach %.3f ns against %.3f ns" $name $reach $tap_target]
-  }
-}
-puts "figure eco_taps_unbarred $unbarred"
-puts [format "figure eco_taps %d, latest before %.3f ns, target %.3f ns (slow corner, derated)" \
-  [dict size $tap_trials] $before_latest $tap_target]
-set retimed 0
-dict for {name trials} $tap_trials {
-  set best ""
-  set best_arrival -1.0
-  dict for {choice arrival} $trials {
-    if {$arrival <= $tap_target + 0.005 && $arrival > $best_arrival} {
-      set best $choice
-      set best_arrival $arrival
-    }
-  }
-  set tap [$block findInst $name]
-  lassign [dict get $tap_start $name] original start
-  if {$best ne $original} {
-    if {$original eq "none"} {
-      tap_pad_add $tap $best
-    } elseif {$best eq "none"} {
-      tap_pad_remove $tap
+    set sinks [eco_sinks [[$inst findITerm Y] getNet]]
+    dict set tap_sinks $name $sinks
+    set pad [tap_pad $inst]
+    set original [expr {$pad eq "NULL" ? "none" : [[$pad getMaster] getName]}]
+    set run [expr {$pad eq "NULL" ? [[$inst findITerm A] getNet] : [[$pad findITerm A] getNet]}]
+    dict set tap_start $name [list $original [eco_latest $sinks]]
+    set trials [dict create]
+    if {$pad eq "NULL"} {
+      # tried with a cell added for the trials and taken out again
+      dict set trials none [eco_latest $sinks]
+      set pad [tap_pad_add $inst sky130_fd_sc_hd__clkbuf_16]
+      foreach cell $tap_cells {
+        replace_cell [$pad getName] $cell
+        dict set trials $cell [eco_latest $sinks]
+      }
+      tap_pad_remove $inst
     } else {
-      replace_cell [[tap_pad $tap] getName] $best
+      # no cell is estimated from the clkbuf_16 and its own stage delay, so
+      # that a tap that keeps its cell keeps its routes
+      foreach cell $tap_cells {
+        replace_cell [$pad getName] $cell
+        dict set trials $cell [eco_latest $sinks]
+      }
+      replace_cell [$pad getName] sky130_fd_sc_hd__clkbuf_16
+      set stage [expr {[get_property [get_pins [$pad getName]/X] arrival_max_rise] -
+                       [get_property [get_pins [$pad getName]/A] arrival_max_rise]}]
+      dict set trials none [expr {[dict get $trials sky130_fd_sc_hd__clkbuf_16] - $stage}]
+      replace_cell [$pad getName] $original
+    }
+    # choices whose input gate the run would overload
+    dict set tap_all_trials $name $trials
+    foreach cell $tap_cells {
+      if {![dict exists $trials $cell]} {
+        continue
+      }
+      set ratio [pad_side_ratio $run [dict get $pad_gate_area $cell]]
+      if {$ratio > $pad_side_ratio_max} {
+        dict unset trials $cell
+        incr pads_barred
+        puts [format "tap %s bars %s: side-area ratio %.0f on %s" $name $cell $ratio [$run getName]]
+      }
+    }
+    # a tap whose every cell is barred keeps its choices
+    if {[dict size $trials] == 0} {
+      set trials [dict get $tap_all_trials $name]
+      puts "tap $name: every choice barred, choices kept"
+    }
+    dict set tap_trials $name $trials
+  }
+  puts "figure eco_tap_choices_barred_by_antenna $pads_barred"
+  set before_latest [tcl::mathfunc::max {*}[lmap {name start} $tap_start {lindex $start 1}]]
+  set tap_target [tcl::mathfunc::max {*}[lmap {name trials} $tap_trials {tcl::mathfunc::min {*}[dict values $trials]}]]
+  # A tap whose allowed choices all leave it more than 0.3 ns before the
+  # target gets its barred choices back, and the antenna rounds give its run
+  # diodes. (tap_gather_5, whose run a second round did not bring within the
+  # ratio, reaches to within 0.23 ns with a clkbuf_8 and stays barred.) On "pilot 2421ea4" the barred tap_always_on_1 took a clkbuf_8 and
+  # came 0.66 ns early (estimate), and sign-off failed the port skew of
+  # clk_core (u_regs/bus_wdata[7] at 2.876 ns against a mean of 3.463 ns) with
+  # a derated skew of 1.046 ns; a second antenna round had brought that same
+  # run within the ratio on "pilot 99dc1fe" (runs/closure.rst).
+  set unbarred 0
+  dict for {name trials} $tap_trials {
+    set reach -1.0
+    dict for {choice arrival} $trials {
+      if {$arrival <= $tap_target + 0.005 && $arrival > $reach} {
+        set reach $arrival
+      }
+    }
+    if {$tap_target - $reach > 0.3 && [dict size $trials] < [dict size [dict get $tap_all_trials $name]]} {
+      dict set tap_trials $name [dict get $tap_all_trials $name]
+      incr unbarred
+      puts [format "tap %s unbarred: its allowed choices reach %.3f ns against %.3f ns" $name $reach $tap_target]
     }
   }
-  if {$best ne $original} {
-    incr retimed
+  puts "figure eco_taps_unbarred $unbarred"
+  puts [format "figure eco_taps %d, latest before %.3f ns, target %.3f ns (slow corner, derated)" \
+    [dict size $tap_trials] $before_latest $tap_target]
+  set retimed 0
+  dict for {name trials} $tap_trials {
+    set best ""
+    set best_arrival -1.0
+    dict for {choice arrival} $trials {
+      if {$arrival <= $tap_target + 0.005 && $arrival > $best_arrival} {
+        set best $choice
+        set best_arrival $arrival
+      }
+    }
+    set tap [$block findInst $name]
+    lassign [dict get $tap_start $name] original start
+    if {$best ne $original} {
+      if {$original eq "none"} {
+        tap_pad_add $tap $best
+      } elseif {$best eq "none"} {
+        tap_pad_remove $tap
+      } else {
+        replace_cell [[tap_pad $tap] getName] $best
+      }
+    }
+    if {$best ne $original} {
+      incr retimed
+    }
+    puts [format "tap %s delay %s -> %s, latest %.3f -> %.3f ns" $name $original $best $start $best_arrival]
   }
-  puts [format "tap %s delay %s -> %s, latest %.3f -> %.3f ns" $name $original $best $start $best_arrival]
+  set after [concat {*}[lmap {name sinks} $tap_sinks {eco_arrivals $sinks}]]
+  puts [format "figure eco_taps_retimed %d, clk_core tap sinks %.3f to %.3f ns" $retimed \
+    [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after]]
+} else {
+  source [file join [file dirname [info script]] eco_trim.tcl]
 }
-set after [concat {*}[lmap {name sinks} $tap_sinks {eco_arrivals $sinks}]]
-puts [format "figure eco_taps_retimed %d, clk_core tap sinks %.3f to %.3f ns" $retimed \
-  [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after]]
 
 # leaves again
 # A tap whose delay cell changes drives its leaves with another edge. On

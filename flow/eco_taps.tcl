@@ -1,6 +1,6 @@
 # The clock steps of the last ECO stage, in a session of its own ahead of
-# the shift-mode hold repair: the clk_core tap delay cells chosen again by
-# swap alone, the leaves, the clk_hit branch delay and the scan clock
+# the shift-mode hold repair: trim cells behind the clk_core tap delay
+# cells (eco_trim.tcl), the leaves, the clk_hit branch delay and the scan clock
 # delays (eco_clock.tcl), on parasitics extracted from the routes as they
 # stand, and the changed nets routed again. On "closure ffa31bb", where
 # these steps ran after the shift hold repair, the taps moved the clk_core
@@ -18,7 +18,7 @@ eco_snapshot
 source $flow/route_layers.tcl
 global_route -start_incremental
 
-set tap_swap_only 1
+set tap_trim_only 1
 source $flow/eco_clock.tcl
 
 set changed [eco_legalize_and_unroute taps]
