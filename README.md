@@ -144,12 +144,22 @@ release 1.0's below with their figures):
 - rebuilt: `views/` holds release 1.0's views, not those of the current
   flow;
 
-Next: a second delay cell (or a smaller tap inverter) for always-on taps
-that end early, and an ECO route that keeps a swapped tap's run on its
-first path, to bring the clk_core target back under 3.8 ns and the port
-skew under 0.5 ns; a repeater along runs over 1 mm in the electrical
-stage; then a clean `make signoff` of the current flow and, if it is the
-better hand-off, views and a release from it.
+In progress: the flow of `4f80f92` (merged here as `7d2be8b`) replaces the
+last stage's tap swaps with trim cells between each tap's delay cell and
+its tap inverter, which leave every clock run as routed, and adds a
+repeater round to the electrical stage. Its first clean `make signoff`
+("closure 4f80f92") was running when this was written; its stage logs so
+far: the trims put the clk_core tap sinks between 3.669 and 3.972 ns
+(slow corner, derated, the stage's own estimate), against 3.125 to 3.980 ns
+of sign-off's parasitics on "pilot 81d8361"; the repeater round found the
+one net left by the driver round (`u_gather/net2697`, 34 pins) and put a
+buffer halfway along it. The figures in the table above are not yet from
+this flow.
+
+Next: the verdict of "closure 4f80f92"; if it leaves only `rebuilt` open,
+its views committed and a clean run of that commit for SIGNOFF PASS; a
+shorter clk_core tree for the insertion target (the latest tap after the
+first ECO stage sets the trim target, 3.968 ns on "closure 4f80f92").
 
 ## Repository
 
