@@ -150,8 +150,9 @@ its tap inverter, which leave every clock run as routed, and adds a
 repeater round to the electrical stage. Its first clean `make signoff`
 ("closure 4f80f92") was running when this was written; its stage logs so
 far: the trims put the clk_core tap sinks between 3.669 and 3.972 ns
-(slow corner, derated, the stage's own estimate), against 3.125 to 3.980 ns
-of sign-off's parasitics on "pilot 81d8361"; the repeater round found the
+(slow corner, late derate, the stage's own estimate), where "pilot
+81d8361" ended with a nominal band of 3.125 to 3.790 ns (3.980 ns late) on
+sign-off's parasitics; the repeater round found the
 one net left by the driver round (`u_gather/net2697`, 34 pins) and put a
 buffer halfway along it. The figures in the table above are not yet from
 this flow.
