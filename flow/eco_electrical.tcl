@@ -30,7 +30,8 @@ if {![info exists ::env(ELECTRICAL_ROUND)]} {
     openroad -exit -no_init -threads [ord::thread_count] [info script] >@ stdout 2>@ stderr
   exec env ELECTRICAL_ROUND=repeaters INPUT=$run_dir/5_5_drivers.odb OUTPUT=$::env(OUTPUT) \
     openroad -exit -no_init -threads [ord::thread_count] [info script] >@ stdout 2>@ stderr
-  return
+  # the two rounds wrote OUTPUT; a top-level return is an error in openroad
+  exit
 }
 set round $::env(ELECTRICAL_ROUND)
 set eco_input $::env(INPUT)
