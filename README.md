@@ -148,8 +148,13 @@ In progress: the flow of `4f80f92` (merged here as `7d2be8b`) replaces the
 last stage's tap swaps with trim cells between each tap's delay cell and
 its tap inverter, which leave every clock run as routed, and adds a
 repeater round to the electrical stage. Its first clean `make signoff`
-("closure 4f80f92") was running when this was written; its stage logs so
-far: the trims put the clk_core tap sinks between 3.669 and 3.972 ns
+("closure 4f80f92", 5 h 8 min) stopped in the electrical stage: both
+rounds ran, and the session that drives them then failed on a top-level
+`return`, so make deleted the stage's database. `7305419` ends that
+session with `exit`, and the same build was resumed at that commit from
+the electrical stage on (its earlier stages' databases are those of the
+clean run); that run was still going when this was written. Stage logs of
+"closure 4f80f92": the trims put the clk_core tap sinks between 3.669 and 3.972 ns
 (slow corner, late derate, the stage's own estimate), where "pilot
 81d8361" ended with a nominal band of 3.125 to 3.790 ns (3.980 ns late) on
 sign-off's parasitics; the repeater round found the
