@@ -6,10 +6,13 @@ quadrant. Each copy is a hard block of one flat level in sky130hd, with its
 own clocks, resets, register port and scan chains, and one supply pair. This
 manual gives what the chip top must provide and what it gets back. Figures
 come from the run named beside them. "closure 09522f6" is the clean
-``make signoff`` of release 1.0 (the flow of ``09522f6``) and the run that the committed views come from; it gave
-SIGNOFF FAIL: its antenna and electrical groups are open and its rebuilt
-check failed on the views then committed, so the block is not signed off
-(see `Open items`_). "final 95561f4" is an
+``make signoff`` of release 1.0 (the flow of ``09522f6``); most figures
+below are from it. The committed views under ``views/`` are, since
+``ffd1812``, those of "closure 4f80f92" (the current flow, a clean run
+resumed at ``7305419``; ``runs/closure.rst``), whose sign-off passed every
+layout, timing and electrical check; the block is still not signed off
+(see `Open items`_). A figure not named to that run is release 1.0's and
+was not measured again on the new views. "final 95561f4" is an
 earlier layout, kept for the figures that were not measured again.
 
 Outline and layers
@@ -400,6 +403,12 @@ command                             result
 Open items
 ----------
 
+- The committed views are those of "closure 4f80f92" (``ffd1812``), while
+  the latency tables, port budgets and other figures of these notes are
+  those of release 1.0 ("closure 09522f6") and were not taken again from
+  the new views; the clk_core tree of the new layout is later (3.899 ns
+  nominal at ss against 3.582 ns) and tighter (0.407 ns nominal skew
+  against 0.440 ns) (``runs/closure.rst``).
 - On "closure 09522f6", sign-off's antenna and electrical groups are open:
   2 clock trunk nets over the antenna ratio at a tap delay cell's small
   input, and 8 SRAM read data pins over their 27.56 fF limit (W3

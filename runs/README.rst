@@ -99,6 +99,9 @@ pilot   951b707     final layout,      +0.093    0         -0.001   0           
 pilot   81d8361     final layout,      +0.092    0         +0.039   0             0      858,050           ``closure.rst``
                     sign-off groups                        at ff
                                                            (shift)
+closure 4f80f92     final layout,      +0.070    0         +0.086   0             0      858,517           ``closure.rst``
+        resumed at  ``make signoff``
+        7305419     verdict
 ======= =========== ================== ========= ========= ======== ============= ====== ================= ===============================
 
 On the routed rows the DRC column gives the detailed router's violations,
@@ -144,6 +147,10 @@ ffa31bb", which takes the same flow from "pilot 3972979"'s ``5_2``
 database to the final layout and sign-off's groups; "pilot 903fb01",
 "pilot 951b707" and "pilot 81d8361" take that flow's ``5_3_eco`` and ``5_4_eco_final``
 databases on with their own last stages. Their hold column is the worst
-over both modes, in ``shift``.
+over both modes, in ``shift``. "closure 4f80f92" is a clean ``make
+signoff`` of ``4f80f92`` that stopped in ``5_5_eco_electrical`` on a
+script error and was resumed in the same build at ``7305419`` from that
+stage on; its figures are those of sign-off's record, and its DRC column
+the router's count.
 
 Synthesis runs for the choice of ``DENSE_COLUMNS`` are in ``synthesis.rst``.

@@ -21,8 +21,8 @@ and the dense stage in the east strip.
 The block is **not signed off**. Two layouts are kept:
 
 - **Release 1.0** is the layout of the flow at `09522f6`: its clean run
-  "closure 09522f6" built the LEF and Liberty views that are under
-  `views/` here, and `git checkout 09522f6 && make signoff` builds that
+  "closure 09522f6" built the LEF and Liberty views that were under
+  `views/` until `ffd1812` (`git show 21588ff:views/...`), and `git checkout 09522f6 && make signoff` builds that
   layout again. The release was cut on a branch of its own (release
   commit `fcbac1b`, verdict recorded in `955718f`) that is not part of
   this repository; what is kept here is its flow commit, its views and
@@ -37,20 +37,20 @@ The block is **not signed off**. Two layouts are kept:
   release run's as well.
 - **The current flow** on `main` has changed since (global-route repair
   and trunk reroute, keep-out of repair cells, tap steps, the electrical
-  stage; `runs/closure.rst`). Its best layout so far is "pilot 81d8361"
-  (the flow of `81d8361`,
-  merged here as `8ae669f`, run for its last stages from the `5_3_eco`
-  database of the clean run "closure ffa31bb", with sign-off's placement,
-  antenna, parasitics, slack, electrical, corners and clocks groups, the
-  clock figures and the SRAM estimate): slack met in both modes at every
-  corner, no antenna net, SRAM inputs within 0.5 ns; open are the clk_core
-  port skew at ss (0.538 ns against 0.5 ns), one net over the slew limit at
-  ss (1.560 ns against 1.5 ns) and the clk_core tree at ss, which is later
-  and wider than release 1.0's.
-  No layout of this flow has been through a full clean sign-off run
-  yet, and its clock tree misses sign-off's port skew and the tree
-  targets by more than release 1.0's, so the release stays on the flow of
-  `09522f6`. Its final layout is drawn in `runs/final_81d8361.png`.
+  stage with a repeater round, tap trims in the last ECO stage;
+  `runs/closure.rst`). Its layout "closure 4f80f92" comes from a clean
+  `make signoff` of `4f80f92` that stopped in the electrical stage on a
+  script error and was resumed in the same build at `7305419` (the fix)
+  from that stage on. Sign-off gave **SIGNOFF FAIL**, 26 passed: every
+  check of the layout passed, DRC, LVS, IR, antenna, slack, electrical
+  and clocks among them, and clocks and electrical failed only because
+  their pending rows were stale, while rebuilt was open on release 1.0's
+  views. Its views are now under `views/` and those rows are gone
+  (`ffd1812`); on the same build, `signoff run` at `ffd1812` is recorded
+  in `runs/closure.rst`. A clean `make signoff` of the current commit in
+  one piece has not been run. The own clock figures still miss the
+  clk_core insertion and derated skew at ss. Its final layout is drawn in
+  `runs/final_4f80f92.png`.
 
 The RTL was frozen at `af61b71`; the one change since (`ef99849`) is
 logically equivalent and rests on a setup report. The die is 3,041.06 x
@@ -59,36 +59,36 @@ logically equivalent and rests on a setup report. The die is 3,041.06 x
 ## Targets and results
 
 The first figure column is release 1.0 ("closure 09522f6", a clean
-`make signoff`); the second is the current flow ("pilot 81d8361",
-sign-off's groups as named above). "not run" marks what the pilot did
-not run.
+`make signoff`); the second is the current flow ("closure 4f80f92", the
+clean run resumed at `7305419` as described above, with the project's
+own checks of `make signoff`).
 
-| target | limit | release 1.0 (closure 09522f6) | current flow (pilot 81d8361) |
+| target | limit | release 1.0 (closure 09522f6) | current flow (closure 4f80f92) |
 |---|---|---|---|
-| clk_core 75 MHz, setup at ss_100C_1v60 | slack >= 0 | +0.075 ns, worst over both modes and three corners | +0.092 ns |
-| hold at ss, tt and ff | slack >= 0 | +0.045 ns at ff, the same in both modes | +0.039 ns (shift, ff) |
+| clk_core 75 MHz, setup at ss_100C_1v60 | slack >= 0 | +0.075 ns, worst over both modes and three corners | +0.070 ns (record) |
+| hold at ss, tt and ff | slack >= 0 | +0.045 ns at ff, the same in both modes | +0.086 ns (record) |
 | track interval, back-to-back 64-hit tracks | <= 64 cycles | 64 cycles, bench `workload` | same RTL |
 | latency, seed to result at 64 hits | <= 150 cycles | 145 cycles, bench `workload` | same RTL |
 | cells | about 37,000 estimated, corrected to 98,400 at DENSE_COLUMNS = 20 (`doc/specification.rst`) | 98,443 logic cells (pilot 4029c83, synthesis) | same netlist |
 | utilization at the floorplan | 46% start, 1.2:1 | 42.0% (started at 46%, widened for routing), 3,018.98 x 2,516.00 um core | same floorplan |
 | global routing | no overflow | 0 | 0 |
-| detailed routing, DRC, LVS | no violations | 0 router violations, DRC and LVS passed | 0 router violations; DRC and LVS not run |
+| detailed routing, DRC, LVS | no violations | 0 router violations, DRC and LVS passed | 0 router violations, DRC and LVS passed |
 | antenna | no net over the ratio | 2 nets, clock trunks at a tap delay cell's small input | 0 |
-| slew, capacitance | Liberty and SDC limits | no slew miss; 8 capacitance pins, all SRAM read data: W3 `dout0[15]` 99.46 fF, W1 `dout0` up to 59.88 fF, against 27.56 fF | no capacitance miss; 34 slew pins at ss on one net (1.560 ns against 1.5 ns) |
+| slew, capacitance | Liberty and SDC limits | no slew miss; 8 capacitance pins, all SRAM read data: W3 `dout0[15]` 99.46 fF, W1 `dout0` up to 59.88 fF, against 27.56 fF | none at any corner (`electrical` passed) |
 | SRAM inputs, transition (own estimate) | <= 0.5 ns | 2 of 531 over at ss (0.959 ns) | 0 of 531 (worst 0.404 ns) |
 | clk_core flops behind a regional gate | >= 90% | 95.5% (8,075 of 8,454) | 95.5% |
-| clk_core insertion | <= 3.5 ns | 3.582 ns nominal, 3.761 ns late at ss; 2.051 and 2.153 ns at tt, 1.388 and 1.457 ns at ff | 3.790 ns nominal, 3.980 ns late at ss; met at tt and ff |
-| clk_core skew | <= 0.6 ns | 0.440 ns nominal, 0.723 ns derated at ss; 0.236 and 0.401 ns at tt, 0.157 and 0.267 ns at ff | 0.665 ns nominal, 0.959 ns derated at ss; met at tt and ff |
-| clk_core port skew (`signoff`) | <= 0.5 ns | 0.241 ns at ss | 0.538 ns at ss |
-| regional gates from the clk_core port | <= 0.8 ns | 0.606 ns late at ss, 0.332 ns at tt, 0.224 ns at ff | 0.606 ns at ss |
-| gate enables | slack >= 0 at ss and ff | every gate met, `make gate-enables` | not run |
-| clk_hit insertion, skew | <= 3.0 ns, <= 0.5 ns | 2.803 ns, 0.459 ns (0.636 ns derated) at ss; met at tt and ff | 2.765 ns, 0.321 ns derated at ss |
+| clk_core insertion | <= 3.5 ns | 3.582 ns nominal, 3.761 ns late at ss; 2.051 and 2.153 ns at tt, 1.388 and 1.457 ns at ff | 3.899 ns nominal, 4.094 ns late at ss; 2.204 and 2.314 ns at tt, 1.492 and 1.567 ns at ff |
+| clk_core skew | <= 0.6 ns | 0.440 ns nominal, 0.723 ns derated at ss; 0.236 and 0.401 ns at tt, 0.157 and 0.267 ns at ff | 0.407 ns nominal, 0.722 ns derated at ss; 0.219 and 0.399 ns at tt, 0.160 and 0.281 ns at ff |
+| clk_core port skew (`signoff`) | <= 0.5 ns | 0.241 ns at ss | within 0.5 ns (`clocks` passed) |
+| regional gates from the clk_core port | <= 0.8 ns | 0.606 ns late at ss, 0.332 ns at tt, 0.224 ns at ff | 0.606 ns late at ss |
+| gate enables | slack >= 0 at ss and ff | every gate met, `make gate-enables` | every gate met |
+| clk_hit insertion, skew | <= 3.0 ns, <= 0.5 ns | 2.803 ns, 0.459 ns (0.636 ns derated) at ss; met at tt and ff | 2.765 ns, 0.130 ns (0.320 ns derated) at ss |
 | idle standard-cell power | <= 15% of full load | 5.46% (4.71 of 86.25 mW, typical corner, extracted parasitics), `scripts/idle_power.sh` | not run |
-| scan shift | every chain flushes | eight chains flush in simulation of the final netlist (2,882 cycles), `scripts/scan_flush.sh` | not run |
-| static IR drop | <= 3% per rail | passed (`ir`, 2 of 2 items), estimate on the typical-only SRAM model | not run |
-| full-load power | | 73.27 mW at tt, estimate (SRAMs at 6 mW each) | not run |
-| top check of the views | port slack at ss and ff in both modes agrees with the block | passed, `make top-check` | not run |
-| sign-off in both modes | SIGNOFF PASS | release run: SIGNOFF OPEN, 27 passed; open: antenna, electrical | groups only: slack, antenna, placement, parasitics, corners pass; open: clocks, electrical |
+| scan shift | every chain flushes | eight chains flush in simulation of the final netlist (2,882 cycles), `scripts/scan_flush.sh` | eight chains flush (2,882 cycles) |
+| static IR drop | <= 3% per rail | passed (`ir`, 2 of 2 items), estimate on the typical-only SRAM model | passed (`ir`, 2 of 2 items) |
+| full-load power | | 73.27 mW at tt, estimate (SRAMs at 6 mW each) | 73.75 mW (record) |
+| top check of the views | port slack at ss and ff in both modes agrees with the block | passed, `make top-check` | passed |
+| sign-off in both modes | SIGNOFF PASS | release run: SIGNOFF OPEN, 27 passed; open: antenna, electrical | SIGNOFF FAIL, 26 passed; clocks and electrical failed only on stale pending rows, rebuilt open on release 1.0's views (rows and views since updated, `ffd1812`) |
 | bench, coverage, mutants | all runs pass; 90% lines and branches | 17 of 17 bench items, coverage passed, mutants passed; gate-level runs on the final netlist passed | same RTL and bench; CI runs them |
 
 ## Status
@@ -108,17 +108,24 @@ Closed:
   met4 and a design repair on global-route parasitics (`5_1`), two ECO
   stages on extracted parasitics (the last one runs its clock steps, then
   shift hold, then the functional repair and the antenna rounds), and an
-  electrical stage (`5_5`); stages that repeat byte for byte, with stamps
+  electrical stage (`5_5`: a buffer beside each weak driver, then a
+  repeater halfway along each net still over its limit); trim cells behind
+  the tap delay cells in the last ECO stage, which leave the clock runs as
+  routed; stages that repeat byte for byte, with stamps
   that cover both SDCs, the kit's views and the tool version
   (`runs/determinism.rst`; the clean run "closure ffa31bb" was byte-identical
   to its pilot at every stage compared);
-- hand-off views (`make views`), the LEF and Liberty models of release 1.0
-  under `views/`, and a top check of them
-  (`make top-check`);
+- hand-off views (`make views`), the LEF and Liberty models of "closure
+  4f80f92" under `views/` (release 1.0's, from "closure 09522f6",
+  are those before `ffd1812`), and a top check of them (`make top-check`);
 - on release 1.0: setup and hold in both modes at every corner, every slew
   limit, clock pin slew and port skews, the tap rule, DRC, LVS and IR;
-- on the current flow ("pilot 81d8361"): slack in both modes at every
-  corner, antenna, SRAM read data capacitance and SRAM input transitions;
+- on the current flow ("closure 4f80f92", resumed at `7305419`): every
+  check of sign-off's layout, timing and electrical groups, DRC, LVS, IR,
+  antenna, slack in both modes at every corner, slew and capacitance, the
+  clk_core port skew and the clock pin slew, and the SRAM input
+  transitions; sign-off failed it only on stale pending rows and the old
+  views, both since updated;
 - own scripts: clock figures with a latency table per corner and mode,
   regional gate enables, an SRAM timing estimate with input transitions,
   idle power, scan flush, four-state reset check and floorplan check with
@@ -127,45 +134,28 @@ Closed:
 Open (the current flow's misses each have a row in `signoff/pending`,
 release 1.0's below with their figures):
 
-- the clk_core tree at ss: insertion 3.980 ns late against 3.5 ns,
-  derated skew 0.959 ns against 0.6 ns, nominal skew 0.665 ns, band high
-  edge 3.790 ns against 3.2 ns, and the clk_core port skew 0.538 ns against
-  0.5 ns on "pilot 81d8361" (release 1.0: 3.761 ns, 0.723 ns, 0.440 ns,
-  3.582 ns and 0.241 ns). The last ECO stage balances the taps to the
-  fastest arrival of the latest tap (`tap_gather_5`, 3.943 ns on its
-  estimate); its far run came out 470 um longer after the first ECO
-  stage's delay cell swap routed it again, and the always-on taps cannot
-  be delayed to that target with one delay cell (`runs/closure.rst`,
-  "pilot ffa31bb"). tt and ff pass every clock key;
-- electrical: one net over the slew limit at ss on "pilot 81d8361"
-  (`u_gather/net2697`, 1.560 ns, a 1 mm run); on release 1.0 8 SRAM read
-  data pins over their capacitance limit;
-- antenna on release 1.0 (2 clock trunk nets); 0 on the current flow;
-- rebuilt: `views/` holds release 1.0's views, not those of the current
-  flow;
+- SIGNOFF PASS itself: no clean `make signoff` of the current commit in
+  one piece has been run. "closure 4f80f92" was resumed after a script
+  error, and its views and pending rows were updated after its verdict;
+  `signoff run` at `ffd1812` on that same build is in `runs/closure.rst`;
+- the clk_core tree at ss (own clock figures): insertion 3.899 ns nominal
+  and 4.094 ns late against 3.5 ns, derated skew 0.722 ns against 0.6 ns
+  and band high edge 3.899 ns against 3.2 ns on "closure 4f80f92" (release
+  1.0: 3.582, 3.761, 0.723 and 3.582 ns). The nominal skew (0.407 ns) and
+  the port skew now pass. The last stage trims every tap up to the latest
+  tap as the first ECO stage leaves it (3.968 ns on its estimate, 0.185 ns
+  after that stage's target, since its delay cell swaps route the far runs
+  again), and the derates on an insertion of 3.5 to 3.9 ns add about
+  0.3 ns to the nominal skew. tt and ff pass every clock key;
+- on release 1.0: antenna (2 clock trunk nets) and electrical (8 SRAM read
+  data pins over their capacitance limit).
 
-In progress: the flow of `4f80f92` (merged here as `7d2be8b`) replaces the
-last stage's tap swaps with trim cells between each tap's delay cell and
-its tap inverter, which leave every clock run as routed, and adds a
-repeater round to the electrical stage. Its first clean `make signoff`
-("closure 4f80f92", 5 h 8 min) stopped in the electrical stage: both
-rounds ran, and the session that drives them then failed on a top-level
-`return`, so make deleted the stage's database. `7305419` ends that
-session with `exit`, and the same build was resumed at that commit from
-the electrical stage on (its earlier stages' databases are those of the
-clean run); that run was still going when this was written. Stage logs of
-"closure 4f80f92": the trims put the clk_core tap sinks between 3.669 and 3.972 ns
-(slow corner, late derate, the stage's own estimate), where "pilot
-81d8361" ended with a nominal band of 3.125 to 3.790 ns (3.980 ns late) on
-sign-off's parasitics; the repeater round found the
-one net left by the driver round (`u_gather/net2697`, 34 pins) and put a
-buffer halfway along it. The figures in the table above are not yet from
-this flow.
-
-Next: the verdict of "closure 4f80f92"; if it leaves only `rebuilt` open,
-its views committed and a clean run of that commit for SIGNOFF PASS; a
-shorter clk_core tree for the insertion target (the latest tap after the
-first ECO stage sets the trim target, 3.968 ns on "closure 4f80f92").
+Next: a clean `make signoff` of the current commit in one piece, which
+should give SIGNOFF PASS if the stages repeat as they did (the databases
+of "closure 4f80f92" up to global routing were byte-identical to those of
+a run of `7a29b65`), and from it a release; a shorter clk_core tree for
+the insertion and derated skew targets: first ECO stage choices that do
+not reroute the far runs, and fewer or faster stages on the latest paths.
 
 ## Repository
 
