@@ -430,16 +430,37 @@ and skew are met, while the late insertion (3.583 ns) and the derated skew
 tap nets after the choice. The latest taps are fed by trunk runs that
 global routing put partly on met1 and met2 (``runs/clock_layers.rst``).
 
+Trims on the final routes
+-------------------------
+
+Since ``4f80f92`` the last ECO stage no longer swaps the delay cells that
+``5_3_eco`` chose, since a swap changes the cell's input pin and the router
+then takes the tap's far run again, away from the extracted network that
+the choice was made on. Instead each tap that ends more than 20 ps before
+the latest tap gets up to three trim cells between its delay cell and its
+tap inverter (``flow/eco_trim.tcl``), each the tap delay cell that brings
+it nearest the latest tap without passing it by more than 5 ps; only the
+short net between the two is routed again. On "closure 4f80f92"
+(``runs/closure.rst``) the stage found the latest tap at 3.968 ns (slow
+corner, late derate), trimmed 89 taps with 129 cells, and put the tap
+sinks between 3.669 and 3.972 ns on its estimate; the always-on taps went
+from 3.43 ns to 3.97 ns. Sign-off's clocks group passed (port skew within
+0.5 ns), and the clock figures at ss read 3.492 to 3.899 ns nominal
+(0.407 ns of skew), 4.094 ns late and 0.722 ns of derated skew: the
+skew is met nominally, while insertion and the derated skew still miss,
+since the trims bring every tap up to the latest one rather than the
+latest one down.
+
 Open items
 ----------
 
 - The tree misses insertion and the derated skew at the slow corner. The
   latest taps have no delay cell left to take out; a shorter insertion
   needs faster runs to them (a repeater in the centre channel, or trunks
-  of lower resistance), and a tighter spread a second cell on taps whose
-  largest cell still leaves them early. On the current flow a swap of a
-  delay cell routes its whole run again, and a long run routed again in
-  the ECO comes out longer (see above).
+  of lower resistance). The trims of the last stage (above) give every
+  tap the late edge of the latest one; the first ECO stage's swaps still
+  route the far runs again, which set that edge 0.185 ns after its target
+  on "closure 4f80f92".
 - The ``clk_hit`` tree was not balanced again on the routed layout.
 - The slew at the clock pins against the 1.5 ns limit is judged only by
   ``signoff``'s own slew check.
