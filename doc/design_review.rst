@@ -184,6 +184,11 @@ F1   Shift mode is never timed or repaired by serious  5_4_eco_final repairs hol
                                                                                                                             meets hold in both modes at
                                                                                                                             every corner (+0.039 ns,
                                                                                                                             shift, ff)
+                                                                                                                            on closure 4f80f92 (resumed at
+                                                                                                                            7305419, trims before the
+                                                                                                                            shift repair) hold met in both
+                                                                                                                            modes at every corner, worst
+                                                                                                                            +0.086 ns (record)
 F2   Antenna diodes go in after the last      serious  5_4_eco_final repairs slew, capacitance, signoff electrical and      open: on closure 09522f6 no
      design and timing repair: the worst slew          setup and hold on parasitics extracted   antenna                     slew miss, trunks on met3 and
      at ss (3.074 ns) is on a scan net with            after the antenna rounds, and chooses                                met4 with their diodes; 2
@@ -211,6 +216,12 @@ F2   Antenna diodes go in after the last      serious  5_4_eco_final repairs sle
                                                                                                                             pilot 81d8361 (34 pins, 1.560
                                                                                                                             ns against 1.5 ns), with 0
                                                                                                                             antenna nets
+                                                                                                                            on closure 4f80f92 the
+                                                                                                                            repeater round (7305419) took
+                                                                                                                            the 33 diodes off that net and
+                                                                                                                            put a buffer halfway along it;
+                                                                                                                            signoff electrical and antenna
+                                                                                                                            pass (1 diode given back)
 F3   The SRAM timing basis is kind: inputs    serious  Inputs held to 0.5 ns through the        scripts/sram_estimate.tcl,  open: on closure 09522f6 2
      held to 1.5 ns against the view's 0.5             run-time view, written out on every      make check-floorplan        SRAM inputs over 0.5 ns (59 on
      ns, no derate on the macro's checks,              input but the clocks from dbae00c; setup                             pilot 4029c83), W1 dout0 up to
@@ -225,6 +236,11 @@ F3   The SRAM timing basis is kind: inputs    serious  Inputs held to 0.5 ns thr
                                                                                                                             f58774c; on closure cc29778 0
                                                                                                                             SRAM inputs over 0.5 ns (worst
                                                                                                                             0.385 ns)
+                                                                                                                            on closure 4f80f92 0 SRAM
+                                                                                                                            inputs over 0.5 ns (worst
+                                                                                                                            0.404 ns), tightest read
+                                                                                                                            capture estimate +4.185 ns at
+                                                                                                                            ss, signoff electrical passes
 F4   The routed layout loses about 1.3 ns of  serious  Wire and layer RC fitted to extraction   runs/estimates.rst,         open: no overflow (f87151d);
      setup against placement, which the ECO            for every estimate (flow/wire_rc.tcl);   runs/clock_layers.rst       on closure dbae00c setup at ss
      wins back with moves that damage slew             global-route reductions that leave no                                -1.155 ns before the first ECO
@@ -249,6 +265,8 @@ F4   The routed layout loses about 1.3 ns of  serious  Wire and layer RC fitted 
                                                                                                                             -7.179 to -1.089 ns, and
                                                                                                                             sign-off setup is +0.092 ns on
                                                                                                                             pilot 81d8361
+                                                                                                                            sign-off setup +0.070 ns on
+                                                                                                                            closure 4f80f92
 F5   Pending rows and README claims do not    minor    One row per failing key of the own       signoff/pending, README     met, this commit
      match the records: nominal against                scripts, with the script's figure and a
      derated clock figures, row keys unlike            cause that a record shows; README
