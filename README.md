@@ -46,7 +46,7 @@ The block is **not signed off**. Two layouts are kept:
   and clocks among them, and clocks and electrical failed only because
   their pending rows were stale, while rebuilt was open on release 1.0's
   views. Its views are now under `views/` and those rows are gone
-  (`ffd1812`); on the same build, `signoff run` at `ffd1812` is recorded
+  (`ffd1812`); on the same build, `signoff run` at `ffd1812` gave SIGNOFF PASS, 30 passed, recorded
   in `runs/closure.rst`. A clean `make signoff` of the current commit in
   one piece has not been run. The own clock figures still miss the
   clk_core insertion and derated skew at ss. Its final layout is drawn in
@@ -83,12 +83,12 @@ own checks of `make signoff`).
 | regional gates from the clk_core port | <= 0.8 ns | 0.606 ns late at ss, 0.332 ns at tt, 0.224 ns at ff | 0.606 ns late at ss |
 | gate enables | slack >= 0 at ss and ff | every gate met, `make gate-enables` | every gate met |
 | clk_hit insertion, skew | <= 3.0 ns, <= 0.5 ns | 2.803 ns, 0.459 ns (0.636 ns derated) at ss; met at tt and ff | 2.765 ns, 0.130 ns (0.320 ns derated) at ss |
-| idle standard-cell power | <= 15% of full load | 5.46% (4.71 of 86.25 mW, typical corner, extracted parasitics), `scripts/idle_power.sh` | not run |
+| idle standard-cell power | <= 15% of full load | 5.46% (4.71 of 86.25 mW, typical corner, extracted parasitics), `scripts/idle_power.sh` | 5.72% (5.05 mW idle) |
 | scan shift | every chain flushes | eight chains flush in simulation of the final netlist (2,882 cycles), `scripts/scan_flush.sh` | eight chains flush (2,882 cycles) |
 | static IR drop | <= 3% per rail | passed (`ir`, 2 of 2 items), estimate on the typical-only SRAM model | passed (`ir`, 2 of 2 items) |
 | full-load power | | 73.27 mW at tt, estimate (SRAMs at 6 mW each) | 73.75 mW (record) |
 | top check of the views | port slack at ss and ff in both modes agrees with the block | passed, `make top-check` | passed |
-| sign-off in both modes | SIGNOFF PASS | release run: SIGNOFF OPEN, 27 passed; open: antenna, electrical | SIGNOFF FAIL, 26 passed; clocks and electrical failed only on stale pending rows, rebuilt open on release 1.0's views (rows and views since updated, `ffd1812`) |
+| sign-off in both modes | SIGNOFF PASS | release run: SIGNOFF OPEN, 27 passed; open: antenna, electrical | SIGNOFF FAIL, 26 passed; clocks and electrical failed only on stale pending rows, rebuilt open on release 1.0's views (rows and views since updated, `ffd1812`); `signoff run` at `ffd1812` on the same build: SIGNOFF PASS, 30 passed |
 | bench, coverage, mutants | all runs pass; 90% lines and branches | 17 of 17 bench items, coverage passed, mutants passed; gate-level runs on the final netlist passed | same RTL and bench; CI runs them |
 
 ## Status
@@ -137,7 +137,8 @@ release 1.0's below with their figures):
 - SIGNOFF PASS itself: no clean `make signoff` of the current commit in
   one piece has been run. "closure 4f80f92" was resumed after a script
   error, and its views and pending rows were updated after its verdict;
-  `signoff run` at `ffd1812` on that same build is in `runs/closure.rst`;
+  `signoff run` at `ffd1812` on that same build gave SIGNOFF PASS (30
+  passed, `runs/closure.rst`), not yet a clean run in one piece;
 - the clk_core tree at ss (own clock figures): insertion 3.899 ns nominal
   and 4.094 ns late against 3.5 ns, derated skew 0.722 ns against 0.6 ns
   and band high edge 3.899 ns against 3.2 ns on "closure 4f80f92" (release
