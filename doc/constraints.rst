@@ -96,19 +96,24 @@ Drive, load and limits
 Every input, clocks included, is driven by ``sky130_fd_sc_hd__buf_2``, and
 every output carries 20 fF. Cells and nets are derated by 5% early and late.
 The SRAM has only a typical view, so its cell delays are derated by 10% each
-way through ``get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8``.
+way, and its setup checks by 10% late (``set_timing_derate -cell_check -late
+1.10``), through ``get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8``. Its
+hold checks keep the view's values.
 
 The design carries a maximum transition of 1.5 ns, the limit of the standard
 cells. The SRAM Liberty sets 0.04 ns on its address and mask pins, which no
-cell can drive, so the flow reads a run-time copy of the view without that
-limit, and these pins are listed for sign-off to be held to the SDC limit:
+cell can drive, so the flow reads a run-time copy of the view in which those
+pins, and every other input of the macro except its clocks, are held to
+0.5 ns, the view's default for its inputs. The address and mask pins are
+listed for sign-off, and ``scripts/sram_estimate.tcl`` reports every input
+against 0.5 ns:
 
 ==================================== ====================================================
 pins                                 reason
 ==================================== ====================================================
-``u_gather*u_weight*u_macro/addr0``  port 0 address, 0.04 ns in Liberty, held to 1.5 ns
-``u_gather*u_weight*u_macro/addr1``  port 1 address, 0.04 ns in Liberty, held to 1.5 ns
-``u_gather*u_weight*u_macro/wmask0`` port 0 write mask, 0.04 ns in Liberty, held to 1.5 ns
+``u_gather*u_weight*u_macro/addr0``  port 0 address, 0.04 ns in Liberty, held to 0.5 ns
+``u_gather*u_weight*u_macro/addr1``  port 1 address, 0.04 ns in Liberty, held to 0.5 ns
+``u_gather*u_weight*u_macro/wmask0`` port 0 write mask, 0.04 ns in Liberty, held to 0.5 ns
 ``u_hit_store*u_ram*u_macro/addr0``  as for the weight bank
 ``u_hit_store*u_ram*u_macro/addr1``  as for the weight bank
 ``u_hit_store*u_ram*u_macro/wmask0`` as for the weight bank

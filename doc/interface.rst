@@ -43,8 +43,10 @@ south  ``scan_in``                8     scan_clk   input 20 ns, shift mode
 south  ``scan_out``               8     scan_clk   output 20 ns, shift mode
 ====== ========================== ===== ========== ================================
 
-The three functional clocks are asynchronous to each other. All outputs are
-driven from registers.
+The three functional clocks are asynchronous to each other, and all three
+must run in functional mode. A CUT write waits while ``clk_hit`` is stopped,
+and so does every register access after it. All outputs are driven from
+registers.
 
 In shift mode every other data port is timed against ``scan_clk`` with 20 ns
 each way. In functional mode each scan port is timed against the clock of its
@@ -67,7 +69,7 @@ A seed transfer happens on a rising edge of ``clk_core`` at which
 ``seed_valid`` and ``seed_ready`` are both high. ``seed_ready`` does not depend
 on ``seed_valid`` in the same cycle. The requester may raise ``seed_valid`` at
 any time and must hold ``seed_data`` stable while ``seed_valid`` is high and
-no transfer has happened. Admission is described in :doc:`specification`.
+no transfer has happened. ``seed_valid`` may fall again before a transfer. Admission is described in :doc:`specification`.
 
 Results
 -------
@@ -137,13 +139,16 @@ Order of accesses
 
 Accesses fall in three classes.
 
-- Register reads (ID, WINDOW, CUTn, SCALEn, OVERFLOWn, SEEDS, RESULTS,
-  RBOUNDk, TBOUNDk) answer at once, whatever the pipeline does. A read of a
-  register that a write has just changed returns the new value.
+- Register accesses answer at once, whatever the pipeline does: reads of
+  ID, WINDOW, CUTn, SCALEn, OVERFLOWn, SEEDS, RESULTS, RBOUNDk and TBOUNDk.
+  Writes to read-only registers, and accesses to unlisted addresses outside
+  H, are register accesses. A read of a register that a write has just
+  changed returns the new value.
 - A write to CUTn is acknowledged after the link's ``clk_hit`` side has loaded
   the new settings. It applies to hits that arrive after ``reg_ack`` rises.
-- Every other access (reads and writes of H and Wk, writes of WINDOW, SCALEn,
-  RBOUNDk and TBOUNDk) needs an idle pipeline. While such an access waits,
+- Reads and writes of H and Wk, and writes of WINDOW, SCALEn, RBOUNDk and
+  TBOUNDk, need an idle pipeline. A write to H is ignored, but it waits for
+  the pipeline too. While such an access waits,
   ``seed_ready`` is held low. It is performed once no admitted track is left
   in the reader, binner, gather or dense stage. With one track of 64 hits being
   read and another waiting in the seed register, this takes up to about 210
@@ -259,17 +264,28 @@ In ``clk_core`` an access runs these steps:
    so no track is admitted between the access and its acknowledge.
 
 The acknowledge time is counted in ``clk_reg`` edges after the edge that
-accepts the request. The figures below were measured with the testbench at
-13.333 ns and 50 ns, with no wait for the pipeline. Each synchronizer can add
-one edge when its input changes close to a sampling edge.
+accepts the request, at the nominal clocks (13.333 ns, 20 ns and 50 ns) and
+with no wait for the pipeline. The first column was measured with the
+testbench. Each synchronizer can add one edge of its own clock when its
+input changes close to a sampling edge. The latest edge counts that edge at
+every synchronizer on the path: the request and done synchronizers of every
+access, and for a CUT write also the settings toggle into ``clk_hit`` and its
+acknowledge back into ``clk_core``. It follows from the cycle counts of the
+steps above: the done level rises 5 ``clk_core`` cycles after the first
+``clk_core`` edge that samples the request for a register access, 9 for Wk,
+10 for a read of H. For a CUT write the settings toggle changes 6 cycles
+after that edge, and the done level rises at the third ``clk_core`` edge after
+the third ``clk_hit`` edge after the toggle. A write to H, once the pipeline
+is idle, takes the steps of a register access.
 
-=============================== ================
-access                          ``reg_ack`` at
-=============================== ================
-register read or write          edge 4
-Wk read or write, H read        edge 5
-CUT write, link idle            edge 6
-=============================== ================
+=============================== ================ ==================
+access                          measured         latest
+=============================== ================ ==================
+register access                 edge 4           edge 5
+Wk read or write                edge 5           edge 6
+H read                          edge 5           edge 7
+CUT write, link idle            edge 6           edge 8
+=============================== ================ ==================
 
 An access that waits for the pipeline adds that wait. The wait ends when every
 track admitted before ``hold_admission`` has left the dense stage, which can

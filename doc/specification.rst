@@ -221,14 +221,18 @@ The seed's bucket is ``bs = seed time[11:6]``. The window is the buckets
 ``bs - before`` to ``bs + after`` (modulo 64), in that order, with
 ``before`` and ``after`` from the WINDOW register.
 
+The lookup is made in the two cycles after the seed is accepted. Hits
+written later are not read for that track, even while its seed still waits
+for the reader.
+
 For each link the lookup finds the first and the last valid entry of the
 window, in window order. If none is valid the link contributes no hit.
 Otherwise the link's range starts at the first entry's ``start`` and ends at
 the last entry's ``end``, and holds ``n_l = (end - start) mod 4096`` hits.
 
 If out-of-order hits leave the last entry's end before the first entry's
-start, the range wraps, 64 ring entries are read from the start and the
-truncated flag is set.
+start, the range wraps, counts as more than 64 hits, and the truncation rule
+below applies.
 
 Hits are read in this order: link 0's range from its start, then link 1's
 range from its start. At most 64 hits are read. If ``n_0 + n_1`` exceeds 64,
@@ -255,7 +259,9 @@ track's last slot, and no earlier than ``H_prev + D - S + 1``, where ``H_prev``
 is the cycle of the previous track's last slot and ``D`` is the dense
 occupancy (see `Dense schedule`_). Successive hand-overs are thus at least
 ``D`` cycles apart, and a short track never overwrites the activation register
-of the track in dense scoring. Back-to-back tracks of 64 hits never wait,
+of the track in dense scoring. A track whose range is found while the reader
+is busy, or fewer than ``D`` cycles after the previous track's last slot,
+issues its first slot one cycle later than these bounds. Back-to-back tracks of 64 hits never wait,
 since ``D`` is at most 64. No unit stalls inside a track.
 
 The reader does not issue slots while a register read of H holds port 1.
@@ -387,24 +393,30 @@ before the next track's first group completes.
 Latency and throughput
 ----------------------
 
-The latency of a track is counted from the cycle in which its seed is
-accepted to the first cycle in which its result is on ``result_valid``. The
-budget at 64 window hits and 20 columns:
+The latency of a track is counted in ``clk_core`` edges, from the edge that
+accepts the seed to the edge that raises ``result_valid``. The budget holds
+for a seed that the reader can take when its lookup ends. A seed accepted
+while an earlier track is being read waits in the seed register, and that
+wait adds to its latency. The budget at 64 window hits and 20 columns:
 
 ==================================================== ======
 step                                                 cycles
 ==================================================== ======
-seed register, window lookup, first read and capture 5
+seed register, window lookup, first read and capture 5 (6)
 binner pipeline                                      5
 remaining 63 hits                                    63
 weight read, capture and accumulate to hand-over     3
 requantize, layers 1 and 2 with drain (D + 4)        67
 scores, argmax and result register                   2
-total (requirement: 150)                             145
+total (requirement: 150)                             145 (146)
 ==================================================== ======
 
-At 24 columns the dense step takes 58 cycles and the total is 136. The bench
-measures 145 cycles at 20 columns (run ``workload``).
+The first step takes 6 cycles for a track that issues its first slot one
+cycle late (see `Track scheduler`_), so the total is 145 or 146 cycles at 20
+columns: 145 for a lone track, 146 for tracks whose seeds are offered every
+64 cycles, the track rate. At 24 columns the dense step takes 58 cycles and
+the total is 136 or 137. The bench measures lone tracks only: 145 cycles at
+20 columns (run ``workload``).
 
 Back-to-back tracks of 64 window hits are accepted and scored one every 64
 cycles, with one hit per cycle into the accumulators. The gather of track

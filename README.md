@@ -68,7 +68,7 @@ own checks of `make signoff`).
 | clk_core 75 MHz, setup at ss_100C_1v60 | slack >= 0 | +0.075 ns, worst over both modes and three corners | +0.070 ns (record) |
 | hold at ss, tt and ff | slack >= 0 | +0.045 ns at ff, the same in both modes | +0.086 ns (record) |
 | track interval, back-to-back 64-hit tracks | <= 64 cycles | 64 cycles, bench `workload` | same RTL |
-| latency, seed to result at 64 hits | <= 150 cycles | 145 cycles, bench `workload` | same RTL |
+| latency, seed to result at 64 hits | <= 150 cycles | 145 cycles for a lone track, bench `workload` (isolated tracks); 146 for seeds offered at the track rate, by the scheduling rule (`doc/specification.rst`, Track scheduler), not measured by the bench | same RTL |
 | cells | about 37,000 estimated, corrected to 98,400 at DENSE_COLUMNS = 20 (`doc/specification.rst`) | 98,443 logic cells (pilot 4029c83, synthesis) | same netlist |
 | utilization at the floorplan | 46% start, 1.2:1 | 42.0% (started at 46%, widened for routing), 3,018.98 x 2,516.00 um core | same floorplan |
 | global routing | no overflow | 0 | 0 |
