@@ -28,6 +28,11 @@ reason = "scan flops and their chains are added after synthesis; functional mode
 [power]
 mode = "func"
 workload = "test=workload"
+# full load: the back-to-back tracks of 64 window hits in the workload run,
+# which the bench brackets with these two figures; the rest of that run is
+# power-up and register loading through the 20 MHz port
+from_ns = "full_load_start_ns"
+to_ns = "full_load_end_ns"
 
 # data ports in shift mode reach scan_clk registers before the chains are stitched
 [[timing.port]]

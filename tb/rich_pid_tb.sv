@@ -746,6 +746,7 @@ module rich_pid_tb;
   int seeds_accepted = 0;
   int results_taken = 0;
   longint accept_log [$];
+  longint accept_time_log [$];
   longint result_log [$];
   int latency_worst = -1;
   int core_reset_cycles = 0;
@@ -789,6 +790,7 @@ module rich_pid_tb;
     tracks.push_back(track);
     seeds_accepted++;
     accept_log.push_back(core_cycle);
+    accept_time_log.push_back($time);
   endfunction
 
   function automatic void result_taken(input logic [47:0] data);
@@ -1401,6 +1403,7 @@ module rich_pid_tb;
 
     // back-to-back tracks; the interval is taken between seed acceptances
     accept_log.delete();
+    accept_time_log.delete();
     result_log.delete();
     ready_mode = 0;
     seed_stream_isolated = 1'b0;
@@ -1420,6 +1423,10 @@ module rich_pid_tb;
     if (interval > 64)
       fail($sformatf("back-to-back tracks of 64 hits every %0d cycles", interval));
     $display("FIGURE track_interval_cycles %0d", interval);
+    // full load: from the steady track's acceptance to the last one's, while every stage
+    // holds a track of 64 hits; sign-off's power window
+    $display("FIGURE full_load_start_ns %0d", accept_time_log[steady]);
+    $display("FIGURE full_load_end_ns %0d", accept_time_log[accept_time_log.size() - 1]);
 
     // isolated tracks
     for (int n = 0; n < 8; n++) begin
