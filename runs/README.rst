@@ -102,14 +102,16 @@ pilot   81d8361     final layout,      +0.092    0         +0.039   0           
 closure 4f80f92     final layout,      +0.070    0         +0.086   0             0      858,517           ``closure.rst``
         resumed at  ``make signoff``
         7305419     verdict
+closure d98b4e4     final layout,      +0.070    0         +0.086   0             0      858,517           ``closure.rst``
+                    ``make signoff``
+                    verdict: PASS
 ======= =========== ================== ========= ========= ======== ============= ====== ================= ===============================
 
 On the routed rows the DRC column gives the detailed router's violations,
 and on the final rows the markers of ``signoff``'s KLayout deck. The final
 rows' WNS, TNS and hold are ``signoff``'s ``func`` figures at
 ``ss_100C_1v60`` and ``ff_n40C_1v95``, and their overflow that of the
-run's global route. The first two final rows gave SIGNOFF FAIL and the later ones SIGNOFF
-OPEN, and the last SIGNOFF FAIL (a tap rule, ``closure.rst``)
+run's global route. Each final row's verdict is in its record (``closure.rst``)
 (``signoff_dc20.rst``, ``signoff_clean.rst``); ``signoff.csv`` holds the
 figures of the last run made with ``--record``. The
 closure run's WNS and TNS are those of its placement, and its hold that of
@@ -151,6 +153,9 @@ over both modes, in ``shift``. "closure 4f80f92" is a clean ``make
 signoff`` of ``4f80f92`` that stopped in ``5_5_eco_electrical`` on a
 script error and was resumed in the same build at ``7305419`` from that
 stage on; its figures are those of sign-off's record, and its DRC column
-the router's count.
+the router's count. "closure d98b4e4" is a clean ``make signoff`` of
+``d98b4e4`` in one piece, with the same layout (its stage databases match
+those of "closure 4f80f92" where both were kept) and SIGNOFF PASS;
+``signoff.csv`` holds its record.
 
 Synthesis runs for the choice of ``DENSE_COLUMNS`` are in ``synthesis.rst``.

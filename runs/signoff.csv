@@ -1,4 +1,6 @@
 name,figure,value
+rich_pid,bench_full_load_end_ns,1.20692e+06
+rich_pid,bench_full_load_start_ns,1.18046e+06
 rich_pid,bench_idle_end_ns,1.21212e+06
 rich_pid,bench_idle_start_ns,1.19112e+06
 rich_pid,bench_latency_cycles,145
@@ -13,7 +15,7 @@ rich_pid,exceptions,16
 rich_pid,hold_slack_ns,0.085752
 rich_pid,max_delays_ns,10
 rich_pid,period_ns,13.333
-rich_pid,power_mw,73.7481
+rich_pid,power_mw,179.095
 rich_pid,setup_slack_ns,0.070473
 rich_pid,synth_cells,103201
 rich_pid,timed_endpoints,44952
