@@ -464,8 +464,8 @@ missing tool or file, on a failed build and on a simulation that times out.
 An optional second argument gives a netlist to simulate in place of the one
 written from the database.
 
-Results for run ``dc20`` on the first floorplan (2,882 shift cycles), which
-have not been repeated at ``eb3fcc6``:
+Results on the final netlist of the clean run "closure d98b4e4" (2,882
+shift cycles):
 
 ===== ========== ====== ========== ======
 chain clock      length inversions result
@@ -473,7 +473,7 @@ chain clock      length inversions result
 0     clk_core   1409   0          pass
 1     clk_core   1409   0          pass
 2     clk_core   1409   0          pass
-3     clk_core   1408   0          pass
+3     clk_core   1409   0          pass
 4     clk_core   1409   0          pass
 5     clk_core   1409   0          pass
 6     clk_hit    1214   0          pass
@@ -481,7 +481,7 @@ chain clock      length inversions result
 ===== ========== ====== ========== ======
 
 The lengths equal those reported by ``flow/scan_chains.tcl`` and together
-hold all 9,758 scan flops. A run takes about 2.5 minutes on three threads,
+hold all 9,759 scan flops. A run takes about 2.5 minutes on three threads,
 most of it in Verilator's translation and the C++ build at ``-O0``, and the
 simulation itself about 3 seconds. With the ``SCD`` pin of the 600th flop of
 chain 3 tied low in a copy of the netlist, chain 3 failed with 773 of 1475

@@ -4,16 +4,13 @@ Integration notes
 The trigger chip carries four copies of ``rich_pid``, one per detector
 quadrant. Each copy is a hard block of one flat level in sky130hd, with its
 own clocks, resets, register port and scan chains, and one supply pair. This
-manual gives what the chip top must provide and what it gets back. Figures
-come from the run named beside them. "closure 09522f6" is the clean
-``make signoff`` of release 1.0 (the flow of ``09522f6``); most figures
-below are from it. The committed views under ``views/`` are, since
-``ffd1812``, those of "closure 4f80f92" (the current flow, a clean run
-resumed at ``7305419``; ``runs/closure.rst``), whose sign-off passed every
-layout, timing and electrical check; the block is still not signed off
-(see `Open items`_). A figure not named to that run is release 1.0's and
-was not measured again on the new views. "final 95561f4" is an
-earlier layout, kept for the figures that were not measured again.
+manual gives what the chip top must provide and what it gets back. Its
+figures come from "closure d98b4e4", a ``make signoff`` from a clean
+checkout of ``d98b4e4``, on which ``signoff`` gave SIGNOFF PASS. The LEF and
+the six models that this run built are byte for byte the committed ones
+under ``views/``. The block is still not signed off, because the project's
+own clock figures on this run miss the ``clk_core`` insertion and derated
+skew at the slow corner (see `Open items`_).
 
 Outline and layers
 ------------------
@@ -31,12 +28,12 @@ Pins
 
 Every signal pin sits on the die edge, on met2 on the north and south edges
 and on met3 on the west and east edges. Positions are along the edge from
-the lower left corner of the block, as pin centres (final 95561f4).
+the lower left corner of the block, as pin centres in the committed LEF.
 
 ======= ================================================ ====== ============== =====
 edge    ports                                            layer  position (um)  pins
 ======= ================================================ ====== ============== =====
-west    ``hit0_valid``, ``hit0_data``, ``hit1_valid``,   met3   1,180 to 1,356 67
+west    ``hit0_valid``, ``hit0_data``, ``hit1_valid``,   met3   1,179 to 1,356 67
         ``hit1_data``, ``clk_hit`` (at 1,237.3)
 north   ``seed_valid``, ``seed_data``, ``seed_ready``    met2   1,187 to 1,277 50
 north   ``clk_core``                                     met2   1,520.5        1
@@ -69,20 +66,25 @@ with the same net, y position and width, to tie in. Any other met5 of the
 chip over the block must keep clear of these straps, so no chip met5 may cross
 the block from north to south.
 
-Power at full load was 73.27 mW at the typical corner, in functional mode
-with the activity of the testbench's workload run (closure 09522f6,
-sign-off). It counts 6 mW for each SRAM at full rate, since the SRAM has no
-characterized power. Static IR drop was 0.050% (0.893 mV) on VSS and 0.040%
-(0.721 mV) on VDD, with the grid fed at its 46 met5 pins of each net
-(closure 09522f6, sign-off). Both
-rest on the SRAM's typical-only model and are estimates. The chip's own drop
-to the straps adds to the block's, and the two together must stay within the
+Power at full load is 179.10 mW at the typical corner in functional mode,
+of which 91.74 mW is the nine SRAMs and 87.35 mW the standard cells. It is
+averaged over the back-to-back tracks of 64 window hits in the testbench's
+workload run (26.5 us, one track every 64 cycles), on the final netlist
+with extracted parasitics, and leaves glitches out. Static IR drop at that
+power is 0.071% (1.28 mV) on VSS and 0.058% (1.04 mV) on VDD, with the
+grid fed at its 46 met5 pins of each net. Both figures come from
+``signoff`` on "closure d98b4e4". They rest on the SRAM's typical-only
+model and on 6 mW for each SRAM at full rate, since the SRAM has no
+characterized power, so they are estimates. The chip's own drop to the
+straps adds to the block's, and the two together must stay within the
 specification's 3% per rail.
 
-Standard-cell power with clocks running and no hits or seeds was 4.77 mW,
-5.88% of the standard-cell power at full load that the same script measured
-(81.04 mW), at the typical corner on extracted parasitics (final 95561f4,
-``scripts/idle_power.sh``).
+Standard-cell power with clocks running and no hits or seeds is 5.05 mW,
+5.72% of the standard-cell power at full load that the same script measures
+in its own window of 1,400 ``clk_core`` cycles of back-to-back tracks
+(88.33 mW), at the typical corner on extracted parasitics
+(``scripts/idle_power.sh`` on "closure d98b4e4"). Against the standard-cell
+part of the sign-off figure above (87.35 mW) it is 5.78%.
 
 Clocks
 ------
@@ -103,49 +105,51 @@ four regional clock gates and an always-on branch.
 The chip must bring ``clk_core`` to every copy with the same arrival, and its
 own registers that talk to the block must be clocked at the block's mean
 clock arrival below. The insertion delay of ``clk_core`` inside the block has
-a target of 3.5 ns, to match the quadrant neighbours. With the derates the
-layout misses it at the slow corner:
+a target of 3.5 ns, to match the quadrant neighbours. The layout misses it at
+the slow corner:
 
 =================== ============= ============= =============
 figure              ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 =================== ============= ============= =============
-clk_core insertion  3.582 ns      2.051 ns      1.388 ns
-clk_core skew       0.440 ns      0.236 ns      0.157 ns
+clk_core insertion  3.899 ns      2.204 ns      1.492 ns
+clk_core skew       0.407 ns      0.219 ns      0.160 ns
 gates from the port 0.606 ns      0.332 ns      0.224 ns
-clk_hit insertion   2.803 ns      1.559 ns      1.038 ns
+clk_hit insertion   2.765 ns      1.547 ns      1.033 ns
 =================== ============= ============= =============
 
 These come from ``scripts/clock_figures.tcl`` on the parasitics that
-``signoff`` extracted ("closure 09522f6"); the gate row is the late arrival.
-With the derates, the late insertion at the slow corner is 3.761 ns and the
-skew 0.723 ns, against 3.5 and 0.6 ns; the tt and ff figures meet them.
-The last ECO stage balances every tap to the earliest arrival of its
-slowest tap, ``tap_gather_8`` (``runs/closure.rst``).
+``signoff`` extracted. Insertion and skew are nominal, and the gate row is
+the late arrival with the 5% derates. With the derates, the late insertion
+at the slow corner is 4.094 ns and the skew 0.722 ns, against 3.5 and 0.6 ns.
+The tt and ff figures meet both (2.314 and 0.399 ns at tt, 1.567 and
+0.281 ns at ff). The last ECO stage adds trim cells ahead of every
+``clk_core`` tap that ends before the latest one, to bring it close to the
+latest tap without passing it (``flow/eco_trim.tcl``).
 
 Clock latency by gate and region
 --------------------------------
 
 Nominal propagated rise arrivals in ns from the clock port, without the 5%
-derates, on the layout "closure 09522f6" with the parasitics that ``signoff``
-extracted from it for each corner (``make clock-figures``, one session per
-corner and mode, ``scripts/clock_figures.tcl``). A region gives its
-earliest to latest sink, with the mean in parentheses. In ``func``:
+derates, on the final layout with the parasitics that ``signoff`` extracted
+from it for each corner (``make clock-figures``, one session per corner and
+mode, ``scripts/clock_figures.tcl``). A region gives its earliest to latest
+sink, with the mean in parentheses. In ``func``:
 
 ====================== ========= ===== ====================== ====================== ======================
 point                  clock     pins  ss_100C_1v60           tt_025C_1v80           ff_n40C_1v95
 ====================== ========= ===== ====================== ====================== ======================
 gate dense (CLK)       clk_core  1     0.577                  0.316                  0.214
-gate gather (CLK)      clk_core  1     0.577                  0.316                  0.213
+gate gather (CLK)      clk_core  1     0.577                  0.316                  0.214
 gate ingest (CLK)      clk_core  1     0.577                  0.316                  0.213
 gate output (CLK)      clk_core  1     0.577                  0.316                  0.213
-region dense           clk_core  1653  3.304 to 3.544 (3.487) 1.855 to 2.017 (1.958) 1.241 to 1.358 (1.318)
-region gather          clk_core  1127  3.330 to 3.564 (3.481) 1.857 to 2.051 (1.963) 1.252 to 1.388 (1.322)
-region ingest          clk_core  4954  3.272 to 3.582 (3.459) 1.855 to 2.035 (1.957) 1.259 to 1.385 (1.327)
-region output          clk_core  359   3.287 to 3.547 (3.464) 1.823 to 1.968 (1.924) 1.231 to 1.323 (1.299)
-always-on branch       clk_core  379   3.143 to 3.559 (3.456) 1.814 to 2.022 (1.964) 1.236 to 1.363 (1.328)
-clk_core tree          clk_core  8472  3.143 to 3.582 (3.467) 1.814 to 2.051 (1.957) 1.231 to 1.388 (1.323)
-clk_hit tree           clk_hit   1214  2.344 to 2.803 (2.658) 1.319 to 1.559 (1.476) 0.883 to 1.038 (0.984)
-clk_reg tree           clk_reg   91    1.131 to 1.146 (1.139) 0.632 to 0.643 (0.638) 0.426 to 0.433 (0.430)
+region dense           clk_core  1653  3.570 to 3.865 (3.750) 1.984 to 2.161 (2.099) 1.332 to 1.451 (1.411)
+region gather          clk_core  1127  3.492 to 3.852 (3.746) 1.991 to 2.174 (2.104) 1.333 to 1.464 (1.415)
+region ingest          clk_core  4954  3.529 to 3.823 (3.728) 1.990 to 2.169 (2.097) 1.351 to 1.477 (1.418)
+region output          clk_core  359   3.560 to 3.802 (3.733) 1.995 to 2.138 (2.092) 1.340 to 1.430 (1.404)
+always-on branch       clk_core  379   3.662 to 3.899 (3.801) 2.065 to 2.204 (2.143) 1.389 to 1.492 (1.439)
+clk_core tree          clk_core  8472  3.492 to 3.899 (3.738) 1.984 to 2.204 (2.100) 1.332 to 1.492 (1.417)
+clk_hit tree           clk_hit   1214  2.635 to 2.765 (2.704) 1.462 to 1.547 (1.498) 0.975 to 1.033 (0.998)
+clk_reg tree           clk_reg   91    1.079 to 1.097 (1.090) 0.606 to 0.618 (0.614) 0.411 to 0.420 (0.417)
 ====================== ========= ===== ====================== ====================== ======================
 
 In ``shift``, where ``scan_clk`` drives every tree through the clock muxes:
@@ -153,19 +157,19 @@ In ``shift``, where ``scan_clk`` drives every tree through the clock muxes:
 ====================== ========= ===== ====================== ====================== ======================
 point                  clock     pins  ss_100C_1v60           tt_025C_1v80           ff_n40C_1v95
 ====================== ========= ===== ====================== ====================== ======================
-gate dense (CLK)       scan_clk  1     2.857                  1.602                  1.037
-gate gather (CLK)      scan_clk  1     2.856                  1.602                  1.037
-gate ingest (CLK)      scan_clk  1     2.856                  1.601                  1.037
-gate output (CLK)      scan_clk  1     2.856                  1.602                  1.037
-region dense           scan_clk  1653  5.584 to 5.823 (5.767) 3.141 to 3.303 (3.243) 2.065 to 2.182 (2.141)
-region gather          scan_clk  1127  5.609 to 5.843 (5.761) 3.143 to 3.337 (3.249) 2.076 to 2.211 (2.145)
-region ingest          scan_clk  4954  5.551 to 5.862 (5.738) 3.141 to 3.321 (3.242) 2.083 to 2.208 (2.151)
-region output          scan_clk  359   5.567 to 5.827 (5.743) 3.109 to 3.254 (3.210) 2.054 to 2.147 (2.122)
-always-on branch       scan_clk  379   5.422 to 5.839 (5.736) 3.100 to 3.308 (3.250) 2.059 to 2.186 (2.151)
-clk_core tree          scan_clk  8472  5.422 to 5.862 (5.747) 3.100 to 3.337 (3.242) 2.054 to 2.211 (2.147)
-clk_hit tree           scan_clk  1214  5.981 to 6.440 (6.295) 3.343 to 3.583 (3.500) 2.207 to 2.361 (2.308)
-clk_reg tree           scan_clk  91    6.000 to 6.015 (6.008) 3.330 to 3.340 (3.336) 2.218 to 2.226 (2.223)
-scan_clk, every tree   scan_clk  9777  5.422 to 6.440 (5.817) 3.100 to 3.583 (3.275) 2.054 to 2.361 (2.168)
+gate dense (CLK)       scan_clk  1     2.694                  1.498                  0.982
+gate gather (CLK)      scan_clk  1     2.694                  1.498                  0.982
+gate ingest (CLK)      scan_clk  1     2.693                  1.497                  0.982
+gate output (CLK)      scan_clk  1     2.693                  1.497                  0.982
+region dense           scan_clk  1653  5.686 to 5.981 (5.867) 3.166 to 3.342 (3.281) 2.101 to 2.220 (2.179)
+region gather          scan_clk  1127  5.609 to 5.969 (5.862) 3.172 to 3.355 (3.285) 2.101 to 2.233 (2.183)
+region ingest          scan_clk  4954  5.645 to 5.940 (5.844) 3.172 to 3.350 (3.279) 2.119 to 2.246 (2.187)
+region output          scan_clk  359   5.676 to 5.918 (5.850) 3.176 to 3.319 (3.274) 2.108 to 2.199 (2.173)
+always-on branch       scan_clk  379   5.779 to 6.016 (5.917) 3.246 to 3.385 (3.324) 2.158 to 2.261 (2.207)
+clk_core tree          scan_clk  8472  5.609 to 6.016 (5.854) 3.166 to 3.385 (3.282) 2.101 to 2.261 (2.185)
+clk_hit tree           scan_clk  1214  5.441 to 5.572 (5.511) 3.049 to 3.135 (3.085) 2.024 to 2.082 (2.047)
+clk_reg tree           scan_clk  91    6.175 to 6.193 (6.187) 3.445 to 3.457 (3.453) 2.299 to 2.308 (2.305)
+scan_clk, every tree   scan_clk  9777  5.441 to 6.193 (5.815) 3.049 to 3.457 (3.259) 2.024 to 2.308 (2.169)
 ====================== ========= ===== ====================== ====================== ======================
 
 Gate enable slack
@@ -173,22 +177,23 @@ Gate enable slack
 
 Each regional gate (``sdlclkp_4``) takes its enable from a register of
 ``pid_clocks`` on the always-on branch. The slack is that of the clock
-gating check at the gate's ``GATE`` pin in ``func``, with the 5% derates,
-on "closure 09522f6" (``make gate-enables``, ``scripts/gate_enables.tcl``).
-In ``shift`` the gate's ``SCE`` is 1 through ``scan_en`` and ``GCLK``
-carries both edges of ``scan_clk`` on every gate.
+gating check at the gate's ``GATE`` pin in ``func``, with the 5% derates
+(``make gate-enables``, ``scripts/gate_enables.tcl``). In ``shift`` the
+gate's ``SCE`` is 1 through ``scan_en`` and ``GCLK`` carries both edges of
+``scan_clk`` on every gate.
 
 ======= =============================== ===== ========== ========= ========== =========
 gate    launch register                 cells setup ss   hold ss   setup ff   hold ff
 ======= =============================== ===== ========== ========= ========== =========
-ingest  ``u_clocks/ingest_enable``      0     8.748 ns   3.385 ns  11.419 ns  1.235 ns
-gather  ``u_clocks/gather_enable``      0     8.429 ns   3.732 ns  11.321 ns  1.349 ns
-dense   ``u_clocks/dense_enable``       0     8.465 ns   3.695 ns  11.328 ns  1.344 ns
-output  ``u_clocks/output_enable``      2     7.545 ns   4.694 ns  10.997 ns  1.651 ns
+ingest  ``u_clocks/ingest_enable``      3     6.857 ns   5.286 ns  10.753 ns  1.857 ns
+gather  ``u_clocks/gather_enable``      2     7.307 ns   4.832 ns  10.896 ns  1.733 ns
+dense   ``u_clocks/dense_enable``       0     7.940 ns   4.240 ns  11.142 ns  1.518 ns
+output  ``u_clocks/output_enable``      0     8.145 ns   3.946 ns  11.239 ns  1.404 ns
 ======= =============================== ===== ========== ========= ========== =========
 
-The cells between register and gate are buffers only; no enable has a logic
-gate after its register. The output enable passes two repeaters.
+The cells between register and gate are buffers (``buf_12``) only, and no
+enable has a logic gate after its register. The ingest enable, which
+crosses the die, passes three repeaters and the gather enable two.
 
 Port timing
 -----------
@@ -202,14 +207,15 @@ head, since a Liberty arc cannot:
 =========== ========= ============= ============= =============
 mode        clock     ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 =========== ========= ============= ============= =============
-func        clk_core  3.391 ns      1.916 ns      1.297 ns
-func        clk_hit   2.547 ns      1.416 ns      0.945 ns
-func        clk_reg   0.890 ns      0.502 ns      0.342 ns
-shift       scan_clk  5.688 ns      3.204 ns      2.122 ns
+func        clk_core  3.662 ns      2.060 ns      1.390 ns
+func        clk_hit   2.600 ns      1.440 ns      0.960 ns
+func        clk_reg   0.909 ns      0.514 ns      0.351 ns
+shift       scan_clk  5.693 ns      3.191 ns      2.126 ns
 =========== ========= ============= ============= =============
 
-These are the views of "closure 09522f6" (``make views``). They leave out the
-delay of a driver at the clock port.
+These are the committed views (``make views``, then
+``make release-views``). They leave out the delay of a driver at the clock
+port.
 
 Budgets on the chip side, as input or output delay at the block's pins:
 
@@ -242,42 +248,37 @@ and port slack moves by about the insertion delay.
 ``make top-check`` reads the committed LEF and models in a small top, one mode
 and corner a session, with the budgets above against the mean arrival, and
 fails on a port with negative slack, with no timed path, or missing from the
-model. On the views of "closure 09522f6" it passes in both modes at ss and
-ff, with worst slacks of 0.839 ns setup and 1.011 ns hold at ss and 4.582 ns
-setup and 0.279 ns hold at ff in func (``result_ready`` and
-``result_data[43]``); in shift 14.036 and 0.941 ns at ss, 17.828 and 0.258
-ns at ff. The comparison with the block's own
-timing at its ports below was made on the views of final 95561f4:
+model. It passes in both modes at ss and ff, with these worst slacks in ns:
 
-====== ============== ===================== ===================== ====================
-mode   corner         top setup             top hold              block hold
-====== ============== ===================== ===================== ====================
-func   ss_100C_1v60   0.732 (result_ready)  0.545 (scan_in[0])    0.170 (scan_in[0])
-func   ff_n40C_1v95   4.598 (result_ready)  0.130 (reg_wdata[11]) 0.002 (scan_in[0])
-shift  ss_100C_1v60   13.993 (result_ready) 0.533 (reg_addr[9])   0.048 (reg_addr[9])
-shift  ff_n40C_1v95   17.871 (result_ready) 0.137 (scan_in[0])    -0.051 (scan_in[0])
-====== ============== ===================== ===================== ====================
+====== ============== ===================== =====================
+mode   corner         setup                 hold
+====== ============== ===================== =====================
+func   ss_100C_1v60   0.983 (result_ready)  0.722 (hit0_data[26])
+func   ff_n40C_1v95   4.626 (scan_out[4])   0.210 (hit0_data[26])
+shift  ss_100C_1v60   14.290 (result_ready) 1.026 (hit0_data[26])
+shift  ff_n40C_1v95   17.844 (scan_out[4])  0.332 (hit0_data[26])
+====== ============== ===================== =====================
 
-The block's own worst setup at a port is 0.152 ns at ss and 4.401 ns at ff in
-func (``result_ready``). Output setup from the models agrees with the block's
-within 0.05 ns at the functional outputs and within 0.11 ns at the scan
-outputs. The models read more slack than the block in two places:
+In the block's own timing from ``signoff``, the worst output setup in
+``func`` is 1.629 ns at ss and 4.570 ns at ff (``scan_out[4]``), and the
+worst output hold 0.996 ns at ss and 0.280 ns at ff (``result_data[40]``).
+The block's worst setup of all at ff, 4.431 ns, is at ``result_ready``,
+where the top reads at least 4.626 ns. The models read more slack than the
+block in two places:
 
-- At inputs, setup and hold read 0.05 to 0.71 ns more, most at the slow corner
-  and in shift mode. The block counts an input from the late arrival of its
-  reference register for setup and the early one for hold, where a top uses
-  the mean. The model's arcs also lose the spread between the early and late
-  arrival of the capturing clock, about a tenth of the insertion delay. For
-  ``seed_valid`` at the slow corner the model's setup arc is 1.546 ns. The
-  block's path gives 1.85 ns with the capturing clock's early arrival, which
-  its check uses, and 1.53 ns with the late one.
-- At outputs, hold reads 0.04 to 0.23 ns more, since the block counts the
-  output's minimum budget from the late arrival of its reference register.
+- At inputs, setup and hold read more. The block counts an input from the
+  late arrival of its reference register for setup and the early one for
+  hold, where a top uses the mean. The model's arcs also lose the spread
+  between the early and late arrival of the capturing clock, which the 5%
+  derates set.
+- At outputs, hold reads more, since the block counts the output's minimum
+  budget from the late arrival of its reference register.
 
-A top that reads the models therefore passes the hold at ``scan_in[0]`` in
-shift mode at the fast corner, which the block misses by 0.051 ns. Leave at
-least 0.75 ns of setup and hold margin at the block's inputs and 0.25 ns of
-hold margin at its outputs when timing against the models.
+A top that reads the models can therefore pass a port that the block
+misses. The chip must leave setup and hold margin at the block's inputs and
+hold margin at its outputs when timing against the models. The size of that
+margin was not measured on this run, since the models were not compared
+with the block port by port.
 
 Resets
 ------
@@ -332,13 +333,13 @@ chain clock      length   inversions
 7     clk_reg    91       0
 ===== ========== ======== ============
 
-These lengths were traced and flushed by ``scripts/scan_flush.sh`` on
-final 95561f4 (9,758 flops in 2,882 shift cycles). Chain n runs from
-``scan_in[n]`` to ``scan_out[n]``, and a bit shifted in before edge k of
-``scan_clk`` appears on ``scan_out[n]`` after edge k + L - 1, for a chain of
-length L. ``flow/scan_chains.tcl`` orders each domain's flops in bands 40 um
-tall from the south edge up, in alternating directions, and cuts the
-``clk_core`` order into six equal chains, so chain 0 starts in the south.
+These lengths were traced and flushed by ``scripts/scan_flush.sh`` (9,759
+flops in 2,882 shift cycles). Chain n runs from ``scan_in[n]`` to
+``scan_out[n]``, and a bit shifted in before edge k of ``scan_clk`` appears
+on ``scan_out[n]`` after edge k + L - 1, for a chain of length L.
+``flow/scan_chains.tcl`` orders each domain's flops in bands 40 um tall from
+the south edge up, in alternating directions, and cuts the ``clk_core`` order
+into six equal chains, so chain 0 starts in the south.
 ``scripts/scan_netlist.tcl`` lists the flops of each chain in order from the
 netlist view. No chain ends on a synchronizer's first stage.
 
@@ -381,7 +382,7 @@ module with plain slashes, so that the SPEF annotates every net of the
 netlist. The models give ``VDD`` and ``VSS`` as supply pins and the outline's
 area.
 
-``views/`` holds the LEF and the six models of the release, copied by
+``views/`` holds the LEF and the six models, copied by
 ``make release-views`` and marked as generated. Sign-off compares them with
 the ones that ``make views`` builds, the LEF word for word and the models to
 within 1% or 0.5 ps.
@@ -403,33 +404,13 @@ command                             result
 Open items
 ----------
 
-- The committed views are those of "closure 4f80f92" (``ffd1812``), while
-  the latency tables, port budgets and other figures of these notes are
-  those of release 1.0 ("closure 09522f6") and were not taken again from
-  the new views; the clk_core tree of the new layout is later (3.899 ns
-  nominal at ss against 3.582 ns) and tighter (0.407 ns nominal skew
-  against 0.440 ns) (``runs/closure.rst``).
-- On "closure 09522f6", sign-off's antenna and electrical groups are open:
-  2 clock trunk nets over the antenna ratio at a tap delay cell's small
-  input, and 8 SRAM read data pins over their 27.56 fF limit (W3
-  ``dout0[15]`` 99.46 fF, W1 ``dout0`` up to 59.88 fF). Timing, slew, DRC,
-  LVS and every other group pass. On the later "pilot f58774c" no net
-  breaks the antenna rule and only 8 W1 ``dout0`` pins remain (54.87 fF),
-  since no row lies beside W1's port-0 pins. The read buffer rows of
-  ``aa86798`` to ``e035752`` cleared every W1 pin on "pilot ac338bb"; that
-  layout has other misses (hold at ff -0.009 ns, ``clk_core`` port skew
-  0.523 ns, slew at ss) and no views were built from it
-  (``runs/closure.rst``). The flow on ``main`` has changed since; its best
-  layout, "pilot 81d8361", meets slack and the antenna rule but misses
-  the ``clk_core`` port skew at ss (0.538 ns against 0.5 ns) and one slew
-  net, and has not been through a full sign-off run, so the views of
-  "closure 09522f6" stay the hand-off (release 1.0).
-- The ``clk_core`` tree misses insertion and skew at the slow corner (3.582
-  ns and 0.440 ns nominal, 3.761 ns and 0.723 ns derated); the derated
-  ``clk_hit`` skew is 0.636 ns against 0.5 ns.
-- 2 SRAM inputs are over 0.5 ns of transition at ss (W3 ``din0[5]`` 0.959
-  ns, W2 ``din0[31]`` 0.650 ns; ``scripts/sram_estimate.tcl``).
-- The models read more slack than the block at the inputs and in output
-  hold, so a top that reads them can pass a port that the block misses (see
-  `Port timing`_).
-- SRAM figures are estimates on a typical-only view.
+- The ``clk_core`` tree misses three targets at the slow corner. Its latest
+  sink is at 3.899 ns nominal and 4.094 ns with the derates, against the
+  3.5 ns insertion target. The derated skew is 0.722 ns against 0.6 ns,
+  while the nominal skew of 0.407 ns passes. The latest sink is also above
+  the high edge of the plan's band for every nominal arrival at the slow
+  corner (2.85 to 3.2 ns). Each miss stands in ``signoff/pending`` with its
+  cause.
+- The margin that a top must leave when it times against the models was not
+  measured on this run (see `Port timing`_).
+- SRAM figures are estimates on a typical-only view (see `SRAM views`_).
