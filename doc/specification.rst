@@ -259,10 +259,12 @@ track's last slot, and no earlier than ``H_prev + D - S + 1``, where ``H_prev``
 is the cycle of the previous track's last slot and ``D`` is the dense
 occupancy (see `Dense schedule`_). Successive hand-overs are thus at least
 ``D`` cycles apart, and a short track never overwrites the activation register
-of the track in dense scoring. A track whose range is found while the reader
-is busy, or fewer than ``D`` cycles after the previous track's last slot,
-issues its first slot one cycle later than these bounds. Back-to-back tracks of 64 hits never wait,
-since ``D`` is at most 64. No unit stalls inside a track.
+of the track in dense scoring. A lone track issues its first slot three
+cycles after the edge that accepts its seed. A track accepted before the
+previous track's last slot, or fewer than ``D - 3`` cycles after it, issues
+its first slot four cycles after that edge instead. The two bounds above still
+apply. Back-to-back tracks of 64 hits never wait, since ``D`` is at most 64.
+No unit stalls inside a track.
 
 The reader does not issue slots while a register read of H holds port 1.
 

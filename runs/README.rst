@@ -159,3 +159,4 @@ those of "closure 4f80f92" where both were kept) and SIGNOFF PASS;
 ``signoff.csv`` holds its record.
 
 Synthesis runs for the choice of ``DENSE_COLUMNS`` are in ``synthesis.rst``.
+A bench check of the scheduler's first-slot rule is in ``scheduler_gaps.rst``.
