@@ -21,7 +21,7 @@ Every figure below comes from "closure d98b4e4", one `make signoff` from a
 clean checkout of `d98b4e4` in one piece (record in `runs/closure.rst`,
 `runs/signoff.csv`), unless the row names another run. Later commits change
 documents, run records and the texts of the pending rows only. `.ci/run`
-passed (6 of 6) from a clean clone at `42ec165`.
+passed (6 of 6) from a clean clone at `2ba6527`.
 
 - `signoff` gives **SIGNOFF PASS** on that run: 29 checks passed, both
   modes, every corner (not applicable: lock, frozen, levels, faults,
